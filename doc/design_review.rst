@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reading concrete cases
+through it and recomputing its budgets. A second reading later added cases
+S1 to S4. Each finding below names the fix and the test or run that covers
+it. A test named here that has not yet run is marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At MU = 17 and bin 10 every positive step of a plain right shift is 0
+       and every negative one -1, so entries only fall and reach -1.0; a
+       balanced pair of signs moves an entry by -1 - 1j; csgn(0) and the
+       extreme sample (-2048, -2048) add bias or wrap.
+     - critical
+     - Shift made unbiased by LFSR dither below the LSB, with the same LFSR
+       in the reference model; csgn(0) = 0; products sized for 4096 x 128.
+     - bench run ``test=lms`` (zero drift with random signs, MU = 8 and 23,
+       extreme sample)
+   * - R2
+     - Alignment in whole beats puts the taps two samples off for every echo
+       delay with D mod 4 of 2 or 3, and nothing is cancelled.
+     - high
+     - ALIGN counts samples, 0 to 12; four beats of history; latency
+       13 + ceil((ALIGN - k)/4), at most 16.
+     - bench runs ``test=align`` and ``test=workload`` (latency at ALIGN = 12)
+   * - R3
+     - Two updates to one entry three slots apart: the younger reads on the
+       older one's write edge, which the SRAM does not resolve, and the older
+       value has left every forwarding register, so one update is lost. The
+       same holds for a lane read on its write edge.
+     - high
+     - The same-edge write is captured beside the raw read data (M2 in the
+       master, E5 in a lane) and forwarded, newest first, with the M3 and
+       broadcast registers.
+     - protocol model (``make model``), bench run ``test=forward``
+   * - R4
+     - A core reset between a master write and the lanes' writes clears the
+       broadcast, so lane copies differ from the master; an asynchronous
+       reset near an edge breaks the SRAM's WEN setup.
+     - high
+     - Write side without reset, draining through every copy; tables kept
+       across reset; minimum reset length covers the drain; the reset itself
+       is synchronized (S1).
+     - protocol model (reset at any beat), bench run ``test=reset_core``
+   * - R5
+     - BIST started in traffic with adaptation on breaks the macro's rule of
+       no access next to a BIST enable change, and loses broadcast writes.
+     - high
+     - BIST clears ADAPT, waits for the drain, holds MEN low a beat either
+       side of each change, drops valid inputs and holds table requests.
+     - bench run ``test=bist``; gate-level run of the same (planned)
+   * - R6
+     - A reset on one side of the register port mid-transfer lets the core
+       take fields being cleared, or clears read data already acknowledged.
+     - medium
+     - Fields and read data in registers with no reset that load once a
+       transfer; each side resets only its own handshake level, which the
+       other side sees through its synchronizer (S2).
+     - bench run ``test=reset_reg``
+   * - R7
+     - Lane port groups faced the back of the master SRAMs; about a third
+       of a lane's 310 pins could not be reached.
+     - high
+     - Hub at the band's centre facing all four port groups; master SRAMs
+       as two pairs either side; port columns at the band's ends.
+     - pin access and global-route overflow at the first top placement
+       (runs/)
+   * - R8
+     - The master strip held the context delay line and four tables'
+       registers, 60% full with flops alone.
+     - high
+     - Each pair's strip holds only its two tables' read-modify-write and
+       broadcast registers; context and delta sit in the hub.
+     - local density of strips and hub at the first top placement (runs/)
+   * - R9
+     - SRAM write energy taken as 30 pJ instead of the Liberty's 33.45 pJ,
+       leaving the IR budget without margin.
+     - minor
+     - Energies from Liberty; IR shares 0.9% top and 0.6% lane at peak,
+       1.9% at 1.25 times.
+     - IR and current-density script at 1.25 times peak (planned)
+   * - S1
+     - An asynchronous ``rst_n`` assertion just before an edge clears M2
+       while M3, which has no reset, samples the half-cleared sum; its
+       enable can be metastable and reach master and broadcast differently.
+     - high
+     - ``rst_n`` is sampled by two flops with no clear, and their output
+       resets the core, so a reset asserts and releases on an edge and the
+       paths into M3 are timed like any other.
+     - setup and hold of the reset paths in every mode (sign-off timing)
+   * - S2
+     - Clearing the other domain's synchronizer from a foreign reset makes
+       an unsynchronized crossing into the handshake state.
+     - high
+     - No reset reaches across domains. Each reset drops its own
+       handshake level; the core ignores the acknowledge of a request that
+       fell while it was busy.
+     - crossings check at sign-off; bench run ``test=reset_reg``
+   * - S3
+     - A table data write held across a core reset lands at entry 0
+       because the core reset cleared the table address.
+     - high
+     - ``TADDR`` has no reset and is kept across both resets.
+     - bench run ``test=reset_core``
+   * - S4
+     - Gaps in ``ds_valid`` or ``us_valid`` had no defined effect on
+       alignment, residual validity or adaptation.
+     - medium
+     - A beat is one clock; history shifts every clock with zero samples
+       for invalid beats; ``res_valid`` follows ``us_valid`` alone; an
+       update needs the upstream sample and both tap samples valid.
+     - bench run ``test=tables`` (valid gaps)

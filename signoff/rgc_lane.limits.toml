@@ -1,0 +1,26 @@
+# Regrowth canceller, lane partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000                      # estimate 17,000
+
+[limits]
+ir_drop_pct = 0.6                  # lane's share of 2% at 1.25 x peak, with the top's 0.9
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 7.3
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "bist"]
+period_ns = 7.324
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
