@@ -316,7 +316,7 @@ Lane partition ports
 Every lane port is registered at the lane edge, and every input is driven
 from a flop in the top, so a boundary path is one flop-to-flop wire. The
 lane's ``smp_`` inputs of beat d are registered at E3, its ``us_`` inputs at
-E11, and its ``res_`` outputs change after E12. A lane writes port B two
-edges after its ``tw_`` input registers load, and a lane read of an entry on
+E11, and its ``res_`` outputs change after E12. A lane writes port B on
+the edge after its ``tw_`` input registers load, and a lane read of an entry on
 the edge of its write returns the written value. While ``mbist_start`` is 1
 the lane ignores ``smp_valid`` and ``us_valid`` and keeps ``res_valid`` low.

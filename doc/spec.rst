@@ -295,7 +295,9 @@ one in the top tests the master copy. They drive the macros' own BIST ports
 (``*_BIST_*``, ``*_BIST_EN``), so the functional SRAM paths carry no test
 multiplexer. The sequence on port A of every SRAM of a group in parallel is
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), followed
-by up(r0) on port B. Any mismatch sets the group's fail flag.
+by up(r0) on port B. The whole sequence runs twice, with the data
+backgrounds 0x00000000 and 0xFFFFFFFF, which takes 5,638 beats. Any mismatch
+sets the group's fail flag.
 
 ``CMD.BIST`` starts a run. The top clears ``CTRL.ADAPT``, waits until any
 clear has ended and the master pipeline and broadcast have drained (eight
@@ -312,6 +314,10 @@ the ports drop ``ds_valid`` and ``us_valid``, so ``res_valid`` is low, and
 table requests are held. The tables are undefined after a run. Each macro's
 functional and BIST clock pins share one ungated clock net. ``A_DLY`` and
 ``B_DLY`` are tied to 1 and the write masks to all ones.
+
+A core reset during a run aborts it. ``BIST_EN`` then falls on the same edge
+as the controller's accesses stop, which the macro's rule does not allow, so
+the tables are undefined after an aborted run as after any other.
 
 Resets
 ------
