@@ -1,0 +1,33 @@
+# rgc_lane constraints shared by every mode
+source /opt/signoff/sdc.tcl
+
+if {![info exists lane_period]} {
+    set lane_period 7.324
+}
+
+# Core clock
+create_clock -name clk -period $lane_period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port environment
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Port budgets
+# Every lane port meets a register of the top across one wire, so the period is split evenly:
+# each side gets half for its register, its buffers and its share of the wire. Both sides hold
+# their own minimum delay at zero against the mean clock arrival.
+set port_share 0.5
+set data_inputs [all_inputs -no_clocks]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [expr {$port_share * $lane_period}] $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_output_delay {*}$outside -max [expr {$port_share * $lane_period}] [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -1,0 +1,78 @@
+# rgc_top constraints shared by every mode
+source /opt/signoff/sdc.tcl
+
+if {![info exists core_period]} {
+    set core_period 7.324
+}
+if {![info exists register_period]} {
+    set register_period 20.0
+}
+
+# Core clock
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Register port clock
+create_clock -name reg_clk -period $register_period [get_ports reg_clk]
+set_clock_uncertainty -setup 0.22 [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port environment
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Sample ports
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max 3.3 [get_ports {ds_valid ds_data[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {ds_valid ds_data[*]}]
+set_input_delay {*}$core_outside -max 2.9 [get_ports {us_valid us_data[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {us_valid us_data[*]}]
+set_output_delay {*}$core_outside -max 3.7 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {res_valid res_data[*]}]
+
+# Register port
+set register_outside [at_mean_arrival reg_clk]
+set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register_outside -max 9.0 $register_inputs
+set_input_delay {*}$register_outside -min 0.0 $register_inputs
+set_output_delay {*}$register_outside -max 9.0 $register_outputs
+set_output_delay {*}$register_outside -min 0.0 $register_outputs
+
+# Test ports
+# Chains 0 to 10 shift on clk and chain 11 on reg_clk, so each scan port takes its own chain's clock.
+set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_test_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_test_inputs
+set_output_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_test_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_test_outputs
+set_input_delay {*}$register_outside -max [expr {0.25 * $register_period}] [get_ports {scan_in[11]}]
+set_input_delay {*}$register_outside -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$register_outside -max [expr {0.25 * $register_period}] [get_ports {scan_out[11]}]
+set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[11]}]
+
+# Register port crossings
+# The request level and the acknowledge each cross through a two-flop synchronizer, and the held
+# request fields and read data are only sampled once that synchronizer has seen their level, so
+# every path between the clocks is bounded to one core period and has no hold check.
+set_max_delay 7.3 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Asynchronous resets
+# Both resets assert asynchronously and are released through their own reset synchronizers, so
+# their paths are bounded to one core period and have no hold check. A zero input delay on each
+# reset's own clock gives those paths a start, without which they are not timed at all.
+set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$register_outside 0.0 [get_ports reg_rst_n]
+set_max_delay 7.3 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,0 +1,277 @@
+# Top power grid: TopMetal2 straps over the lanes' TopMetal1 straps, buses and taps in the north and
+# south margins, the band's own rails and straps, and a macro grid for the master SRAMs
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Supply nets
+# The SRAMs' periphery and array supplies both take VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Lane straps
+# Every TopMetal1 supply strap of every lane, as {net x1 x2} in die coordinates. Lanes above and
+# below the band share their x positions, so each strap runs the whole height of the die.
+set lane_straps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rgc_lane"} continue
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer rect
+            if {[$layer getName] ne "TopMetal1"} continue
+            set strap [list $net [um [$rect xMin]] [um [$rect xMax]]]
+            if {$strap ni $lane_straps} {
+                lappend lane_straps $strap
+            }
+        }
+    }
+}
+if {![llength $lane_straps]} {
+    utl::error FLW 911 "no TopMetal1 supply straps found on the lanes"
+}
+
+# Gap straps
+# The west and east margins and the channel between lanes get a VDD and VSS pair of their own, so
+# that the ends of the band and the middle of the hub lie close to a strap of each net.
+set covered {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rgc_lane"} {
+        lappend covered [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]]
+    }
+}
+set covered [lsort -unique -real -index 0 $covered]
+set gap_start [um [$die xMin]]
+foreach span [concat $covered [list [list [um [$die xMax]] [um [$die xMax]]]]] {
+    lassign $span x1 x2
+    if {$x1 - $gap_start >= 30.0} {
+        set centre [expr {($gap_start + $x1) / 2}]
+        lappend lane_straps [list VDD [expr {$centre - 10.0}] [expr {$centre - 6.0}]]
+        lappend lane_straps [list VSS [expr {$centre + 6.0}] [expr {$centre + 10.0}]]
+    }
+    set gap_start [expr {max($gap_start, $x2)}]
+}
+set lane_straps [lsort -real -index 1 $lane_straps]
+puts "Power grid: [llength $lane_straps] straps, [join [lmap s $lane_straps {format {%s %.2f} {*}[lrange $s 0 1]}] {, }]"
+
+# The grid generator lays straps along a layer's preferred direction, and TopMetal2 prefers
+# horizontal, so the layer is turned upright while the grid is defined and built. The flow builds
+# it right after this script, and taps.tcl turns the layer back.
+set top_layer [$tech findLayer TopMetal2]
+$top_layer setDirection VERTICAL
+
+# Core grid
+# TopMetal2 straps lie over the lane straps, 3 um wider on each side, and TopMetal1 straps continue
+# them through the band, where the rails join them by via stacks. Those straps are 4 um wide,
+# because the generator finds no via stack from the rails to a TopMetal1 strap of 8 um or more.
+set strap_overhang 3.0
+set band_strap_width 4.0
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+foreach strap $lane_straps {
+    lassign $strap net x1 x2
+    set center [expr {($x1 + $x2) / 2 - [um [$core xMin]]}]
+    add_pdn_stripe -grid top -layer TopMetal1 -width $band_strap_width -offset $center \
+        -pitch [um [$core dx]] -number_of_straps 1 -nets $net
+    add_pdn_stripe -grid top -layer TopMetal2 -width [expr {$x2 - $x1 + 2 * $strap_overhang}] -offset $center \
+        -pitch [um [$core dx]] -number_of_straps 1 -nets $net
+}
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# Lanes
+# Each lane strap is joined to the TopMetal2 strap above it along its whole length.
+define_pdn_grid -name lanes -macro -cells rgc_lane -grid_over_pg_pins
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+# Master SRAMs
+# Metal5 straps cross the macros' upright Metal4 supply pins: VSS and VDD over the lower 47 um,
+# where VDD! lies, and one more VDD just above 53.41 um for VDDARRAY!. They stay next to the pin
+# edge, so the far side of each macro keeps its Metal5 for the signals between the port columns
+# and the hub. Flipped macros take the same straps measured from their top edge.
+set sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_height [um [[[ord::get_db] findMaster $sram] getHeight]]
+set sram_straps {{VSS 10.0} {VDD 30.0} {VDD 56.0}}
+set sram_strap_width 4.0
+foreach {name orients flipped} {sram_pins_down {R0 MY} 0 sram_pins_up {MX R180} 1} {
+    define_pdn_grid -name $name -macro -cells $sram -orient $orients -grid_over_boundary
+    foreach strap $sram_straps {
+        lassign $strap net offset
+        if {$flipped} {
+            set offset [expr {$sram_height - $offset - $sram_strap_width}]
+        }
+        add_pdn_stripe -grid $name -layer Metal5 -width $sram_strap_width -offset $offset \
+            -pitch $sram_height -number_of_straps 1 -nets $net
+    }
+    add_pdn_connect -grid $name -layers {Metal4 Metal5}
+    add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
+}
+
+# Buses and taps
+# Each margin holds two buses, TopMetal1 and TopMetal2 stacked: the outer one along the die edge and
+# the inner one next to the lanes. A strap of the outer net crosses the inner bus through a gap in its
+# TopMetal2, and a tap of the inner net crosses the outer bus the same way, while the TopMetal1 below
+# runs on. The net order of each margin is chosen so that the fewest crossing straps meet a crossing
+# tap. Such a strap stops at the core edge and is fed from the other margin and through the lanes.
+set bus_width 16.0
+set bus_space 5.0
+set edge_space 1.0
+set tap_width 12.0
+set tap_pair 40.0
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set north_taps [lmap share {0.1666667 0.5 0.8333333} { expr {$share * $die_width} }]
+set south_taps [lmap share {0.25 0.75} { expr {$share * $die_width} }]
+
+proc tap_spans {centers net} {
+    upvar tap_pair tap_pair tap_width tap_width
+    set shift [expr {$net eq "VDD" ? -$tap_pair / 2 : $tap_pair / 2}]
+    return [lmap center $centers { list [expr {$center + $shift - $tap_width / 2}] [expr {$center + $shift + $tap_width / 2}] }]
+}
+
+proc strap_spans {straps net} {
+    upvar strap_overhang overhang
+    set spans {}
+    foreach strap $straps {
+        lassign $strap strap_net x1 x2
+        if {$strap_net eq $net} {
+            lappend spans [list [expr {$x1 - $overhang}] [expr {$x2 + $overhang}]]
+        }
+    }
+    return $spans
+}
+
+# The spans of first that come within space of a span of second.
+proc clashing {first second space} {
+    set found {}
+    foreach a $first {
+        foreach b $second {
+            if {[lindex $a 0] < [lindex $b 1] + $space && [lindex $b 0] < [lindex $a 1] + $space} {
+                lappend found $a
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Cuts the gaps out of the span x1..x2 and returns what is left.
+proc span_minus {x1 x2 gaps space} {
+    set pieces {}
+    set start $x1
+    foreach gap [lsort -real -index 0 $gaps] {
+        lassign $gap g1 g2
+        set g1 [expr {$g1 - $space}]
+        set g2 [expr {$g2 + $space}]
+        if {$g2 <= $start || $g1 >= $x2} continue
+        if {$g1 > $start} {
+            lappend pieces [list $start $g1]
+        }
+        set start [expr {max($start, $g2)}]
+    }
+    if {$start < $x2} {
+        lappend pieces [list $start $x2]
+    }
+    return $pieces
+}
+
+proc add_rect {net layer x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set db_net [$block findNet $net]
+    set wires [$db_net getSWires]
+    if {[llength $wires]} {
+        set wire [lindex $wires 0]
+    } else {
+        set wire [odb::dbSWire_create $db_net ROUTED]
+    }
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    odb::dbSBox_create $wire $tech_layer [dbu [expr {min($x1, $x2)}]] [dbu [expr {min($y1, $y2)}]] \
+        [dbu [expr {max($x1, $x2)}]] [dbu [expr {max($y1, $y2)}]] STRIPE
+}
+
+foreach {margin centers} [list south $south_taps north $north_taps] {
+    # edge is the die edge of this margin, and inward points towards the core
+    if {$margin eq "south"} {
+        set edge 0.0
+        set inward 1.0
+        set core_edge [um [$core yMin]]
+    } else {
+        set edge $die_height
+        set inward -1.0
+        set core_edge [um [$core yMax]]
+    }
+    set order {}
+    set blocked {}
+    foreach candidate {{VDD VSS} {VSS VDD}} {
+        lassign $candidate inner outer
+        set found [clashing [strap_spans $lane_straps $outer] [tap_spans $centers $inner] $bus_space]
+        if {![llength $order] || [llength $found] < [llength $blocked]} {
+            set order $candidate
+            set blocked $found
+        }
+    }
+    lassign $order inner outer
+    set outer_near [expr {$edge + $inward * $edge_space}]
+    set outer_far [expr {$outer_near + $inward * $bus_width}]
+    set inner_near [expr {$outer_far + $inward * $bus_space}]
+    set inner_far [expr {$inner_near + $inward * $bus_width}]
+    puts "Power grid: $margin margin, $outer bus at [format %.2f $outer_near] to [format %.2f $outer_far] um,\
+        $inner bus at [format %.2f $inner_near] to [format %.2f $inner_far] um"
+
+    # Buses
+    add_rect $outer TopMetal1 0 $outer_near $die_width $outer_far
+    add_rect $inner TopMetal1 0 $inner_near $die_width $inner_far
+    foreach piece [span_minus 0 $die_width [tap_spans $centers $inner] $bus_space] {
+        add_rect $outer TopMetal2 [lindex $piece 0] $outer_near [lindex $piece 1] $outer_far
+    }
+    set crossing [lmap span [strap_spans $lane_straps $outer] { if {$span in $blocked} continue; set span }]
+    foreach piece [span_minus 0 $die_width $crossing $bus_space] {
+        add_rect $inner TopMetal2 [lindex $piece 0] $inner_near [lindex $piece 1] $inner_far
+    }
+
+    # Strap ends
+    # They reach 20 um past the core edge, over the generator's straps, which it trims back to their
+    # last via.
+    set strap_end [expr {$core_edge + $inward * 20.0}]
+    foreach span [strap_spans $lane_straps $inner] {
+        add_rect $inner TopMetal2 [lindex $span 0] $inner_near [lindex $span 1] $strap_end
+    }
+    foreach span [strap_spans $lane_straps $outer] {
+        if {$span in $blocked} {
+            puts "Power grid: $margin margin, $outer strap at [format %.2f [lindex $span 0]] um stops at the core edge beside a $inner tap"
+            continue
+        }
+        add_rect $outer TopMetal2 [lindex $span 0] $outer_near [lindex $span 1] $strap_end
+    }
+
+    # Taps
+    foreach net [list $inner $outer] {
+        set reach [expr {$net eq $inner ? $inner_far : $outer_far}]
+        foreach span [tap_spans $centers $net] {
+            add_rect $net TopMetal2 [lindex $span 0] $edge [lindex $span 1] $reach
+        }
+    }
+}
+
+# The margins' stacked buses are joined by TopVia2 wherever both layers of a net overlap.
+define_pdn_grid -name margins -existing
+add_pdn_connect -grid margins -layers {TopMetal1 TopMetal2}
+

@@ -1,0 +1,103 @@
+# rgc_top: synthesis with the lanes as black boxes, layout stages and the top's CI steps
+
+TOP_BUILD = build/top
+TOP_CONFIG = flow/rgc_top/config.mk
+TOP_SDC = constraints/rgc_top.sdc
+TOP_DESIGN = designs/rgc_top.json
+TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null)
+TOP_NETLIST = $(abspath $(TOP_BUILD)/synth/rgc_top.v)
+TOP_LAYOUT = $(TOP_BUILD)/layout
+TOP_RESULTS = $(TOP_LAYOUT)/results/ihp-sg13g2/rgc_top/base
+TOP_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Lane views
+# The lane's abstract and its timing view at each corner, written by the lane flow.
+LANE_VIEWS ?= $(abspath $(LANE_BUILD)/views)
+LANE_VIEW_FILES = $(LANE_VIEWS)/rgc_lane.lef $(foreach corner,slow fast typ,$(LANE_VIEWS)/rgc_lane_$(corner).lib)
+
+# Synthesis
+# The lane's slow view stands in for its RTL, so each lane is a black box with the lane's timing.
+TOP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+           $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib \
+           $(LANE_VIEWS)/rgc_lane_slow.lib
+TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_VIEWS)/rgc_lane.lef
+TOP_DONT_USE = $(LANE_DONT_USE)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+
+$(TOP_BUILD)/synth/inputs.sha: FORCE
+	@test -n "$(TOP_RTL)" || { echo "no RTL for rgc_top ($(TOP_DESIGN))"; exit 1; }
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) $(LANE_VIEW_FILES) tools/synth.tcl tools/flow.mk,$(TOP_RTL) $(TOP_DONT_USE))
+
+$(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sha
+	$(call synthesize,rgc_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_LIBS),$(TOP_LEFS),$(TOP_DONT_USE))
+
+top-synth: $(TOP_NETLIST)
+
+# Layout inputs
+# Each stage database is removed when the scripts or settings that made it change, so that the
+# flow makes it and all after it again.
+.PHONY: top-layout-inputs
+top-layout-inputs: $(TOP_NETLIST)
+	@mkdir -p $(TOP_RESULTS)
+	$(call copy_on_change,$(TOP_NETLIST),$(TOP_RESULTS)/1_2_yosys.v)
+	$(call copy_on_change,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc)
+	$(call stage_inputs,$(TOP_RESULTS)/1_synth.odb,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(LANE_VIEW_FILES) tools/flow.mk)
+	$(call stage_inputs,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_CONFIG) flow/scripts/tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_swap.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/2_2_floorplan_macro.odb,flow/rgc_top/floorplan.tcl flow/rgc_top/pins.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb,flow/rgc_top/rows.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,flow/rgc_top/pdn.tcl flow/rgc_top/taps.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/3_5_place_dp.odb,flow/scripts/place_checks.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/4_1_cts.odb,flow/rgc_top/clock_trunk.tcl flow/scripts/post_cts.tcl)
+
+TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_LAYOUT),$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS)
+
+top-floorplan: top-layout-inputs
+	$(call TOP_FLOW,floorplan)
+
+top-place: top-layout-inputs
+	$(call TOP_FLOW,place)
+
+top-cts: top-layout-inputs
+	$(call TOP_FLOW,cts)
+
+top-route: top-layout-inputs
+	$(call TOP_FLOW,route)
+
+top-final: top-layout-inputs
+	$(call TOP_FLOW,finish)
+
+# CI steps on the placed top
+TOP_PLACED_DB = $(TOP_RESULTS)/3_place.odb
+TOP_PLACED_DEF = $(TOP_RESULTS)/3_place.def
+TOP_FLOORPLAN_DEF = $(TOP_RESULTS)/2_floorplan.def
+TOP_MODE_SDC = $(foreach mode,func bist shift,$(abspath constraints/rgc_top_$(mode).sdc))
+TOP_ALL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_LEFS)
+TOP_SIGNOFF = signoff/rgc_top.toml
+
+.PHONY: top-layout-checks top-early top-check-floorplan top-check-floorplan-bad
+
+top-layout-checks: top-place
+	$(call layout_checks,$(TOP_PLACED_DB),$(abspath $(TOP_SDC)) $(TOP_MODE_SDC),$(TOP_ALL_LEFS),$(TOP_LIBS))
+
+top-early: top-place
+	signoff run $(TOP_SIGNOFF) --early $(TOP_PLACED_DEF)
+
+check_top_floorplan = START_DEF=$(abspath $(1)) PLACED_DEF=$(abspath $(2)) FLOW_SETTINGS=$(abspath $(TOP_CONFIG)) \
+	CHECK_LEFS="$(TOP_ALL_LEFS)" $(LAYOUT_SHELL) scripts/check_top_floorplan.tcl
+
+top-check-floorplan: top-place
+	$(call check_top_floorplan,$(TOP_FLOORPLAN_DEF),$(TOP_PLACED_DEF))
+
+# A floorplan that breaks the targets: a lane turned the wrong way and a residual pin on the west edge
+top-check-floorplan-bad:
+	@mkdir -p $(TOP_BUILD)
+	@if $(call check_top_floorplan,tests/cases/top_floorplan_bad.def,tests/cases/top_floorplan_bad.def) \
+	  > $(TOP_BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_top_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@grep -E '^FAIL|faults$$' $(TOP_BUILD)/check_floorplan_bad.log
+	@grep -q '^FAIL u_lane1 is R0, MY expected' $(TOP_BUILD)/check_floorplan_bad.log
+	@grep -q '^FAIL res_data\[0\] is on the west edge' $(TOP_BUILD)/check_floorplan_bad.log
+	@grep -q '^check_top_floorplan: [0-9]* faults' $(TOP_BUILD)/check_floorplan_bad.log
+	@echo "check_top_floorplan refused the bad floorplan for its lane and its pin"
