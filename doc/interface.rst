@@ -141,7 +141,11 @@ into registers that load once a transfer and have no reset. The level
 crosses into ``clk`` through a two-flop synchronizer, and the core takes the
 held fields once it sees it. The acknowledge returns through a two-flop
 synchronizer into ``reg_clk``, and the read data is loaded once, on its
-rise, from a ``clk`` register that also has no reset. A register access
+rise, from a ``clk`` register that also has no reset. The ``reg_clk`` side
+drops its request level as soon as it has caught the acknowledge, so a core
+reset can repeat only an access that the host has not yet seen
+acknowledged. It takes a new request only while the synchronized
+acknowledge is low. A register access
 takes about six ``reg_clk`` cycles from request to acknowledge. A table
 access adds the master pipeline's few beats, and waits while a clear or BIST
 runs.
@@ -179,12 +183,12 @@ writes, and is acknowledged.
      - ``MU``
      - RW
      - 16
-     - bits 4:0, the update's shift; a write below 8 stores 8 and one above 23 stores 23
+     - bits 4:0, the update's shift; the written 32-bit value is clamped, so a write below 8 stores 8 and one above 23 stores 23
    * - 0x10
      - ``ALIGN``
      - RW
      - 0
-     - bits 3:0, alignment in samples; a write above 12 stores 12
+     - bits 3:0, alignment in samples; the written 32-bit value is clamped, so a write above 12 stores 12
    * - 0x14
      - ``TADDR``
      - RW
