@@ -257,7 +257,8 @@ The register port reaches the tables through ``TADDR`` and ``TDATA``.
 ``TADDR`` holds the tap (bit 9) and the bin (bits 8:0). A write of ``TDATA``
 writes its value to that entry, and a read of ``TDATA`` returns the entry's
 value. Each is one slot in the master pipeline, and the transfer is
-acknowledged once the slot has issued (write) or the value is at M3 (read).
+acknowledged once the operation has reached M3. From there the write side has
+no reset, so an acknowledged write is never lost to a core reset.
 ``TADDR`` has no reset, so a request held across a core reset repeats at its
 intended entry.
 
