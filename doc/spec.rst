@@ -250,6 +250,30 @@ SRAM write input changes between edges. Slots in M0 to M2 are discarded.
 The tables keep their contents across ``rst_n``. After power-up they are
 undefined until they are cleared or loaded.
 
+Protocol model
+~~~~~~~~~~~~~~
+
+The master pipeline, the broadcast and the lane forwarding are model-checked
+in Murphi (``make model``) at two entries, one table and two lane copies,
+with LMS updates, host writes, reads and clear steps in any slot and a core
+reset on any edge. An operation takes effect, in slot order, when it is
+loaded into the M3 register, and a host read returns the forwarded value
+there. On a reset edge the operation in M2 still loads into M3 and
+completes, while those in M0 and M1 are dropped without effect, which is why
+a host table operation is acknowledged only from M3 onward. The captured
+same-edge write at M2 is compared against the broadcast register, which
+holds exactly the write that landed on the M1 edge. Every lane copy equals
+the master six edges after the last slot entered M0.
+
+A reset of any length keeps the copies coherent, because the write side has
+no reset. The write enables are unknown at power-up and become known on the
+fourth reset edge at the pipeline, so the first reset must last at least
+four edges there, which the minimum length of ``rst_n`` covers. Without the
+M2 capture, two updates to one entry three slots apart lose the older one
+(design review R3), and a reset of the write side leaves the lanes behind
+the master (R4). The model leaves out the other three tables, the real
+arithmetic, the clear sequencer's order, the register port and BIST.
+
 Host table operations and clear
 -------------------------------
 
