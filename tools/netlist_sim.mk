@@ -1,0 +1,35 @@
+# Bench runs on the final netlists in the simulator: kit cell and SRAM models, no delays
+
+NETLIST_SIM_DIR = build/netlist_sim
+NETLIST_SIM_THREADS ?= 4
+NETLIST_SIM_TIMEOUT ?= 3600
+LANE_FINAL_NETLIST = $(LANE_RESULTS)/6_final.v
+TOP_FINAL_NETLIST = $(TOP_RESULTS)/6_final.v
+
+# The top's final netlist with the lane's, or, while the top is not routed, the top's RTL around the
+# lane's final netlist. The package stays in both, since the bench imports it.
+NETLIST_SIM_DESIGN = $(if $(wildcard $(TOP_FINAL_NETLIST)),rtl/rgc_pkg.sv $(TOP_FINAL_NETLIST),$(filter-out rtl/rgc_lane.sv,$(BENCH_RTL)))
+NETLIST_SIM_WHAT = $(if $(wildcard $(TOP_FINAL_NETLIST)),top and lane final netlists,top RTL with the lane final netlist)
+
+.PHONY: netlist-sim-workload
+
+# One run of the bench on the netlists: $(1) run name, $(2) plusargs
+define netlist_sim_run
+	@mkdir -p $(NETLIST_SIM_DIR)
+	@rm -f $(NETLIST_SIM_DIR)/$(1).log $(NETLIST_SIM_DIR)/$(1).status
+	@test -n "$(KIT_MODELS)" -a -n "$(BENCH_SOURCES)" || { echo "the bench's file lists are not defined"; exit 1; }
+	@test -f $(LANE_FINAL_NETLIST) || { echo "no lane final netlist: $(LANE_FINAL_NETLIST)"; exit 1; }
+	@echo "$(1): $(NETLIST_SIM_WHAT)" | tee $(NETLIST_SIM_DIR)/$(1).what
+	@printf '%s\n' -DFUNCTIONAL -nospecify $(NETLIST_SIM_DESIGN) $(LANE_FINAL_NETLIST) $(KIT_MODELS) $(BENCH_SOURCES) \
+	  > $(NETLIST_SIM_DIR)/$(1).f
+	@start=$$(date +%s); \
+	timeout $(NETLIST_SIM_TIMEOUT) $(SIMULATOR_EXE) sim -f $(NETLIST_SIM_DIR)/$(1).f --top rgc_tb --seed 1 \
+	  --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) $(2) +period_ns=$(CLK_PERIOD_NS) \
+	  > $(NETLIST_SIM_DIR)/$(1).log 2>&1; status=$$?; \
+	echo $$status > $(NETLIST_SIM_DIR)/$(1).status; \
+	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s" | tee -a $(NETLIST_SIM_DIR)/$(1).what; \
+	grep -E '^(FIGURE|BENCH)' $(NETLIST_SIM_DIR)/$(1).log | sed 's/^/$(1): /'
+endef
+
+netlist-sim-workload:
+	$(call netlist_sim_run,workload,+test=workload)
