@@ -1,0 +1,246 @@
+Power grid, TopMetal2 spacing and latency checks
+================================================
+
+Sign-off measures each level's static drop at the workload's power, but not
+the drop at 1.25 times that power, the sum of the two levels' drops, the DC
+current density of the supply wires and vias, the TopMetal2 spacing beside
+wide lines, or latency and update rate on the final netlists. Three scripts
+of our own measure these. ``make check-power`` runs them on the current
+builds, and ``make check-power-bad`` runs each on a bad input that it must
+fail. Like sign-off, each check fails where it cannot run: a missing file, a
+row that it cannot read, or a segment that lies on no shape is a failure,
+never a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+   * - ``check-power-grid``
+     - drop and current density of both levels, and the sum of their drops
+   * - ``check-power-grid-lane``
+     - the same for the lane alone, without the sum
+   * - ``check-tm2-spacing``
+     - TopMetal2 spacing on the top's and the lane's GDS
+   * - ``check-latency``
+     - the workload run on the final netlists, then its latency and update rate
+   * - ``check-power-grid-bad``, ``check-tm2-spacing-bad``, ``check-latency-bad``
+     - each check on its bad inputs, which must fail for the expected reason
+
+Power grid at 1.25 times peak
+-----------------------------
+
+Sign-off's power figure comes from the testbench's workload run, which is the
+peak load: full traffic at the highest crest factor, with the LMS engine
+adapting every beat. Its static drop analysis writes, for each rail, the
+voltage at every instance pin (``ir/VDD.voltage.csv``) and the current in
+every connection of the solver's network in amperes
+(``ir/VDD.current.csv``). The analysis is static and linear, so at 1.25 times
+the power every current and every drop is 1.25 times larger.
+
+``scripts/power_grid_check.py`` reads these files from each level's sign-off
+folder, together with the database and the feed points that sign-off's script
+for the rail names (``ir/VDD.tcl``), and the technology LEF. It runs in
+OpenROAD's Python (``openroad -python``), which reads the database.
+
+Drop
+~~~~
+
+The worst drop of each rail is taken over every pin in the voltage file, in
+percent of 1.2 V (for VSS, the rise above 0 V). The lane may drop 0.6% and the
+top 0.9% at peak. The two levels' drops add, so the worst drop of each level
+is scaled by 1.25 and the sum must stay within 2%.
+
+Current density
+~~~~~~~~~~~~~~~
+
+A wire segment may carry 60% of the LEF's ``DCCURRENTDENSITY AVERAGE`` per um
+of width, and a via 60% of the LEF's figure per cut, a derating for 125 C
+junction over 20 years. The script reads the LEF, derates it, and stops where
+the result differs from this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - LEF limit
+     - derated limit
+   * - Metal1
+     - 1 mA/um
+     - 0.6 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.2 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 9 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 9.6 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.24 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.84 mA a cut
+   * - TopVia2
+     - 10 mA a cut
+     - 6 mA a cut
+
+The current file gives only the two end nodes of each connection, so the
+script finds the metal behind it in the database:
+
+* A segment on one layer lies on a shape of the rail: a wire of the grid, a
+  block pin (which sign-off turns into a wire), a feed point, or the pin of a
+  macro or cell. Its width is the narrow side of the widest shape that holds
+  both ends. A segment that runs from one shape into another, such as from a
+  rail into a cell's pin, takes the narrower of the two.
+* A connection between two layers has one end inside a via of the cut layer
+  between them and the other end within 5 um of that via. The solver ties a
+  via to the nearest node of each layer, and on a rail that node can lie a
+  few um beyond the via.
+* The solver splits a large via array into several connections. Their
+  currents are added and spread evenly over the array's cuts.
+
+The script prints, for each rail, the worst share of the derated limit on
+every layer with its place, and segments in cells' own pins on a line of
+their own. Any share over 100% fails.
+
+Bad inputs
+~~~~~~~~~~
+
+``tests/cases/power_grid_bad`` is a small grid (a DEF of one Metal5 strap, one
+TopMetal1 strap and one TopVia1 array a rail) with current files in which one
+Metal5 segment carries 2 mA in 2 um. At 1.25 times that is 104.2% of the
+limit, and the check fails on that segment alone.
+``tests/cases/power_grid_drop_bad`` has currents within their limits and a
+VDD drop of 0.95% at peak. Given as both levels, it fails the lane's share,
+the top's share and the sum (2.375%).
+
+TopMetal2 spacing
+-----------------
+
+The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one of them
+is wider than 5 um and they run side by side for over 50 um. The top's power
+straps, buses and rings are the wide lines here. ``scripts/tm2_spacing.py``
+reads a level's GDS in KLayout, merges the TopMetal2 drawing and pin layers
+(134/0 and 134/2) flat, and keeps the parts wider than 5 um as those that
+survive shrinking by 2.5 um and growing back. It then checks the space
+between wide parts, and from wide parts to the rest of TopMetal2, with the
+projection metric and a parallel run of more than 50 um. Each violation is
+printed with its box. On the top an empty TopMetal2 layer fails, since it
+points to a wrong layer map. The lane has no TopMetal2.
+
+``tests/cases/tm2_spacing_cases.py`` writes two layouts. The bad one has two
+10 um lines 3 um apart for 60 um, a 10 um line 3 um from a 2 um line, and the
+two arms of one wide U 3 um apart. The check must report exactly these three.
+The good one holds lines 5 um apart, a 40 um run, two 4 um lines, a line of
+exactly 5 um, a narrow branch off a wide strap and a lone wide strap; the
+check must pass it.
+
+Latency and update rate
+-----------------------
+
+``tools/netlist_sim.mk`` runs the testbench's ``+test=workload`` in the
+simulator on the top's final netlist with the lane's final netlist, using
+the kit's cell models without delays and the kit's SRAM model. While the top
+has no final netlist, the top's RTL stands around the lane's final netlist,
+and the run says so. ``scripts/latency_check.py`` then reads the run's
+``FIGURE latency_cycles`` and ``FIGURE updates_per_clock`` lines. The latency
+from a downstream sample to its residual must be at most 16 cycles (at
+ALIGN = 12), and the master table must accept at least 1.0 update a clock.
+The run itself must end with ``BENCH PASS`` and exit 0, or its figures are
+not taken.
+
+``tests/cases/latency_17.log`` is a passing log with a latency of 17, which
+the check must fail. A copy of the lane's netlist with one residual output
+left unconnected also failed the run (its residual read ``Z``), which shows
+that the gates are simulated.
+
+Results
+-------
+
+The lane's figures are from its sign-off run of 2026-12-25 01:28 (52.6 mW),
+and the top's from its run of 01:32 (300 mW), each on the database that its
+run exported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+     - verdict
+   * - lane drop, VDD
+     - 0.052% at peak, 0.065% at 1.25 times
+     - 0.6% at peak
+     - pass
+   * - lane drop, VSS
+     - 0.090% at peak, 0.112% at 1.25 times
+     - 0.6% at peak
+     - pass
+   * - lane current, VDD
+     - 33.4% in a 0.26 um Metal1 cell pin, 30.8% in a rail, 3.4% in Via1 to Via4
+     - 100%
+     - pass
+   * - lane current, VSS
+     - 35.0% in a Metal1 rail, 4.7% in Via1 to Via4
+     - 100%
+     - pass
+   * - top drop, VDD
+     - 1.146% at peak at ``u_lane3``'s pins, 1.432% at 1.25 times
+     - 0.9% at peak
+     - fail
+   * - top drop, VSS
+     - 0.951% at peak at ``u_lane2``'s pins, 1.189% at 1.25 times
+     - 0.9% at peak
+     - fail
+   * - top current, VDD
+     - 95.5% in a Metal1 rail in the hub, 78.5% in the TopMetal2 of the middle north tap
+     - 100%
+     - pass
+   * - top current, VSS
+     - 129.2% in a 0.255 um Metal1 cell pin in the hub, 76.9% in a rail
+     - 100%
+     - fail
+   * - both levels' drops at 1.25 times
+     - VDD 1.497%, VSS 1.301%
+     - 2%
+     - pass
+   * - TopMetal2 spacing, top
+     - 466 polygons, 41 parts wider than 5 um, no violation (GDS of 01:32)
+     - 5 um over a run of 50 um
+     - pass
+   * - TopMetal2 spacing, lane
+     - no TopMetal2 (GDS of 01:37)
+     - 
+     - pass
+   * - latency, update rate
+     - 16 cycles, 1.000 a clock (top netlist of 01:32, lane netlist of 01:37)
+     - at most 16, at least 1.0
+     - pass
+
+The lane's VSS drop agrees with sign-off's own figure for the same run
+(1.077 mV, 0.090%). The lane's grid is fed over the whole length of its
+TopMetal1 pins, so its TopMetal1 straps carry almost nothing there. They carry
+the lane's current in the top's analysis, where the lane's pins stand as macro
+pins.
+
+Near the wide parts of the top's TopMetal2, eighteen places come closer than
+5 um, none of them along more than 18 um. Before the top was routed, the
+workload also ran on the top's RTL with the lane's final netlist, with the
+same figures.
+
+Known weak points
+-----------------
+
+The solver's Metal1 currents jump along a rail by far more than one cell
+draws. In the lane's sign-off run of 2026-12-25 01:13, a VSS rail segment of
+32 uA at y = 79.38 um ends in a node that has no other connection and passes
+on 0.13 uA, so 32 uA leave the grid at that one node. This suggests that the
+solver attaches the current of several cells at one node. Where that node lies
+in a cell's own pin, a 0.26 um pin segment shows the rail's current. Such
+segments are judged like any other, which is pessimistic, and they give the
+top's only current failure. Via currents are taken as spread evenly over an
+array's cuts, although the cuts at the array's edge that faces the current
+carry more.

@@ -1,0 +1,200 @@
+# Project checks on the final layouts: flat timing, flat clock insertion and skew, trunk widths, scan shift
+
+include tools/scan_shift.mk
+
+CHECKS_BUILD = build/checks
+CHECK_JOBS ?= 3
+CHECK_STA ?= sta
+CHECK_OPENROAD ?= openroad
+CHECK_YOSYS ?= yosys
+
+# Final netlists, layouts and parasitics
+# The top's parasitics at each corner are its final extraction with the capacitance scaled by the
+# lane views' factors.
+CHECK_LANE_NETLIST = $(LANE_VIEWS_DIR)/rgc_lane.v
+CHECK_LANE_LEF = $(LANE_VIEWS_DIR)/rgc_lane.lef
+CHECK_LANE_SPEF_slow = $(LANE_VIEWS_DIR)/rgc_lane_slow.spef
+CHECK_LANE_SPEF_fast = $(LANE_VIEWS_DIR)/rgc_lane_fast.spef
+CHECK_TOP_NETLIST = $(TOP_RESULTS)/6_final.v
+CHECK_TOP_DEF = $(TOP_RESULTS)/6_final.def
+CHECK_TOP_EXTRACTED = $(TOP_RESULTS)/6_final.spef
+CHECK_LIBS_slow = $(LANE_CORNER_LIBS_slow)
+CHECK_LIBS_fast = $(LANE_CORNER_LIBS_fast)
+CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(SRAM_DIR)/lef/$(LANE_SRAM).lef $(CHECK_LANE_LEF)
+
+# Limits of the specification's clock plan
+CLOCK_INSERTION_LIMIT = 5.1
+CLOCK_SKEW_LIMIT = 0.7
+
+.PHONY: checks checks-bad check-flat-timing check-flat-timing-bad check-clock check-clock-bad \
+        check-trunk check-trunk-bad check-scan-shift check-scan-shift-bad
+
+checks: check-flat-timing check-clock check-trunk check-scan-shift
+checks-bad: check-flat-timing-bad check-clock-bad check-trunk-bad check-scan-shift-bad
+
+# Inputs present, each listed with its time
+define check_inputs
+	@for file in $(1); do \
+	  test -s $$file || { echo "FAIL $$file is missing"; exit 1; }; \
+	  echo "input $$(date -r $$file '+%Y-%m-%d %H:%M:%S') $$file"; \
+	done
+endef
+
+# A run that must fail: $(1) command, $(2) log, $(3) line that the failure must print
+define must_fail
+	@if $(1) > $(2) 2>&1; then echo "FAIL the check passed a bad input ($(2))"; exit 1; fi
+	@grep -E '^FAIL|FAIL$$|ERROR|SCAN SHIFT FAIL' $(2) | head -8
+	@grep -q -E '$(3)' $(2) || { echo "FAIL the check failed without '$(3)' ($(2))"; exit 1; }
+endef
+
+# The top's parasitics: $(1) corner, $(2) file. They are made afresh for every run, so that they
+# never lag the netlist.
+define top_parasitics
+	@mkdir -p $(dir $(2))
+	@sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(LANE_CAP_SCALE_$(1)) PF/' $(CHECK_TOP_EXTRACTED) > $(2)
+	@grep -q -x '\*C_UNIT $(LANE_CAP_SCALE_$(1)) PF' $(2) || { echo "FAIL no *C_UNIT 1 PF line in $(CHECK_TOP_EXTRACTED)"; exit 1; }
+endef
+
+# Flat timing
+# One session for each mode and corner, CHECK_JOBS at a time, each on one thread.
+FLAT_DIR = $(CHECKS_BUILD)/flat_timing
+FLAT_SESSIONS = func:slow func:fast bist:slow bist:fast shift:slow shift:fast
+
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(4) FLAT_TOP_SPEF=$(5) \
+	FLAT_LIBS="$(CHECK_LIBS_$(2))" FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	FLAT_LANE_SPEF=$(CHECK_LANE_SPEF_$(2)) \
+	$(CHECK_STA) -no_init -exit -threads 1 scripts/flat_timing.tcl
+
+check-flat-timing:
+	$(call check_inputs,$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_LANE_SPEF_slow) $(CHECK_LANE_SPEF_fast) $(CHECK_TOP_EXTRACTED))
+	$(call top_parasitics,slow,$(FLAT_DIR)/rgc_top_slow.spef)
+	$(call top_parasitics,fast,$(FLAT_DIR)/rgc_top_fast.spef)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(subst :,_,$(session))/result.txt)
+	@printf '%s\n' $(FLAT_SESSIONS) | xargs -P $(CHECK_JOBS) -I{} sh -c ' \
+	  mode=$${1%%:*}; corner=$${1##*:}; out=$(FLAT_DIR)/$${mode}_$${corner}; mkdir -p $$out; \
+	  case $$corner in \
+	    slow) $(call flat_session,$$mode,slow,$$out,constraints/rgc_top_$$mode.sdc,$(FLAT_DIR)/rgc_top_slow.spef) > $$out/session.log 2>&1;; \
+	    fast) $(call flat_session,$$mode,fast,$$out,constraints/rgc_top_$$mode.sdc,$(FLAT_DIR)/rgc_top_fast.spef) > $$out/session.log 2>&1;; \
+	  esac; true' _ {}
+	@failed=0; for session in $(FLAT_SESSIONS); do \
+	  out=$(FLAT_DIR)/$$(echo $$session | tr : _); \
+	  if test -s $$out/result.txt; then cat $$out/result.txt; \
+	  else echo "FAIL flat timing $$session gave no result:"; grep -E 'Error|error' $$out/session.log | head -3; failed=1; fi; \
+	  grep -q FAIL $$out/result.txt 2>/dev/null && failed=1; \
+	done; \
+	if test $$failed -ne 0; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS"
+
+# The functional mode with its period cut to 5 ns must fail setup
+check-flat-timing-bad:
+	$(call check_inputs,$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_LANE_SPEF_slow) $(CHECK_TOP_EXTRACTED))
+	$(call top_parasitics,slow,$(FLAT_DIR)/bad/rgc_top_slow.spef)
+	$(call must_fail,$(call flat_session,func,slow,$(FLAT_DIR)/bad,tests/cases/flat_timing_cut_period.sdc,$(FLAT_DIR)/bad/rgc_top_slow.spef),$(FLAT_DIR)/bad/session.log,flat timing func +slow setup .* FAIL)
+	@echo "flat timing failed on the cut period, as it must"
+
+# Clock insertion and skew
+CLOCK_DIR = $(CHECKS_BUILD)/clock
+
+clock_session = CLOCK_OUT=$(1) CLOCK_TOP_SPEF=$(2) CLOCK_SDC=constraints/rgc_top_func.sdc \
+	CLOCK_LIBS="$(CHECK_LIBS_slow)" CLOCK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CLOCK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	CLOCK_LANE_SPEF=$(CHECK_LANE_SPEF_slow) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	$(CHECK_STA) -no_init -exit -threads 1 scripts/clock_check.tcl
+
+check-clock:
+	$(call check_inputs,$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_LANE_SPEF_slow) $(CHECK_TOP_EXTRACTED))
+	$(call top_parasitics,slow,$(CLOCK_DIR)/rgc_top_slow.spef)
+	@$(call clock_session,$(CLOCK_DIR),$(CLOCK_DIR)/rgc_top_slow.spef) > $(CLOCK_DIR)/session.log 2>&1; status=$$?; \
+	sed -n '/^clk registers/,$$p' $(CLOCK_DIR)/session.log | grep -v '^ *[0-9.]* ns '; \
+	grep -E '^Error' $(CLOCK_DIR)/session.log; \
+	test $$status -eq 0 && tail -1 $(CLOCK_DIR)/session.log | grep -q '^clock check: PASS'
+
+# The top's parasitics with ten times their capacitance slow its tree past both limits
+check-clock-bad:
+	$(call check_inputs,$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_LANE_SPEF_slow) $(CHECK_TOP_EXTRACTED))
+	@mkdir -p $(CLOCK_DIR)/bad
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 11.2 PF/' $(CHECK_TOP_EXTRACTED) > $(CLOCK_DIR)/bad/rgc_top_slow.spef
+	@grep -q -x '\*C_UNIT 11.2 PF' $(CLOCK_DIR)/bad/rgc_top_slow.spef
+	$(call must_fail,$(call clock_session,$(CLOCK_DIR)/bad,$(CLOCK_DIR)/bad/rgc_top_slow.spef),$(CLOCK_DIR)/bad/session.log,^FAIL clk (insertion|skew))
+	@echo "the clock check failed on the slowed tree, as it must"
+
+# Trunk widths
+TRUNK_DIR = $(CHECKS_BUILD)/trunk
+trunk_session = TRUNK_DEF=$(1) TRUNK_LEFS="$(CHECK_LEFS)" $(CHECK_OPENROAD) -no_init -exit -threads 1 scripts/trunk_check.tcl
+
+check-trunk:
+	$(call check_inputs,$(CHECK_TOP_DEF) $(CHECK_LANE_LEF))
+	@mkdir -p $(TRUNK_DIR)
+	@$(call trunk_session,$(CHECK_TOP_DEF)) > $(TRUNK_DIR)/session.log 2>&1; status=$$?; \
+	grep -v -E '^\[(INFO|WARNING)|^OpenROAD|^Features|^This program|^Components|^$$' $(TRUNK_DIR)/session.log; \
+	test $$status -eq 0 && tail -1 $(TRUNK_DIR)/session.log | grep -q '^trunk check: PASS'
+
+# The final layout with the rule taken off the net into u_lane0's clk pin, whose wires then fall to
+# the default width
+check-trunk-bad:
+	$(call check_inputs,$(CHECK_TOP_DEF))
+	@mkdir -p $(TRUNK_DIR)/bad
+	sed '/^ *- [^ ]* .*( u_lane0 clk )/s/ + NONDEFAULTRULE [^ ]*//' $(CHECK_TOP_DEF) > $(TRUNK_DIR)/bad/rgc_top.def
+	@net=$$(sed -n 's/^ *- \([^ ]*\) .*( u_lane0 clk ).*/\1/p' $(TRUNK_DIR)/bad/rgc_top.def); \
+	test -n "$$net" && ! grep -q "^ *- $$net .*NONDEFAULTRULE" $(TRUNK_DIR)/bad/rgc_top.def \
+	  || { echo "FAIL no rule taken off the net into u_lane0/clk"; exit 1; }; \
+	echo "$$net" > $(TRUNK_DIR)/bad/net.txt
+	$(call must_fail,$(call trunk_session,$(TRUNK_DIR)/bad/rgc_top.def),$(TRUNK_DIR)/bad/session.log,^FAIL [^ ]* has no non-default rule)
+	@grep -q "^FAIL $$(cat $(TRUNK_DIR)/bad/net.txt) has no non-default rule" $(TRUNK_DIR)/bad/session.log
+	@echo "the trunk check failed on the net without its rule, as it must"
+
+# Scan shift
+# Chains are traced in the netlist first, then shifted in the simulator with cells made from the
+# kit's Liberty, the lane alone and the top with its four lanes.
+SCAN_DIR = $(CHECKS_BUILD)/scan_shift
+SCAN_CELLS = $(SCAN_DIR)/cells.v $(SCAN_DIR)/macros.v
+
+$(SCAN_CELLS) &:
+	@mkdir -p $(SCAN_DIR)
+	$(CHECK_YOSYS) -q -p "read_liberty -ignore_miss_func $(word 1,$(CHECK_LIBS_slow)); \
+	  read_liberty -lib $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib; \
+	  write_verilog -noattr $(SCAN_DIR)/cells.v; write_verilog -noattr -blackboxes $(SCAN_DIR)/macros.v" \
+	  > $(SCAN_DIR)/cells.log 2>&1 || { tail -5 $(SCAN_DIR)/cells.log; exit 1; }
+
+scan_trace = SCAN_OUT=$(1) SCAN_TOP=$(2) SCAN_NETLISTS="$(3)" SCAN_LIBS="$(CHECK_LIBS_slow)" \
+	$(CHECK_STA) -no_init -exit -threads 1 scripts/scan_shift.tcl
+
+# Trace, then shift: $(1) folder, $(2) top, $(3) netlists, $(4) simulator defines.
+# The shift runs whenever the trace wrote its table, so that it shows the chains even where the
+# trace has failed. It passes on exit 0 with SCAN SHIFT PASS as its last line.
+define scan_check
+	@mkdir -p $(1)
+	@rm -f $(1)/chains.svh $(1)/simulation.log
+	@$(call scan_trace,$(1),$(2),$(3)) > $(1)/trace.log 2>&1; traced=$$?; \
+	grep -E '^(chain|scan chains|FAIL|Error)' $(1)/trace.log; \
+	test -s $(1)/chains.svh || { echo "FAIL the trace wrote no chain table"; exit 1; }; \
+	$(call scan_simulation,$(1),$(SCAN_CELLS) $(3),$(4)) > $(1)/simulation.log 2>&1; shifted=$$?; \
+	grep -E '^(chain|SCAN SHIFT)|ERROR|rror:' $(1)/simulation.log | head -40; \
+	test $$traced -eq 0 -a $$shifted -eq 0 && tail -1 $(1)/simulation.log | grep -q '^SCAN SHIFT PASS'
+endef
+
+check-scan-shift: $(SCAN_CELLS)
+	$(call check_inputs,$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST))
+	@echo "rgc_lane"
+	$(call scan_check,$(SCAN_DIR)/lane,rgc_lane,$(CHECK_LANE_NETLIST),)
+	@echo "rgc_top"
+	$(call scan_check,$(SCAN_DIR)/top,rgc_top,$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST),-DSCAN_TOP)
+
+# Two broken copies of the lane's netlist: the first scan flop's scan input tied low, which the
+# trace must refuse, and the first clock gate's test input tied low, which only the shift shows
+tie_pin = awk -v cell=$(1) -v pin=$(2) 'BEGIN { tied = "." pin "(1\047b0)" } \
+	!done && $$1 == cell { inside = 1 } \
+	inside && sub("[.]" pin "[(][^)]*[)]", tied) { inside = 0; done = 1 } \
+	{ print } END { exit !done }' $(3) > $(4)
+
+check-scan-shift-bad: $(SCAN_CELLS)
+	$(call check_inputs,$(CHECK_LANE_NETLIST))
+	@mkdir -p $(SCAN_DIR)/bad_chain $(SCAN_DIR)/bad_gate
+	$(call tie_pin,sg13g2_sdfrbp_1,SCD,$(CHECK_LANE_NETLIST),$(SCAN_DIR)/bad_chain/rgc_lane.v)
+	$(call tie_pin,sg13g2_slgcp_1,SCE,$(CHECK_LANE_NETLIST),$(SCAN_DIR)/bad_gate/rgc_lane.v)
+	$(call must_fail,$(call scan_trace,$(SCAN_DIR)/bad_chain,rgc_lane,$(SCAN_DIR)/bad_chain/rgc_lane.v),$(SCAN_DIR)/bad_chain/trace.log,^FAIL [0-9]+ of [0-9]+ scan flops are on no chain)
+	@echo "the trace refused the broken chain, as it must"
+	@$(call scan_trace,$(SCAN_DIR)/bad_gate,rgc_lane,$(SCAN_DIR)/bad_gate/rgc_lane.v) > $(SCAN_DIR)/bad_gate/trace.log 2>&1 \
+	  || { echo "FAIL the trace refused the copy with the clock gate's test input tied"; exit 1; }
+	$(call must_fail,$(call scan_simulation,$(SCAN_DIR)/bad_gate,$(SCAN_CELLS) $(SCAN_DIR)/bad_gate/rgc_lane.v,),$(SCAN_DIR)/bad_gate/simulation.log,SCAN SHIFT FAIL)
+	@echo "the shift failed behind the clock gate without its test input, as it must"
