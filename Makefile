@@ -34,11 +34,17 @@ FORCE:
 include tools/flow.mk
 include flow/lane.mk
 -include flow/top.mk
+-include tools/sim.mk
+include flow/ci.mk
+-include formal/model.mk
+include flow/power_checks.mk
+include flow/checks.mk
 
 .PHONY: help ci-flow
 help:
 	@echo "lane-synth lane-floorplan lane-place lane-cts lane-route lane-final"
 	@echo "lane-equivalence lane-early lane-check-floorplan lane-check-floorplan-bad"
+	@echo "lane-views lane-handoff lane-picture"
 	@echo "ci-flow"
 
 ci-flow: lane-ci

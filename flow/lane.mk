@@ -48,7 +48,9 @@ lane-layout-inputs: $(LANE_NETLIST)
 	$(call stage_inputs,$(LANE_RESULTS)/3_5_place_dp.odb,flow/scripts/place_checks.tcl)
 	$(call stage_inputs,$(LANE_RESULTS)/4_1_cts.odb,flow/scripts/post_cts.tcl)
 
-LANE_FLOW = $(call layout_flow,$(LANE_CONFIG),$(LANE_LAYOUT),$(1)) LANE_NETLIST=$(LANE_NETLIST)
+# The flow streams the GDS again on every call, with a new time stamp, unless its KLayout check is
+# taken as done. The GDS then changes only with the layout, and stays the file that sign-off judged.
+LANE_FLOW = $(call layout_flow,$(LANE_CONFIG),$(LANE_LAYOUT),$(1)) LANE_NETLIST=$(LANE_NETLIST) -o check-klayout
 
 lane-floorplan: lane-layout-inputs
 	$(call LANE_FLOW,floorplan)
@@ -106,3 +108,63 @@ lane-ci: lane-place
 	$(MAKE) --no-print-directory lane-early
 	$(MAKE) --no-print-directory lane-check-floorplan
 	$(MAKE) --no-print-directory lane-check-floorplan-bad
+
+# Hand-off views of the routed lane
+# Each corner's timing view and parasitics come from a session of their own, and the SDC is read
+# without its driving cell. The extraction rules are the kit's, with capacitance scaled per corner.
+LANE_VIEWS_DIR = $(LANE_BUILD)/views
+LANE_FINAL_DB = $(LANE_RESULTS)/6_final.odb
+LANE_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+LANE_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+LANE_CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
+LANE_CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
+LANE_CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
+LANE_CAP_SCALE_slow = 1.12
+LANE_CAP_SCALE_typ = 1
+LANE_CAP_SCALE_fast = 0.88
+
+.PHONY: lane-views lane-handoff
+
+lane-views: lane-final
+	@mkdir -p $(LANE_VIEWS_DIR)
+	VIEW_DIR=$(LANE_VIEWS_DIR) VIEW_DB=$(LANE_FINAL_DB) VIEW_FILL_CELLS="$(LANE_FILL_CELLS)" \
+	  $(LAYOUT_SHELL) flow/scripts/lane_abstract.tcl > $(LANE_VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(LANE_VIEWS_DIR)/abstract.log; exit 1; }
+	@for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(LANE_CORNER_LIBS_slow)"; scale=$(LANE_CAP_SCALE_slow);; \
+	    typ) libs="$(LANE_CORNER_LIBS_typ)"; scale=$(LANE_CAP_SCALE_typ);; \
+	    fast) libs="$(LANE_CORNER_LIBS_fast)"; scale=$(LANE_CAP_SCALE_fast);; \
+	  esac; \
+	  echo "lane views: $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS_DIR) VIEW_DB=$(LANE_FINAL_DB) VIEW_LIBS="$$libs" \
+	  VIEW_SDC=$(LANE_SDC) VIEW_RULES=$(LANE_RCX_RULES) VIEW_CAP_SCALE=$$scale \
+	  $(LAYOUT_SHELL) flow/scripts/lane_views.tcl > $(LANE_VIEWS_DIR)/views_$$corner.log 2>&1 \
+	  || { tail -20 $(LANE_VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  grep -A8 '^rise -> rise' $(LANE_VIEWS_DIR)/views_$$corner.log; \
+	done
+
+# Everything the chip integrator takes: layout, abstract, timing views, netlist, parasitics and constraints
+LANE_HANDOFF_DIR = $(LANE_BUILD)/handoff
+
+lane-handoff: lane-views
+	@rm -rf $(LANE_HANDOFF_DIR) && mkdir -p $(LANE_HANDOFF_DIR)
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_HANDOFF_DIR)/rgc_lane.gds
+	cp $(LANE_VIEWS_DIR)/rgc_lane.lef $(LANE_VIEWS_DIR)/rgc_lane.v $(LANE_HANDOFF_DIR)/
+	cp $(foreach corner,slow typ fast,$(LANE_VIEWS_DIR)/rgc_lane_$(corner).lib $(LANE_VIEWS_DIR)/rgc_lane_$(corner).spef) $(LANE_HANDOFF_DIR)/
+	cp $(LANE_SDC) $(foreach mode,func bist shift,constraints/rgc_lane_$(mode).sdc) $(LANE_HANDOFF_DIR)/
+	cd $(LANE_HANDOFF_DIR) && sha256sum * > SHA256SUMS
+	@echo "lane hand-off in $(LANE_HANDOFF_DIR)"
+
+# Layout picture for the documents
+# The picture is drawn without a display and reduced to 48 colours to keep it small.
+LANE_PICTURE = doc/images/rgc_lane.png
+
+.PHONY: lane-picture
+lane-picture: lane-final
+	@mkdir -p $(dir $(LANE_PICTURE)) $(LANE_BUILD)/picture
+	PICTURE_LEFS="$(LANE_ALL_LEFS)" PICTURE_DEF=$(abspath $(LANE_RESULTS)/6_final.def) \
+	  PICTURE_PNG=$(abspath $(LANE_BUILD)/picture/rgc_lane_full.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/scripts/lane_picture.tcl > $(LANE_BUILD)/picture/picture.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/picture/picture.log; exit 1; }
+	magick $(LANE_BUILD)/picture/rgc_lane_full.png -colors 48 -define png:compression-level=9 $(LANE_PICTURE)

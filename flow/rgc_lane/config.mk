@@ -83,5 +83,11 @@ export POST_CTS_TCL = $(SCRIPTS)/post_cts.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2
 export HOLD_SLACK_MARGIN = 0.1
 
-# Routing and finish
+# Global and detailed routing
+# Antenna repair runs after global routing and again after detailed routing, each until clean.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill
+# Plain fill cells only: the kit's decap cells break rule M1.b beside some neighbours.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,51 @@
+include = "signoff/rgc_lane.limits.toml"
+design = "designs/rgc_lane.json"
+
+[files]
+synth = "build/lane/synth/rgc_lane.v"
+def = "build/lane/layout/results/ihp-sg13g2/rgc_lane/base/6_final.def"
+gds = "build/lane/layout/results/ihp-sg13g2/rgc_lane/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rgc_lane_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rgc_lane_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rgc_lane_shift.sdc"]
+
+# Port budgets
+# Every lane port meets a register of the top across one wire, so each side takes half the period.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into two chains after global placement; the RTL ties scan_out low"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset synchronizer or other logic that test mode bypasses; the pin keeps the lane's test ports equal to the top's"
+
+# Decks
+# The lane has about 16,000 cells, so the kit's extra rules are left to the release run, as for any
+# block of over 10,000 cells.
+[decks]
+extra_rules = false
