@@ -336,13 +336,15 @@ for each group, lowers ``mbist_start`` and returns to functional mode.
 
 ``STATUS.BIST_BUSY`` is 1 from the command until the return. While it is 1
 the ports drop ``ds_valid`` and ``us_valid``, so ``res_valid`` is low, and
-table requests are held. The tables are undefined after a run. Each macro's
+table requests are held. A run that completes leaves every entry of every
+table at 0xFFFFFFFF, the last write of the ones background, so the tables
+must be cleared or loaded before adaptation resumes. Each macro's
 functional and BIST clock pins share one ungated clock net. ``A_DLY`` and
 ``B_DLY`` are tied to 1 and the write masks to all ones.
 
 A core reset during a run aborts it. ``BIST_EN`` then falls on the same edge
 as the controller's accesses stop, which the macro's rule does not allow, so
-the tables are undefined after an aborted run as after any other.
+the tables are undefined after an aborted run.
 
 Resets
 ------
@@ -351,7 +353,8 @@ Resets
 side. Both are active low and may be asserted asynchronously. Each is
 sampled by two flops of its own clock with no asynchronous clear, and their
 output resets that domain, so inside the block a reset asserts and releases
-on a clock edge. Nothing that feeds the M3 register or an SRAM port can then
+on a clock edge, two or three edges after the pin. Nothing that feeds the M3
+register or an SRAM port can then
 change between edges when a reset arrives. In test mode the two flops are
 bypassed.
 
@@ -379,7 +382,8 @@ reaches the other domain only as the handshake level that it clears, which
 crosses through the ordinary synchronizer. No port accepts a transfer while
 the logic behind it is in reset: during ``rst_n`` the data ports drop their
 valids and register requests wait unacknowledged, and during ``reg_rst_n``
-``reg_ack`` is low and ``reg_req`` is ignored. The outcome of each reset in
+``reg_req`` is ignored and ``reg_ack`` is low from the third ``reg_clk``
+edge on (at once in test mode, where the synchronizer is bypassed). The outcome of each reset in
 each phase of a register transfer is given in the interface document.
 
 Test
