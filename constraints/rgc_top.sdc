@@ -60,19 +60,46 @@ set_output_delay {*}$register_outside -max [expr {0.25 * $register_period}] [get
 set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[11]}]
 
 # Register port crossings
-# The request level and the acknowledge each cross through a two-flop synchronizer, and the held
-# request fields and read data are only sampled once that synchronizer has seen their level, so
-# every path between the clocks is bounded to one core period and has no hold check.
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# The request level crosses into clk through a two-flop synchronizer, and the clk registers that
+# copy the held request fields load only once that synchronizer has seen the level, a cycle or more
+# after the fields settled. The acknowledge returns to reg_clk the same way, and reg_rdata's register
+# loads the held read data only on the synchronized acknowledge. No other path between the clocks
+# is expected, so any other one stays timed on the clocks' own edges.
+set request_level [get_pins {u_reg_file.u_request_sync.meta*/D}]
+set request_fields [get_pins {u_reg_file.access_write*/D u_reg_file.access_addr*/D u_reg_file.access_wdata*/D}]
+set acknowledge_level [get_pins {u_reg_port.u_acknowledge_sync.meta*/D}]
+set response_fields [get_pins {u_reg_port.reg_rdata*/D}]
+
+# request level, within one core period of the synchronizer
+set_max_delay 7.3 -ignore_clock_latency -from [get_clocks reg_clk] -to $request_level
+# request level, no hold check on the asynchronous edge
+set_false_path -hold -from [get_clocks reg_clk] -to $request_level
+# held request fields, settled before the synchronized level takes them
+set_max_delay 7.3 -ignore_clock_latency -from [get_clocks reg_clk] -to $request_fields
+# held request fields, no hold check since they stay put
+set_false_path -hold -from [get_clocks reg_clk] -to $request_fields
+# acknowledge level, within one core period of the synchronizer
+set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_level
+# acknowledge level, no hold check on the asynchronous edge
+set_false_path -hold -from [get_clocks clk] -to $acknowledge_level
+# held read data, settled before the synchronized acknowledge takes it
+set_max_delay 7.3 -ignore_clock_latency -from [get_clocks clk] -to $response_fields
+# held read data, no hold check since it stays put
+set_false_path -hold -from [get_clocks clk] -to $response_fields
 
 # Asynchronous resets
-# Both resets assert asynchronously and are released through their own reset synchronizers, so
-# their paths are bounded to one core period and have no hold check. A zero input delay on each
-# reset's own clock gives those paths a start, without which they are not timed at all.
+# Each reset asserts asynchronously and reaches its domain through the first flop of its own reset
+# synchronizer. A zero input delay on each reset's own clock gives that path a start.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$register_outside 0.0 [get_ports reg_rst_n]
-set_max_delay 7.3 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+set core_reset_first [get_pins {u_core_reset.meta*/D}]
+set port_reset_first [get_pins {u_port_reset.meta*/D}]
+
+# core reset into its synchronizer, within one core period
+set_max_delay 7.3 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_first
+# core reset, no hold check on the asynchronous edge
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_first
+# register port reset into its synchronizer, within one core period
+set_max_delay 7.3 -ignore_clock_latency -from [get_ports reg_rst_n] -to $port_reset_first
+# register port reset, no hold check on the asynchronous edge
+set_false_path -hold -from [get_ports reg_rst_n] -to $port_reset_first

@@ -2,7 +2,7 @@
 
 TOP_BUILD = build/top
 TOP_CONFIG = flow/rgc_top/config.mk
-TOP_SDC = constraints/rgc_top.sdc
+TOP_SDC = constraints/rgc_top_flow.sdc
 TOP_DESIGN = designs/rgc_top.json
 TOP_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN) 2>/dev/null)
 TOP_NETLIST = $(abspath $(TOP_BUILD)/synth/rgc_top.v)
@@ -11,9 +11,10 @@ TOP_RESULTS = $(TOP_LAYOUT)/results/ihp-sg13g2/rgc_top/base
 TOP_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # Lane views
-# The lane's abstract and its timing view at each corner, written by the lane flow.
+# The lane's abstract and its timing view at each corner, written by the lane flow, and its layout.
 LANE_VIEWS ?= $(abspath $(LANE_BUILD)/views)
 LANE_VIEW_FILES = $(LANE_VIEWS)/rgc_lane.lef $(foreach corner,slow fast typ,$(LANE_VIEWS)/rgc_lane_$(corner).lib)
+LANE_GDS ?= $(abspath $(LANE_RESULTS)/6_final.gds)
 
 # Synthesis
 # The lane's slow view stands in for its RTL, so each lane is a black box with the lane's timing.
@@ -27,7 +28,7 @@ TOP_DONT_USE = $(LANE_DONT_USE)
 
 $(TOP_BUILD)/synth/inputs.sha: FORCE
 	@test -n "$(TOP_RTL)" || { echo "no RTL for rgc_top ($(TOP_DESIGN))"; exit 1; }
-	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) $(LANE_VIEW_FILES) tools/synth.tcl tools/flow.mk,$(TOP_RTL) $(TOP_DONT_USE))
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) constraints/rgc_top.sdc $(LANE_VIEW_FILES) tools/synth.tcl tools/flow.mk,$(TOP_RTL) $(TOP_DONT_USE))
 
 $(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sha
 	$(call synthesize,rgc_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_LIBS),$(TOP_LEFS),$(TOP_DONT_USE))
@@ -36,21 +37,25 @@ top-synth: $(TOP_NETLIST)
 
 # Layout inputs
 # Each stage database is removed when the scripts or settings that made it change, so that the
-# flow makes it and all after it again.
+# flow makes it and all after it again. The flow's SDC sources the shared one from its own folder,
+# so that one also stands beside the copy in the results.
 .PHONY: top-layout-inputs
 top-layout-inputs: $(TOP_NETLIST)
 	@mkdir -p $(TOP_RESULTS)
 	$(call copy_on_change,$(TOP_NETLIST),$(TOP_RESULTS)/1_2_yosys.v)
 	$(call copy_on_change,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc)
-	$(call stage_inputs,$(TOP_RESULTS)/1_synth.odb,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(LANE_VIEW_FILES) tools/flow.mk)
+	$(call copy_on_change,constraints/rgc_top.sdc,$(TOP_RESULTS)/rgc_top.sdc)
+	$(call stage_inputs,$(TOP_RESULTS)/1_synth.odb,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc constraints/rgc_top.sdc $(LANE_VIEW_FILES) tools/flow.mk)
 	$(call stage_inputs,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_CONFIG) flow/scripts/tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_swap.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/2_2_floorplan_macro.odb,flow/rgc_top/floorplan.tcl flow/rgc_top/pins.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb,flow/rgc_top/rows.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,flow/rgc_top/pdn.tcl flow/rgc_top/taps.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,flow/scripts/scan_stitch.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/3_5_place_dp.odb,flow/scripts/place_checks.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/4_1_cts.odb,flow/rgc_top/clock_trunk.tcl flow/scripts/post_cts.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/5_1_grt.odb,flow/rgc_top/pre_route.tcl)
 
-TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_LAYOUT),$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS)
+TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_LAYOUT),$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS)
 
 top-floorplan: top-layout-inputs
 	$(call TOP_FLOW,floorplan)
@@ -101,3 +106,15 @@ top-check-floorplan-bad:
 	@grep -q '^FAIL res_data\[0\] is on the west edge' $(TOP_BUILD)/check_floorplan_bad.log
 	@grep -q '^check_top_floorplan: [0-9]* faults' $(TOP_BUILD)/check_floorplan_bad.log
 	@echo "check_top_floorplan refused the bad floorplan for its lane and its pin"
+
+# Picture of the routed top
+TOP_PICTURE = doc/images/rgc_top.png
+
+.PHONY: top-picture
+top-picture: top-final
+	@mkdir -p $(dir $(TOP_PICTURE)) $(TOP_BUILD)/picture
+	PICTURE_LEFS="$(TOP_ALL_LEFS)" PICTURE_DEF=$(abspath $(TOP_RESULTS)/6_final.def) \
+	  PICTURE_PNG=$(abspath $(TOP_BUILD)/picture/rgc_top_full.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/scripts/lane_picture.tcl > $(TOP_BUILD)/picture/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/picture/picture.log; exit 1; }
+	magick $(TOP_BUILD)/picture/rgc_top_full.png -colors 48 -define png:compression-level=9 $(TOP_PICTURE)

@@ -17,3 +17,15 @@ rgc_lane,setup_slack_ns,0.594678
 rgc_lane,synth_cells,12323
 rgc_lane,timed_endpoints,13491
 rgc_lane,wire_length_um,944194
+rgc_top,cell_area_um2,472181
+rgc_top,core_area_um2,1.60052e+06
+rgc_top,die_area_um2,7.04743e+06
+rgc_top,excepted_endpoints,2880
+rgc_top,exceptions,20
+rgc_top,hold_slack_ns,0.027082
+rgc_top,max_delays_ns,7.3
+rgc_top,period_ns,7.324
+rgc_top,setup_slack_ns,0.033259
+rgc_top,synth_cells,16795
+rgc_top,timed_endpoints,33859
+rgc_top,wire_length_um,2.66565e+06

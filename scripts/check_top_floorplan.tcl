@@ -339,9 +339,9 @@ foreach net {VDD VSS} shift {-20.0 20.0} {
     }
 }
 
-# Routing layers: Metal2 to TopMetal2
-if {[setting MAX_ROUTING_LAYER] ne "TopMetal2" || [setting MIN_ROUTING_LAYER] ni {Metal1 Metal2}} {
-    fault "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], up to TopMetal2 expected"
+# Routing layers: from Metal1 or Metal2 up to TopMetal1 or TopMetal2, the top's highest
+if {[setting MAX_ROUTING_LAYER] ni {TopMetal1 TopMetal2} || [setting MIN_ROUTING_LAYER] ni {Metal1 Metal2}} {
+    fault "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], up to TopMetal1 or TopMetal2 expected"
 } else {
     pass "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
 }

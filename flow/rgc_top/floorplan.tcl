@@ -66,16 +66,20 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
-# The macros sit on whole rows, about 8 um from the lanes.
+# Each pair is centred on the band with a strip of about 150 um, and both macros sit on whole rows.
+# What is left of the band above and below the pair stays open for cells.
 set row_height 3.78
 set row_base [microns [[$block getCoreArea] yMin]]
+set strip_target 150.0
 set port_column 226.08
-set lower_y [expr {$row_base + ceil(($band_low + 7.0 - $row_base) / $row_height) * $row_height}]
-set upper_y [expr {$row_base + floor(($band_high - 7.0 - $sram_height - $row_base) / $row_height) * $row_height}]
+set band_middle [expr {($band_low + $band_high) / 2}]
+set lower_y [expr {$row_base + round(($band_middle - $strip_target / 2 - $sram_height - $row_base) / $row_height) * $row_height}]
+set upper_y [expr {$row_base + round(($band_middle + $strip_target / 2 - $row_base) / $row_height) * $row_height}]
 set strip [expr {$upper_y - $lower_y - $sram_height}]
 set west_x $port_column
 set east_x [expr {$die_width - $port_column - $sram_width}]
 puts "Floorplan: master SRAM pairs at x [format %.2f $west_x] and [format %.2f $east_x] um, strip [format %.2f $strip] um,\
+    [format %.2f [expr {$lower_y - $band_low}]] um below and [format %.2f [expr {$band_high - $upper_y - $sram_height}]] um above,\
     hub [format {%.2f to %.2f} [expr {$west_x + $sram_width}] $east_x] um"
 
 set sram_sites [list \
@@ -89,9 +93,9 @@ foreach inst $srams site $sram_sites {
 }
 
 # Placement blockages
-# Cells may not sit in the slivers between a master SRAM and the lane beside it, where nothing
-# reaches their pins, nor in the west and east margins and the channel beside the lanes, whose rails
-# no strap reaches. The rows there are cut away with the macros' own.
+# Cells may not sit in a sliver under 20 um between a master SRAM and the lane beside it, where
+# nothing reaches their pins, nor in the west and east margins and the channel beside the lanes,
+# whose rails no strap reaches. The rows there are cut away with the macros' own.
 proc add_blockage {x1 y1 x2 y2} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -100,8 +104,12 @@ proc add_blockage {x1 y1 x2 y2} {
 }
 
 foreach x [list $west_x $east_x] {
-    add_blockage $x $band_low [expr {$x + $sram_width}] $lower_y
-    add_blockage $x [expr {$upper_y + $sram_height}] [expr {$x + $sram_width}] $band_high
+    if {$lower_y - $band_low < 20.0} {
+        add_blockage $x $band_low [expr {$x + $sram_width}] $lower_y
+    }
+    if {$band_high - $upper_y - $sram_height < 20.0} {
+        add_blockage $x [expr {$upper_y + $sram_height}] [expr {$x + $sram_width}] $band_high
+    }
 }
 
 set lane_east [expr {$margin_x + $lane_width}]

@@ -26,8 +26,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lane straps
-# Every TopMetal1 supply strap of every lane, as {net x1 x2} in die coordinates. Lanes above and
-# below the band share their x positions, so each strap runs the whole height of the die.
+# Every TopMetal1 supply strap of every lane, as {net x1 x2 overhang} in die coordinates, where
+# overhang is how far the TopMetal2 strap above it reaches past it on each side. Lanes above and
+# below the band share their x positions, so each strap runs the whole height of the die. The
+# TopMetal2 straps over the lanes are 20 um wide, since each lane's whole current reaches it along
+# the straps from both margins: at 10 um the drop to the southern lanes was 1.15% of the supply,
+# and at 20 um it is within the top's 0.9%. Two straps more then stop short of a tap (below).
+set lane_overhang 8.0
+set gap_overhang 3.0
 set lane_straps {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rgc_lane"} continue
@@ -38,7 +44,7 @@ foreach inst [$block getInsts] {
         foreach shape [$iterm getGeometries] {
             lassign $shape layer rect
             if {[$layer getName] ne "TopMetal1"} continue
-            set strap [list $net [um [$rect xMin]] [um [$rect xMax]]]
+            set strap [list $net [um [$rect xMin]] [um [$rect xMax]] $lane_overhang]
             if {$strap ni $lane_straps} {
                 lappend lane_straps $strap
             }
@@ -64,8 +70,8 @@ foreach span [concat $covered [list [list [um [$die xMax]] [um [$die xMax]]]]] {
     lassign $span x1 x2
     if {$x1 - $gap_start >= 30.0} {
         set centre [expr {($gap_start + $x1) / 2}]
-        lappend lane_straps [list VDD [expr {$centre - 10.0}] [expr {$centre - 6.0}]]
-        lappend lane_straps [list VSS [expr {$centre + 6.0}] [expr {$centre + 10.0}]]
+        lappend lane_straps [list VDD [expr {$centre - 10.0}] [expr {$centre - 6.0}] $gap_overhang]
+        lappend lane_straps [list VSS [expr {$centre + 6.0}] [expr {$centre + 10.0}] $gap_overhang]
     }
     set gap_start [expr {max($gap_start, $x2)}]
 }
@@ -79,19 +85,18 @@ set top_layer [$tech findLayer TopMetal2]
 $top_layer setDirection VERTICAL
 
 # Core grid
-# TopMetal2 straps lie over the lane straps, 3 um wider on each side, and TopMetal1 straps continue
-# them through the band, where the rails join them by via stacks. Those straps are 4 um wide,
-# because the generator finds no via stack from the rails to a TopMetal1 strap of 8 um or more.
-set strap_overhang 3.0
+# TopMetal2 straps lie over the lane straps and the gap straps, and TopMetal1 straps continue them
+# through the band, where the rails join them by via stacks. Those straps are 4 um wide, because
+# the generator finds no via stack from the rails to a TopMetal1 strap of 8 um or more.
 set band_strap_width 4.0
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 foreach strap $lane_straps {
-    lassign $strap net x1 x2
+    lassign $strap net x1 x2 overhang
     set center [expr {($x1 + $x2) / 2 - [um [$core xMin]]}]
     add_pdn_stripe -grid top -layer TopMetal1 -width $band_strap_width -offset $center \
         -pitch [um [$core dx]] -number_of_straps 1 -nets $net
-    add_pdn_stripe -grid top -layer TopMetal2 -width [expr {$x2 - $x1 + 2 * $strap_overhang}] -offset $center \
+    add_pdn_stripe -grid top -layer TopMetal2 -width [expr {$x2 - $x1 + 2 * $overhang}] -offset $center \
         -pitch [um [$core dx]] -number_of_straps 1 -nets $net
 }
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
@@ -138,8 +143,9 @@ set tap_width 12.0
 set tap_pair 40.0
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-set north_taps [lmap share {0.1666667 0.5 0.8333333} { expr {$share * $die_width} }]
-set south_taps [lmap share {0.25 0.75} { expr {$share * $die_width} }]
+# Tap points are rounded to 0.01 um, which keeps their edges on the manufacturing grid.
+set north_taps [lmap sixths {1 3 5} { expr {round($sixths * $die_width * 100 / 6) / 100.0} }]
+set south_taps [lmap quarters {1 3} { expr {round($quarters * $die_width * 100 / 4) / 100.0} }]
 
 proc tap_spans {centers net} {
     upvar tap_pair tap_pair tap_width tap_width
@@ -148,10 +154,9 @@ proc tap_spans {centers net} {
 }
 
 proc strap_spans {straps net} {
-    upvar strap_overhang overhang
     set spans {}
     foreach strap $straps {
-        lassign $strap strap_net x1 x2
+        lassign $strap strap_net x1 x2 overhang
         if {$strap_net eq $net} {
             lappend spans [list [expr {$x1 - $overhang}] [expr {$x2 + $overhang}]]
         }

@@ -5,16 +5,16 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN rgc_top ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 3160000 2320000 ) ;
+DIEAREA ( 0 0 ) ( 3160000 2230200 ) ;
 COMPONENTS 8 ;
-    - u_lane0 rgc_lane + FIXED ( 40000 1380000 ) N ;
-    - u_lane1 rgc_lane + FIXED ( 1600000 1380000 ) N ;
+    - u_lane0 rgc_lane + FIXED ( 40000 1366160 ) N ;
+    - u_lane1 rgc_lane + FIXED ( 1600000 1366160 ) N ;
     - u_lane2 rgc_lane + FIXED ( 40000 40000 ) FS ;
     - u_lane3 rgc_lane + FIXED ( 1600000 40000 ) S ;
-    - u_master.u_tap0_even.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 226080 948780 ) FS ;
-    - u_master.u_tap0_odd.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 226080 1232280 ) N ;
-    - u_master.u_tap1_even.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 2231090 948780 ) S ;
-    - u_master.u_tap1_odd.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 2231090 1232280 ) FN ;
+    - u_tables.g_table\[0\].u_table.u_sram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 226080 903420 ) FS ;
+    - u_tables.g_table\[1\].u_table.u_sram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 226080 1190700 ) N ;
+    - u_tables.g_table\[2\].u_table.u_sram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 2231090 903420 ) S ;
+    - u_tables.g_table\[3\].u_table.u_sram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 2231090 1190700 ) FN ;
 END COMPONENTS
 PINS 2 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL

@@ -1,0 +1,49 @@
+# Before global routing: diodes at the lane inputs, and the router's capacity
+
+# Lane input diodes
+# The lanes' abstract gives each input pin the gate area and metal behind it, and the top's wires
+# into those pins broke the antenna ratio on Metal4 and Metal5 where the repair after routing left
+# them alone. So each lane input gets a diode of its own, placed in the band next to its pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rgc_lane"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        if {[$pin yMin] > $middle} {
+            set y [expr {[$pin yMin] - 2 * $row_height}]
+        } else {
+            set y [expr {[$pin yMax] + $row_height}]
+        }
+        set diode [odb::dbInst_create $block $diode_master "lane_diode_$diodes"]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "Lane diodes: $diodes placed at lane inputs"
+
+# Global routing capacity
+# Placement keeps the flow's usual reserves, so that it spreads cells as it does in the lane. The
+# router then counts more of each layer: the west margin carries the register and test ports up to
+# the band between lane edges, the hub meets four lane port groups at a 0.96 um pin pitch, and over
+# the master SRAMs only TopMetal1 runs north to south, between the band's supply straps.
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0
