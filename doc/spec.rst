@@ -11,8 +11,9 @@ traffic runs.
 
 The block is built in IHP SG13G2 as four hardened lane partitions
 (``rgc_lane``, instances ``u_lane0`` to ``u_lane3``) and a top (``rgc_top``).
-Ports and registers are listed in the interface document; this document
-gives the behaviour that they implement.
+Ports and registers are listed in the interface document, and the floorplan,
+clock and supply structure with their derived sizes in the floorplan
+document. This document gives the behaviour.
 
 Clocks, modes and rates
 -----------------------

@@ -1,0 +1,118 @@
+Floorplan, clock and power
+==========================
+
+The die holds four lane partitions around a horizontal band through its
+middle, which holds the top's own logic and the master copy of the tables.
+Every lane's port group faces the band next to the die centre, so the sample
+exchange, the residual collection and the 160-bit write broadcast all meet
+in one hub. This document derives the sizes and gives the clock and supply
+structure. The layout scripts in ``flow/`` build it by query.
+
+Lane partition
+--------------
+
+A lane is 1,520 x 824.04 um. Its four SRAMs (702.83 x 136.97 um, pins on the
+bottom edge) sit in two rows of two along the north edge, flush with the
+core's west and east edges, which leaves 104.5 um between the SRAMs of a
+row. Both rows face south, toward the ports. The far row faces a logic strip
+of 100 um that holds its read registers and reaches the main logic through
+the gap in the near row. The main logic, about 440 um deep, lies along the
+south edge.
+
+The width follows from the SRAM rows and the top's strap pitch, and the
+height from utilization. The first synthesis placed 641,400 um2 of cells
+after the scan swap plus SRAMs, which at 52% needs 1,233,500 um2 of core:
+216 rows of 3.78 um on a core 1,510.56 um wide, plus one row of margin above
+and below.
+
+All 310 signal pins are on Metal2 on the south edge at a 0.96 um pitch,
+from x = 1,499.52 um westward to 1,202.88 um, so the group lies within 320
+um of the south-east corner. A lane routes signals on Metal2 to TopMetal1.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 3,160 x 2,230.2 um
+   * - margins, channels
+     - 40 um on every edge, 40 um between lanes 0 and 1 and between 2 and 3
+   * - lanes
+     - ``u_lane0`` (40, 1,366.16) R0, ``u_lane1`` (1,600, 1,366.16) MY,
+       ``u_lane2`` (40, 40) MX, ``u_lane3`` (1,600, 40) R180
+   * - band
+     - y = 864.04 to 1,366.16 um (502.12 um)
+   * - master SRAM pairs
+     - west at x = 226.08 um (tap 0), east at x = 2,231.09 um (tap 1); in
+       each pair the upper SRAM faces down and the lower faces up onto a
+       150 um strip
+   * - hub
+     - x = 928.91 to 2,231.09 um
+   * - band utilization
+     - 52.0% at the start (cells after the scan swap plus the four SRAMs)
+
+The band height follows from the top's first synthesis in the same way as
+the lane height. Lane origins lie 1,560 um apart in x, which is 20 strap
+pitches, so every lane's TopMetal1 straps, mirrored or not, lie under one
+TopMetal2 grid.
+
+``ds_`` and ``us_`` pins are on Metal3 on the west edge of the band, ``res_``
+pins on its east edge, and the register, reset and test pins on Metal2 on the
+south edge near the south-west corner, with ``clk`` at (20, 0).
+
+Clock
+-----
+
+``clk`` enters at the south-west corner. The trunk from the port to the four
+lane clock pins runs on a non-default rule of twice the minimum width and
+spacing. The tree builder balances the top's registers against each lane's
+insertion delay as its slow timing view states it (1.25 ns), so lane clock
+pins are reached early and top registers late. The limits are 5.1 ns of
+insertion from the ``clk`` port to any register and 0.7 ns of skew, both
+measured flat over all five partitions by ``make check-clock``. ``reg_clk``
+has its own small tree at the band's west end.
+
+Inside a lane the tree's skew is bounded at 0.2 ns, since the lane's port
+budgets count from the mean clock arrival.
+
+Power
+-----
+
+A lane's grid is Metal5 horizontal straps (3 um wide, 14 um pitch), which
+cross the SRAMs' Metal4 supply pins, and TopMetal1 vertical straps (4 um
+wide, 78 um pitch). VDD straps are centred at 19 um plus multiples of 78 um
+from the lane's west edge and VSS straps 39 um after each. The pattern is its
+own mirror image, because 1,520 - 19 = 19 + 19 x 78. The TopMetal1 straps are
+the lane's supply pins.
+
+The top lays a 20 um TopMetal2 strap over every lane strap, from the north
+margin to the south margin, and joins the two layers along the lane. Buses on
+TopMetal1 and TopMetal2 in the two margins join the straps to the taps. In the
+band the top adds TopMetal1 straps of its own under the TopMetal2 straps, and
+Metal5 straps over the master SRAMs. Signals stop at TopMetal1, so TopMetal2
+carries only supply and keeps 5 um from every wide line (TM2.bR).
+
+Each rail has five TopMetal2 taps, 12 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - north edge (x, um)
+     - south edge (x, um)
+   * - VDD
+     - 506.67, 1,560, 2,613.33
+     - 770, 2,350
+   * - VSS
+     - 546.67, 1,600, 2,653.33
+     - 810, 2,390
+
+The static drop at peak power is shared between the levels: 0.9% for the top
+from the taps to the lane pins and 0.6% inside a lane, 1.5% together, so
+1.9% at 1.25 times peak. The limit is 2% at 1.25 times peak. Current density
+is held to 60% of the technology LEF's DC limit in every supply wire and
+via.
