@@ -7,10 +7,10 @@ BENCH_DIR = build/bench
 BENCH_JOBS ?= 4
 CLK_PERIOD_NS = 7.324
 
-KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# The table SRAM takes the bench's own model, which can inject stuck bits for the BIST tests
 KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-KIT_MODELS = $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(KIT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-             $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v
+SRAM_MODEL = tb/rgc_sram_model.sv
+KIT_MODELS = $(SRAM_MODEL) $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v
 
 # RTL in the order that the design's JSON gives, then the bench
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rgc_top.json"))["files"]))')
@@ -31,7 +31,7 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 .PHONY: bench bench-build xcheck xcheck-bad $(foreach run,$(BENCH_RUNS),bench-$(call bench_name,$(run)))
 
 # Verilator build of RTL, kit models and bench
-$(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_SOURCES) designs/rgc_top.json
+$(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(SRAM_MODEL) $(BENCH_SOURCES) designs/rgc_top.json
 	@mkdir -p $(BENCH_DIR)
 	verilator $(VERILATOR_FLAGS) -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/obj -o bench \
 	  $(BENCH_RTL) $(KIT_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
