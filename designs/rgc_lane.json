@@ -13,7 +13,7 @@
             "inc": [], "data": [], "seconds": 40,
             "instance": "dut.u_lane0",
             "plusargs": ["+test=workload", "+test=lms", "+test=align", "+test=forward", "+test=bist",
-                         "+test=tables"]},
+                         "+test=bist_faults", "+test=tables"]},
   "spec": "doc/spec.rst",
   "model": "model/rgc_model.sv",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],

@@ -15,7 +15,7 @@
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=lms", "+test=align", "+test=forward", "+test=core_reset",
                          "+test=reg_reset", "+test=bist", "+test=tables", "+test=random +seed=1",
-                         "+test=random +seed=2", "+test=random +seed=3", "+test=core_reset +seed=2"]},
+                         "+test=random +seed=2", "+test=bist_faults", "+test=core_reset +seed=2"]},
   "spec": "doc/spec.rst",
   "model": "model/rgc_model.sv",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "rgc_lane"],

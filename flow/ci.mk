@@ -20,16 +20,16 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off's function group on the RTL and bench, and the lock
+# Sign-off's function group on the RTL and bench, with coverage and mutants, and the lock
 ci-function:
-	signoff run signoff/rgc_top.toml --only lock,design,bench --out build/signoff/ci_top_function
+	signoff run signoff/rgc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function
 	signoff run signoff/rgc_lane.toml --only lock,design --out build/signoff/ci_lane_function
 
 # Lane through global placement, layout checks, equivalence, early sign-off, floorplan checks
 ci-lane: lane-ci
 
-# Top constraints on its synthesized netlist
-ci-top-early: top-early
+# Lane views, then the top through placement, early sign-off, layout and floorplan checks
+ci-top-early: top-ci
 
 # Four-state simulation: no control output unknown after reset
 ci-xcheck: xcheck

@@ -9,8 +9,17 @@ package rgc_model;
   localparam int NEVER = 32'h7fffffff;
   localparam int CANDIDATE_LIMIT = 4096;
 
-  // March C- on port A (ten accesses a word) and a read pass on port B
-  localparam int BIST_MIN_BEATS = 11 * 256;
+  // Shortest BIST from its command slot to the return: eight beats of drain, then the
+  // controllers' 5,638 beats
+  localparam int BIST_MIN_BEATS = 8 + 5638;
+
+  // Every entry after a completed run, the last write of the ones background
+  localparam logic [31:0] BIST_FILL = 32'hffff_ffff;
+
+  // A clear ends when its last zero is written in the lanes, at edge R+7 of its slot, and an
+  // operation is chosen in the beat before its M0 edge R+1, so a table operation that waited
+  // for the clear takes slot L+7 at the earliest, L being the last clear step's
+  localparam int CLEAR_END_SLOTS = 7;
 
   // Beats after CMD.BIST clears ADAPT within which the ports may still pass a valid beat
   localparam int BIST_CLOSE_BEATS = 8;
@@ -355,6 +364,7 @@ package rgc_model;
     int align;
     bit clear_active;
     int clear_address;
+    int clear_end;
     bit bist_active;
     int bist_beats;
     int closed_from;
@@ -372,6 +382,7 @@ package rgc_model;
       align = 0;
       clear_active = 0;
       clear_address = 0;
+      clear_end = -NEVER;
       bist_active = 0;
       bist_beats = 0;
       closed_from = NEVER;
@@ -395,6 +406,7 @@ package rgc_model;
       twin.align = align;
       twin.clear_active = clear_active;
       twin.clear_address = clear_address;
+      twin.clear_end = clear_end;
       twin.bist_active = bist_active;
       twin.bist_beats = bist_beats;
       twin.closed_from = closed_from;
@@ -410,6 +422,7 @@ package rgc_model;
       word = rgc_tables::mix(word ^ {drops, 28'(mu), 3'(align), adapt});
       word = rgc_tables::mix(word ^ {22'(clear_address), 8'(align), clear_active, bist_active});
       word = rgc_tables::mix(word ^ 64'(closed_from));
+      word = rgc_tables::mix(word ^ 64'((clear_end > beat) ? clear_end - beat : 0));
       foreach (pending[n])
         word = rgc_tables::mix(word ^ pending[n].hash);
       foreach (hosts[n])
@@ -461,8 +474,10 @@ package rgc_model;
       op.address = clear_address;
       push(op);
       clear_address++;
-      if (clear_address == 256)
+      if (clear_address == 256) begin
         clear_active = 0;
+        clear_end = slot + CLEAR_END_SLOTS;
+      end
     endfunction
 
     // First host request that has not been issued, or -1
@@ -482,7 +497,7 @@ package rgc_model;
         HOST_BIST:
           return !bist_active;
         default:
-          return !clear_active && !bist_active;
+          return !clear_active && !bist_active && beat >= clear_end;
       endcase
     endfunction
 
@@ -530,6 +545,9 @@ package rgc_model;
       bist_active = 0;
       bist_beats = 0;
       closed_from = NEVER;
+      for (int tap = 0; tap < TAPS; tap++)
+        for (int bin = 0; bin < BINS; bin++)
+          tables.set_word(tap, bin, BIST_FILL);
     endfunction
 
     function bit open_at(int at_beat);
@@ -983,6 +1001,7 @@ package rgc_model;
           state.align = 0;
           state.clear_active = 0;
           state.clear_address = 0;
+          state.clear_end = -NEVER;
           state.bist_active = 0;
           state.bist_beats = 0;
           state.closed_from = NEVER;

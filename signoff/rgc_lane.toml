@@ -8,6 +8,7 @@ gds = "build/lane/layout/results/ihp-sg13g2/rgc_lane/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/rgc_sram_model.sv"]
 
 # Modes
 [[mode]]

@@ -5,6 +5,7 @@ module rgc_tb;
 
   import rgc_pkg::*;
   import rgc_model::*;
+  import rgc_sram_faults::*;
 
   localparam real REG_HALF_NS = 10.0;
   localparam int ACK_LIMIT = 8000;
@@ -113,6 +114,9 @@ module rgc_tb;
   int power_beats = 0;
   int largest_residual = 0;
   logic [9:0] taddr_shadow = '0;
+  int invalid_beats = 0;
+  int last_gap = 0;
+  int first_bist_gap = 0;
   realtime ack_time = 0;
   realtime request_time = 0;
   int register_accesses = 0;
@@ -417,6 +421,14 @@ module rgc_tb;
         && edge_count > reset_edge + 2 && !(in_reset))
       fail($sformatf("res_data changed from %028h to %028h with res_valid low", last_res_data, res_data));
     last_res_data = res_data;
+
+    // length of the last gap in res_valid
+    if (res_valid === 1'b0)
+      invalid_beats++;
+    else if (res_valid === 1'b1 && invalid_beats > 0) begin
+      last_gap = invalid_beats;
+      invalid_beats = 0;
+    end
 
     // first nonzero residual after an impulse
     if (watch_active && res_valid === 1'b1 && res_data != '0) begin
@@ -957,6 +969,22 @@ module rgc_tb;
       for (int bin = 39; bin <= 41; bin++)
         table_check(tap, bin);
     check_counters();
+
+    // a table write that waits for a clear, on an entry that the updates hit every beat, so that
+    // the slot that it takes shows when the clear ended
+    pattern_period = 1;
+    configure(1, 10, 0);
+    run_beats(20);
+    write_reg(ADDR_CMD, 32'h1);
+    write_reg(ADDR_TADDR, 40);
+    write_reg(ADDR_TDATA, 32'h0c00_0400);
+    read_reg(ADDR_TDATA, value);
+    clocks(40);
+    quiet();
+    for (int tap = 0; tap < TAPS; tap++)
+      for (int bin = 39; bin <= 41; bin++)
+        table_check(tap, bin);
+    check_counters();
   endtask
 
   // Core reset in mid-adaptation; master tables read back must be what the lanes use
@@ -1252,6 +1280,121 @@ module rgc_tb;
     run_beats(60);
   endtask
 
+  // One completed BIST with the faults set: STATUS must show exactly the expected fail bits, the
+  // run must last at least as the specification says, and every entry must end at all ones.
+  task automatic bist_round(logic [4:0] expected, string what);
+    logic [31:0] status;
+    logic [31:0] value;
+
+    // the last broadcast write of every table before the run, to an entry that traffic reads
+    configure(0, 16, 0);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      table_write(tap, 40, 32'h2000_1000 + 32'(tap) + 32'(expected));
+      table_write(tap, 41, 32'h1800_0c00 + 32'(tap) + 32'(expected));
+    end
+    bin_choices = {40};
+    source = SOURCE_BINS;
+    echo = ECHO_RANDOM;
+    run_beats(40);
+
+    // traffic only where the ports close and open again, which the gap in res_valid measures
+    write_reg(ADDR_CMD, 32'h2);
+    traffic = 0;
+    clocks(BIST_MIN_BEATS - 200);
+    traffic = 1;
+    do
+      read_reg(ADDR_STATUS, status);
+    while (status[1]);
+    repair();
+    clocks(24);
+    if (status[7:1] != {expected, 2'b10})
+      fail($sformatf("STATUS %08h after BIST with %s, expected fail bits %05b", status, what, expected));
+    if (last_gap < BIST_MIN_BEATS)
+      fail($sformatf("BIST with %s kept the ports closed for %0d beats, at least %0d expected", what, last_gap,
+                     BIST_MIN_BEATS));
+    // every round starts with adaptation off and the pipeline idle, so all close the ports alike
+    if (first_bist_gap == 0)
+      first_bist_gap = last_gap;
+    else if (last_gap != first_bist_gap)
+      fail($sformatf("BIST with %s kept the ports closed for %0d beats, the first run for %0d", what, last_gap,
+                     first_bist_gap));
+    $display("BIST with %s: STATUS %08h, ports closed for %0d beats", what, status, last_gap);
+    $display("FIGURE bist_closed_cycles %0d", last_gap);
+
+    // tables at all ones in the master and, through the residuals, in every lane
+    for (int tap = 0; tap < TAPS; tap++)
+      for (int bin = 39; bin <= 42; bin++) begin
+        table_read(tap, bin, value);
+        if (value !== BIST_FILL)
+          fail($sformatf("entry %0d:%0d reads %08h after BIST", tap, bin, value));
+      end
+    bin_choices = {40, 41, 300, 511};
+    source = SOURCE_EXTREME;
+    run_beats(120);
+    quiet();
+  endtask
+
+  task automatic add_fault(string path, fault_kind_t kind, int address, int victim, int bit_index, bit value);
+    fault_t fault;
+    fault.path = path;
+    fault.kind = kind;
+    fault.address = address;
+    fault.victim = victim;
+    fault.bit_index = bit_index;
+    fault.value = value;
+    inject(fault);
+  endtask
+
+  // Faults in one macro of each group, lane 0 to 3 and then the master. Round r gives group g
+  // fault kind (g + r) mod 6, where kind 5 is none, so that every group meets every kind and
+  // each round leaves one group clean. The rounds follow each other without a reset, so each
+  // must clear the last one's results. Faults avoid the entries that the traffic reads.
+  task automatic test_bist_faults();
+    string paths [5] = '{"u_lane0. g_tap[0] g_parity[1]", "u_lane1. g_tap[1] g_parity[0]",
+                         "u_lane2. g_tap[1] g_parity[1]", "u_lane3. g_tap[0] g_parity[0]",
+                         "u_tables. g_table[2]"};
+    int addresses [7] = '{3, 77, 99, 133, 177, 201, 222};
+
+    clear_tables();
+    ds_percent = 100;
+    us_percent = 100;
+    for (int round = 0; round < 6; round++) begin
+      logic [4:0] expected;
+      string what;
+      expected = '0;
+      what = "";
+      for (int group = 0; group < 5; group++) begin
+        int address;
+        int bit_index;
+        address = addresses[(group + 2 * round) % 7];
+        bit_index = (7 * group + 5 * round) % 32;
+        case ((group + round) % 6)
+          0: add_fault(paths[group], FAULT_CELL, address, 0, bit_index, 1);
+          1: add_fault(paths[group], FAULT_CELL, address, 0, bit_index, 0);
+          2: add_fault(paths[group], FAULT_A_READ, address, 0, bit_index, round % 2);
+          3: add_fault(paths[group], FAULT_B_READ, address, 0, bit_index, 0);
+          4: add_fault(paths[group], FAULT_COUPLING, 230, 140, bit_index, 1);
+          default: ;
+        endcase
+        if ((group + round) % 6 != 5)
+          expected[group] = 1;
+      end
+      what = $sformatf("fault round %0d", round);
+      bist_round(expected, what);
+    end
+
+    // the tables work again once loaded
+    clear_tables();
+    load_band(40, 41, 32'h2000_1000);
+    configure(1, 12, 0);
+    bin_choices = {40};
+    source = SOURCE_BINS;
+    echo = ECHO_TRACK;
+    run_beats(100);
+    quiet();
+    check_counters();
+  endtask
+
   task automatic test_tables();
     logic [31:0] value;
     int tap;
@@ -1444,6 +1587,7 @@ module rgc_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "bist": test_bist();
+      "bist_faults": test_bist_faults();
       "tables": test_tables();
       "random": test_random();
       "xcheck": test_xcheck();
