@@ -39,15 +39,23 @@ endef
 # A layout script on its own: $(1) script, then its arguments in the environment.
 LAYOUT_SHELL = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
-# Layout checks: $(1) layout database, $(2) SDC files, one session each, $(3) LEFs, $(4) Liberty files.
+# Layout checks: $(1) layout database, $(2) SDC files, one session each, $(3) LEFs, $(4) Liberty files,
+# $(5) messages that may pass.
 define layout_checks
 	@for sdc in $(2); do \
 	  echo "layout checks: $$sdc"; \
 	  CHECK_DB=$(abspath $(1)) CHECK_SDC=$$sdc CHECK_LEFS="$(3)" CHECK_LIBS="$(4)" \
-	  $(LAYOUT_EXE) --no-guess -exit -no_init -threads $(NUM_CORES) tools/layout_checks.tcl > $(dir $(1))layout_checks_$$(basename $$sdc .sdc).log 2>&1 \
+	  $(LAYOUT_EXE) --no-guess $(if $(5),--allow $(5)) -exit -no_init -threads $(NUM_CORES) tools/layout_checks.tcl > $(dir $(1))layout_checks_$$(basename $$sdc .sdc).log 2>&1 \
 	  || { grep -E "ERROR|run ends" $(dir $(1))layout_checks_$$(basename $$sdc .sdc).log; exit 1; }; \
 	done
 endef
+
+# Messages that the top's layout checks let pass
+# Every mode holds scan_en by case analysis, and each lane is a timing view written with scan_en
+# free, so the tool warns that gates inside a lane might switch together unseen (STA-3793). The
+# view's arcs cover both values of scan_en, and the lane's own modes time it held, so the top's
+# checks are pessimistic there and never optimistic.
+TOP_LAYOUT_CHECKS_ALLOW = STA-3793:scan_en
 
 # Equivalence of a layout's netlist with the RTL: $(1) top, $(2) RTL files, $(3) layout database,
 # $(4) work folder, $(5) Liberty files, $(6) synthesis stages, $(7) LEFs, $(8) scan output port,
