@@ -39,12 +39,17 @@ include flow/ci.mk
 -include formal/model.mk
 include flow/power_checks.mk
 include flow/checks.mk
+include flow/signoff.mk
 
 .PHONY: help ci-flow
 help:
 	@echo "lane-synth lane-floorplan lane-place lane-cts lane-route lane-final"
 	@echo "lane-equivalence lane-early lane-check-floorplan lane-check-floorplan-bad"
 	@echo "lane-views lane-handoff lane-picture"
+	@echo "top-synth top-floorplan top-place top-cts top-route top-final"
+	@echo "top-early top-layout-checks top-check-floorplan top-check-floorplan-bad top-ci"
+	@echo "top-views top-handoff top-picture"
+	@echo "handoff signoff checks checks-bad check-power check-power-bad"
 	@echo "ci-flow"
 
 ci-flow: lane-ci

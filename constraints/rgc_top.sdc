@@ -25,7 +25,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port environment
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written without the driving cell, since a driver here would be counted into
+# every arc of the view.
+if {![info exists top_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Sample ports

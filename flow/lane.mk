@@ -145,7 +145,7 @@ lane-views: lane-final
 	done
 
 # Everything the chip integrator takes: layout, abstract, timing views, netlist, parasitics and constraints
-LANE_HANDOFF_DIR = $(LANE_BUILD)/handoff
+LANE_HANDOFF_DIR = build/handoff/rgc_lane
 
 lane-handoff: lane-views
 	@rm -rf $(LANE_HANDOFF_DIR) && mkdir -p $(LANE_HANDOFF_DIR)

@@ -16,6 +16,10 @@ LANE_VIEWS ?= $(abspath $(LANE_BUILD)/views)
 LANE_VIEW_FILES = $(LANE_VIEWS)/rgc_lane.lef $(foreach corner,slow fast typ,$(LANE_VIEWS)/rgc_lane_$(corner).lib)
 LANE_GDS ?= $(abspath $(LANE_RESULTS)/6_final.gds)
 
+# From a clean build the lane is taken to its views first
+$(LANE_VIEW_FILES) $(LANE_GDS) &:
+	$(MAKE) --no-print-directory lane-views
+
 # Synthesis
 # The lane's slow view stands in for its RTL, so each lane is a black box with the lane's timing.
 TOP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -26,7 +30,7 @@ TOP_DONT_USE = $(LANE_DONT_USE)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 
-$(TOP_BUILD)/synth/inputs.sha: FORCE
+$(TOP_BUILD)/synth/inputs.sha: FORCE $(LANE_VIEW_FILES)
 	@test -n "$(TOP_RTL)" || { echo "no RTL for rgc_top ($(TOP_DESIGN))"; exit 1; }
 	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) constraints/rgc_top.sdc $(LANE_VIEW_FILES) tools/synth.tcl tools/flow.mk,$(TOP_RTL) $(TOP_DONT_USE))
 
@@ -40,7 +44,7 @@ top-synth: $(TOP_NETLIST)
 # flow makes it and all after it again. The flow's SDC sources the shared one from its own folder,
 # so that one also stands beside the copy in the results.
 .PHONY: top-layout-inputs
-top-layout-inputs: $(TOP_NETLIST)
+top-layout-inputs: $(TOP_NETLIST) $(LANE_GDS)
 	@mkdir -p $(TOP_RESULTS)
 	$(call copy_on_change,$(TOP_NETLIST),$(TOP_RESULTS)/1_2_yosys.v)
 	$(call copy_on_change,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc)
@@ -54,6 +58,7 @@ top-layout-inputs: $(TOP_NETLIST)
 	$(call stage_inputs,$(TOP_RESULTS)/3_5_place_dp.odb,flow/scripts/place_checks.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/4_1_cts.odb,flow/rgc_top/clock_trunk.tcl flow/scripts/post_cts.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/5_1_grt.odb,flow/rgc_top/pre_route.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/5_2_route.odb,flow/rgc_top/trunk_taper.tcl)
 
 TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_LAYOUT),$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS)
 
@@ -80,10 +85,10 @@ TOP_MODE_SDC = $(foreach mode,func bist shift,$(abspath constraints/rgc_top_$(mo
 TOP_ALL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_LEFS)
 TOP_SIGNOFF = signoff/rgc_top.toml
 
-.PHONY: top-layout-checks top-early top-check-floorplan top-check-floorplan-bad
+.PHONY: top-layout-checks top-early top-check-floorplan top-check-floorplan-bad top-ci
 
 top-layout-checks: top-place
-	$(call layout_checks,$(TOP_PLACED_DB),$(abspath $(TOP_SDC)) $(TOP_MODE_SDC),$(TOP_ALL_LEFS),$(TOP_LIBS))
+	$(call layout_checks,$(TOP_PLACED_DB),$(abspath $(TOP_SDC)) $(TOP_MODE_SDC),$(TOP_ALL_LEFS),$(TOP_LIBS),$(TOP_LAYOUT_CHECKS_ALLOW))
 
 top-early: top-place
 	signoff run $(TOP_SIGNOFF) --early $(TOP_PLACED_DEF)
@@ -106,6 +111,56 @@ top-check-floorplan-bad:
 	@grep -q '^FAIL res_data\[0\] is on the west edge' $(TOP_BUILD)/check_floorplan_bad.log
 	@grep -q '^check_top_floorplan: [0-9]* faults' $(TOP_BUILD)/check_floorplan_bad.log
 	@echo "check_top_floorplan refused the bad floorplan for its lane and its pin"
+
+# The lane is taken to its views first, so that the top is synthesized and placed against the
+# lane's own timing and abstract.
+top-ci:
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory top-early
+	$(MAKE) --no-print-directory top-layout-checks
+	$(MAKE) --no-print-directory top-check-floorplan
+	$(MAKE) --no-print-directory top-check-floorplan-bad
+
+# Hand-off views of the routed top
+# As for the lane, each corner's timing view and parasitics come from a session of their own, and
+# the SDC is read without its driving cell. The lanes are timed by their own views at each corner.
+TOP_VIEWS_DIR = $(TOP_BUILD)/views
+TOP_FINAL_DB = $(TOP_RESULTS)/6_final.odb
+TOP_CORNER_LIBS_slow = $(LANE_CORNER_LIBS_slow) $(LANE_VIEWS)/rgc_lane_slow.lib
+TOP_CORNER_LIBS_typ = $(LANE_CORNER_LIBS_typ) $(LANE_VIEWS)/rgc_lane_typ.lib
+TOP_CORNER_LIBS_fast = $(LANE_CORNER_LIBS_fast) $(LANE_VIEWS)/rgc_lane_fast.lib
+
+.PHONY: top-views top-handoff
+
+top-views: top-final
+	@mkdir -p $(TOP_VIEWS_DIR)
+	VIEW_DIR=$(TOP_VIEWS_DIR) VIEW_DB=$(TOP_FINAL_DB) VIEW_FILL_CELLS="$(LANE_FILL_CELLS)" \
+	  $(LAYOUT_SHELL) flow/rgc_top/abstract.tcl > $(TOP_VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS_DIR)/abstract.log; exit 1; }
+	@for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(TOP_CORNER_LIBS_slow)"; scale=$(LANE_CAP_SCALE_slow);; \
+	    typ) libs="$(TOP_CORNER_LIBS_typ)"; scale=$(LANE_CAP_SCALE_typ);; \
+	    fast) libs="$(TOP_CORNER_LIBS_fast)"; scale=$(LANE_CAP_SCALE_fast);; \
+	  esac; \
+	  echo "top views: $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS_DIR) VIEW_DB=$(TOP_FINAL_DB) VIEW_LIBS="$$libs" \
+	  VIEW_SDC=$(TOP_SDC) VIEW_RULES=$(LANE_RCX_RULES) VIEW_CAP_SCALE=$$scale \
+	  $(LAYOUT_SHELL) flow/rgc_top/views.tcl > $(TOP_VIEWS_DIR)/views_$$corner.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	  grep -A8 '^rise -> rise' $(TOP_VIEWS_DIR)/views_$$corner.log; \
+	done
+
+TOP_HANDOFF_DIR = build/handoff/rgc_top
+
+top-handoff: top-views
+	@rm -rf $(TOP_HANDOFF_DIR) && mkdir -p $(TOP_HANDOFF_DIR)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF_DIR)/rgc_top.gds
+	cp $(TOP_VIEWS_DIR)/rgc_top.lef $(TOP_VIEWS_DIR)/rgc_top.v $(TOP_HANDOFF_DIR)/
+	cp $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/rgc_top_$(corner).lib $(TOP_VIEWS_DIR)/rgc_top_$(corner).spef) $(TOP_HANDOFF_DIR)/
+	cp constraints/rgc_top.sdc $(foreach mode,func bist shift,constraints/rgc_top_$(mode).sdc) $(TOP_HANDOFF_DIR)/
+	cd $(TOP_HANDOFF_DIR) && sha256sum * > SHA256SUMS
+	@echo "top hand-off in $(TOP_HANDOFF_DIR)"
 
 # Picture of the routed top
 TOP_PICTURE = doc/images/rgc_top.png

@@ -1,6 +1,23 @@
-run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,grt_over_adjusted_capacity,drc_markers,cell_area_um2,placed_cells,note
-lane-r1,sign-off (stopped in drc),0.646,0,0.067,11 tracks on 10 edges,0,271311,15728,structure failed on scan_out drivers; bench not yet passing
-lane-r2,sign-off,0.256,0,0.041,472 tracks on 326 edges,0,269818,15684,TopMetal1 straps at 39 um; drop 0.039%
-lane-p78,sign-off power ir slack only,0.595,0,0.073,5 tracks on 5 edges,,270736,15785,straps at 78 um; drop 0.090%
-lane-r3,sign-off (recorded),0.595,0,0.073,5 tracks on 5 edges,0,270736,15785,failed only coverage and mutants
-lane-r4,sign-off,0.595,0,0.073,5 tracks on 5 edges,0,270736,15785,lane-r3's layout on the hand-off GDS; SIGNOFF OPEN with coverage and mutants pending
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+lane-r1,rgc_lane,sign-off,0.646,0,0.067,11,0,271311,15728,stopped in drc; overflow on 10 gcell edges; structure failed on scan_out drivers; bench not yet passing
+lane-r2,rgc_lane,sign-off,0.256,0,0.041,472,0,269818,15684,overflow on 326 gcell edges; TopMetal1 straps at 39 um; drop 0.039%
+lane-p78,rgc_lane,sign-off,0.595,0,0.073,5,,270736,15785,power ir and slack only; overflow on 5 gcell edges; straps at 78 um; drop 0.090%
+lane-r3,rgc_lane,sign-off,0.595,0,0.073,5,0,270736,15785,recorded; overflow on 5 gcell edges; failed only coverage and mutants
+lane-r4,rgc_lane,sign-off,0.595,0,0.073,5,0,270736,15785,overflow on 5 gcell edges; lane-r3's layout on the hand-off GDS; SIGNOFF OPEN with coverage and mutants pending
+top-r1,rgc_top,floorplan,,,,,,439310,20635,band 502.12 um high; 52.0% at the start with the four master SRAMs
+top-r5,rgc_top,global route,,,,3149,0,,,usual reserves; overflow on 2173 gcell edges; Metal2 65% and Metal3 50% reserved for the router too
+top-r6,rgc_top,final,0.021,0,0.062,0,0,465684,22744,first routed top; flow figures; sign-off then failed antenna (71 nets) and slack (-0.047 ns setup; -1.076 ns shift recovery)
+top-r6,rgc_top,final,0.459,0,0.047,0,0,474945,23963,lane input diodes; flow SDC times the reset bypass; 0.1 ns setup margin; all 4181 flops scanned
+top-r7,rgc_top,place,-1.684,-142.451,-0.289,,,444762,21034,ideal clocks before the tree
+top-r7,rgc_top,cts,0.547,0,0.100,,,463850,22431,after repair in the trunk script
+top-r7,rgc_top,global route,0.557,0,0.100,0,,472072,23804,
+top-r7,rgc_top,final,0.486,0,0.042,0,0,472181,23824,flow figures; TopMetal2 straps 20 um; signals up to TopMetal1
+top-r7,rgc_top,sign-off,0.033,0,0.027,0,0,472181,23824,SIGNOFF FAIL on record alone with levels open; drop 0.821% VDD and 0.625% VSS
+top-r8,rgc_top,sign-off,0.051,0,0.033,,,,,taper fix on a lane without setup margin; slack and antenna only; min_period at u_lane0/clk -0.026 ns; antenna ratio 207.9 at u_lane2/tw_addr[25]
+top-r8,rgc_top,sign-off,0.278,0,0.022,,,,,lane with 0.5 ns setup margin; slack and antenna only; trunk check PASS
+signoff-r1,rgc_lane,sign-off,0.862,0,0.063,6,0,274526,16177,make signoff from a clean build; SIGNOFF PASS; recorded; overflow on 6 gcell edges; drop 0.069%
+signoff-r1,rgc_top,sign-off,0.278,0,0.022,1,0,474892,24237,make signoff from a clean build; SIGNOFF PASS; recorded; trunk PASS; drop 0.809% VDD and 0.630% VSS
+signoff-r2,rgc_lane,sign-off,0.862,0,0.063,6,0,274526,16177,make signoff with the port register columns fenced; lane unchanged from signoff-r1; SIGNOFF PASS
+signoff-r2,rgc_top,sign-off,0.258,0,0.066,1,0,477652,23964,port registers fenced into their columns; SIGNOFF PASS; own checks failed: flat shift setup -0.034 ns and a Metal1 rail at 112.3% of the derated limit; fence taken out
+signoff-r3,rgc_lane,sign-off,0.862,0,0.063,6,0,274526,16177,make signoff after the fence was taken out; same layout and figures as signoff-r1; SIGNOFF PASS; recorded
+signoff-r3,rgc_top,sign-off,0.278,0,0.022,1,0,474892,24237,make signoff after the fence was taken out; same layout and figures as signoff-r1; SIGNOFF PASS; all own checks pass; recorded

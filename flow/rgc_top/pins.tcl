@@ -55,8 +55,9 @@ set residual_ports [concat res_valid [bus_bits res_data 112]]
 place_row $residual_ports Metal3 east [expr {$band_low + $inset}] [expr {$band_high - $inset}]
 
 # Clock, resets, register port and test
-# clk enters in the west margin, where its trunk starts, and the slow ports follow it eastwards.
-place_pin -pin_name clk -layer Metal2 -location {20 0} -force_to_die_boundary
+# clk enters in the west margin, where its trunk starts, and the slow ports follow it eastwards. Its
+# pin is as wide as the trunk rule.
+place_pin -pin_name clk -layer Metal2 -location {20 0} -pin_size {0.4 0.72} -force_to_die_boundary
 set slow_ports [concat rst_n reg_rst_n reg_clk reg_req reg_write [bus_bits reg_addr 8] [bus_bits reg_wdata 32] \
     reg_ack [bus_bits reg_rdata 32] test_mode scan_en [bus_bits scan_in 12] [bus_bits scan_out 12]]
 place_row $slow_ports Metal2 south 50.4 [expr {50.4 + 2.88 * ([llength $slow_ports] - 1)}]

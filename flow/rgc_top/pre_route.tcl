@@ -3,7 +3,9 @@
 # Lane input diodes
 # The lanes' abstract gives each input pin the gate area and metal behind it, and the top's wires
 # into those pins broke the antenna ratio on Metal4 and Metal5 where the repair after routing left
-# them alone. So each lane input gets a diode of its own, placed in the band next to its pin.
+# them alone. So each lane input gets a diode of its own, placed in the band next to its pin. The
+# clock pins get none: a diode's pin on a trunk net is reached only by a wire at the minimum width,
+# and the trunk's last inverter stands within about 100 um of each clock pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -16,7 +18,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL"} {
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
             continue
         }
         set pin [$iterm getBBox]

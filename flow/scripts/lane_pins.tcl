@@ -31,6 +31,9 @@ proc port_bits {block name} {
     lmap item [lsort -integer -index 0 $bits] {lindex $item 1}
 }
 
+# The clock pin has a free slot on either side and is 1.12 um wide, so that the top's trunk lands on
+# it at its rule's width and spacing on whichever Metal2 track it takes. The lanes placed unflipped
+# lie 0.16 um off the top's 0.48 um track grid, and the mirrored ones on it.
 set pitch $::env(LANE_PIN_PITCH)
 set x [expr {[$die xMax] / double($dbu) - $::env(LANE_PIN_CORNER_UM)}]
 set y [expr {[$die yMin] / double($dbu) + 0.36}]
@@ -41,7 +44,13 @@ foreach name $order {
         error "lane pins: no port $name"
     }
     foreach port $bits {
-        place_pin -pin_name $port -layer Metal2 -location [list $x $y] -force_to_die_boundary
+        if {$port eq "clk"} {
+            set x [expr {$x - $pitch}]
+            place_pin -pin_name $port -layer Metal2 -location [list $x $y] -pin_size {1.12 0.72} -force_to_die_boundary
+            set x [expr {$x - $pitch}]
+        } else {
+            place_pin -pin_name $port -layer Metal2 -location [list $x $y] -force_to_die_boundary
+        }
         set x [expr {$x - $pitch}]
         incr placed
     }
