@@ -26,8 +26,12 @@ after the scan swap plus SRAMs, which at 52% needs 1,233,500 um2 of core:
 and below.
 
 All 310 signal pins are on Metal2 on the south edge at a 0.96 um pitch,
-from x = 1,499.52 um westward to 1,202.88 um, so the group lies within 320
-um of the south-east corner. A lane routes signals on Metal2 to TopMetal1.
+from x = 1,499.52 um westward to 1,200.96 um, so the group lies within 320
+um of the south-east corner. The clock pin is 1.12 um wide with a free
+track on either side. Lanes 0 and 2 stand 0.16 um off the top's Metal2
+track grid and lanes 1 and 3 on it, and the wide pin lets the trunk's
+double-width wire land inside it on either grid, so the router needs no
+taper there. A lane routes signals on Metal2 to TopMetal1.
 
 Top level
 ---------

@@ -3,7 +3,9 @@ Integration notes
 
 The chip integrator receives the regrowth canceller as one hardened block,
 ``rgc_top``, with its four lanes inside, and owns its placement in the
-amplifier die. ``make handoff`` writes the views into ``build/handoff/``.
+amplifier die. ``make handoff`` writes the views into
+``build/handoff/rgc_top/`` and ``build/handoff/rgc_lane/``, each folder with
+a checksum list.
 
 Views
 -----
@@ -23,10 +25,18 @@ Views
    * - netlist and parasitics
      - ``rgc_top.v`` and the lanes' ``rgc_lane.v``, SPEF per corner for both
    * - constraints
-     - ``rgc_top_func.sdc``, ``rgc_top_bist.sdc``, ``rgc_top_shift.sdc``
+     - ``rgc_top.sdc`` (shared) with ``rgc_top_func.sdc``,
+       ``rgc_top_bist.sdc`` and ``rgc_top_shift.sdc``
 
 The lane's own views stand beside them for a flat analysis, which needs each
 lane's SPEF read under its instance (``u_lane0`` to ``u_lane3``).
+
+The SDCs take their port delays from the sign-off command's SDC helper,
+which sets each delay against the mean clock arrival at the port registers.
+An integrator without that helper must replace those lines with the
+arrival that the timing views give. The timing views leave out exceptions
+written with ``-through`` or ``-to``, so they can read tighter than the
+block is.
 
 Placement and routing
 ---------------------
