@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work began, by reading concrete cases
 through it and recomputing its budgets. A second reading later added cases
 S1 to S4. Each finding below names the fix and the test or run that covers
-it. A test named here that has not yet run is marked as planned.
+it.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,8 @@ it. A test named here that has not yet run is marked as planned.
      - high
      - BIST clears ADAPT, waits for the drain, holds MEN low a beat either
        side of each change, drops valid inputs and holds table requests.
-     - bench run ``test=bist``; gate-level run of the same (planned)
+     - bench runs ``test=bist`` and ``test=bist_faults``, on the RTL and in
+       sign-off's gate-level runs of the final netlists
    * - R6
      - A reset on one side of the register port mid-transfer lets the core
        take fields being cleared, or clears read data already acknowledged.
@@ -72,22 +73,24 @@ it. A test named here that has not yet run is marked as planned.
      - high
      - Hub at the band's centre facing all four port groups; master SRAMs
        as two pairs either side; port columns at the band's ends.
-     - pin access and global-route overflow at the first top placement
-       (runs/)
+     - top-r5: no global-route overflow once the router had its share of
+       each layer; every lane pin routed (top-r6 onward)
    * - R8
      - The master strip held the context delay line and four tables'
        registers, 60% full with flops alone.
      - high
      - Each pair's strip holds only its two tables' read-modify-write and
        broadcast registers; context and delta sit in the hub.
-     - local density of strips and hub at the first top placement (runs/)
+     - top placement: hub 52%, strips 56% and 58% at first; 57.5%, 40% and
+       32% on the signed-off layout
    * - R9
      - SRAM write energy taken as 30 pJ instead of the Liberty's 33.45 pJ,
        leaving the IR budget without margin.
      - minor
      - Energies from Liberty; IR shares 0.9% top and 0.6% lane at peak,
        1.9% at 1.25 times.
-     - IR and current-density script at 1.25 times peak (planned)
+     - ``make check-power`` in signoff-r1: 1.075% (VDD) and 0.874% (VSS)
+       for both levels at 1.25 times peak
    * - S1
      - An asynchronous ``rst_n`` assertion just before an edge clears M2
        while M3, which has no reset, samples the half-cleared sum; its
