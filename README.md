@@ -32,7 +32,9 @@ What is closed and what is open:
   electrical limits, placement, grid, routing, antennas, power, static IR,
   DRC and LVS at both levels; flat timing, flat clock insertion and skew,
   trunk widths, scan shift, IR and current density at 1.25 times peak,
-  TopMetal2 spacing, and latency and update rate on the final netlist.
+  TopMetal2 spacing, and latency and update rate on the final netlist. The
+  SDCs set no slew limit on clock paths, so sign-off's clock-pin slew check
+  (150 ps at typical) is the only one that applies.
 - Not run: the kit's extra DRC rules (sign-off leaves them out of a block of
   over 10,000 cells; they run at a release), the density rules and fill, and
   the stricter antenna deck that the tool notes describe for hardened-block
@@ -95,7 +97,7 @@ Test command (what CI runs):
 
 | target | what it does |
 |---|---|
-| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the lane through placement with layout checks, equivalence, early sign-off and floorplan checks; the lane's views, then the top through placement with its early sign-off, layout and floorplan checks; the four-state reset check (about 6.5 minutes) |
+| `make ci` | sign-off's lock, design, bench, coverage and mutant checks; the lane through placement with layout checks, equivalence, early sign-off and floorplan checks; the lane's views, then the top through placement with its early sign-off, layout and floorplan checks; the four-state reset check (about 6 minutes from a clean clone) |
 | `make lane-final`, `make top-final` | each level to GDS |
 | `make lane-handoff`, `make handoff` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | every level from a clean build to GDS, `signoff run` on the lane and the top, and the project's own checks |
