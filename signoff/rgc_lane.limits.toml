@@ -24,3 +24,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline fixed at RTL freeze: 1,520 x 824.04 um, the lane at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 1252000
+max = 1253000

@@ -74,3 +74,10 @@ max = 16
 [[goal]]
 figure = "bench_updates_per_clock"
 min = 1.0
+
+# Outline fixed at RTL freeze: 3,160 x 2,230.2 um, the die that four lanes, the band at 52%
+# starting utilization, 40 um channels and 40 um margins give.
+[[goal]]
+figure = "die_area_um2"
+min = 7047000
+max = 7048000
