@@ -322,7 +322,7 @@ one in the top tests the master copy. They drive the macros' own BIST ports
 multiplexer. The sequence on port A of every SRAM of a group in parallel is
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), followed
 by up(r0) on port B. The whole sequence runs twice, with the data
-backgrounds 0x00000000 and 0xFFFFFFFF, which takes 5,638 beats. Any mismatch
+backgrounds 0x00000000 and 0xFFFFFFFF, which takes 5,639 beats. Any mismatch
 sets the group's fail flag.
 
 ``CMD.BIST`` starts a run. The top clears ``CTRL.ADAPT``, waits until any

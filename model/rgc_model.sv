@@ -10,8 +10,8 @@ package rgc_model;
   localparam int CANDIDATE_LIMIT = 4096;
 
   // Shortest BIST from its command slot to the return: eight beats of drain, then the
-  // controllers' 5,638 beats
-  localparam int BIST_MIN_BEATS = 8 + 5638;
+  // controllers' 5,639 beats
+  localparam int BIST_MIN_BEATS = 8 + 5639;
 
   // Every entry after a completed run, the last write of the ones background
   localparam logic [31:0] BIST_FILL = 32'hffff_ffff;

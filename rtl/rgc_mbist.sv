@@ -5,7 +5,8 @@
 // read paths see both values. The controller drives the macros' own BIST ports. It raises
 // func_hold a beat before BIST_EN rises and drops it a beat after BIST_EN falls, and keeps its
 // own MEN low on the beat on either side, so no access meets a change of BIST_EN. Read data is
-// registered straight from the macro pins one edge after the read and compared on the next edge.
+// registered straight from the macro pins one edge after the read, compared beside each memory on
+// the next edge, and the registered results set the fail flag on the edge after that.
 module rgc_mbist #(
   parameter int MEMS = 4
 ) (
@@ -30,8 +31,9 @@ module rgc_mbist #(
 );
 
   // FLUSH is the beat on which the last operation reaches the macros, QUIET the beat of low MEN
-  // before BIST_EN falls and EXIT the beat of low functional MEN after it.
-  typedef enum logic [2:0] {
+  // before BIST_EN falls and EXIT the beat of low functional MEN after it. DRAIN waits for the
+  // last compare to reach the fail flag.
+  typedef enum logic [3:0] {
     IDLE,
     HOLD,
     ENTER,
@@ -39,6 +41,7 @@ module rgc_mbist #(
     FLUSH,
     QUIET,
     EXIT,
+    DRAIN,
     FINISH
   } state_t;
 
@@ -70,10 +73,11 @@ module rgc_mbist #(
   logic                  a_compare;
   logic                  b_compare;
   logic                  expect_read;
-  logic                  expect_compare;
+  logic [MEMS-1:0]       expect_compare;
   logic [MEMS-1:0][31:0] a_data;
   logic [MEMS-1:0][31:0] b_data;
-  logic                  mismatch;
+  logic [MEMS-1:0]       a_mismatch;
+  logic [MEMS-1:0]       b_mismatch;
 
   // Idle gating
   rgc_clock_gate u_gate (
@@ -101,7 +105,8 @@ module rgc_mbist #(
       end
       FLUSH: state_next = QUIET;
       QUIET: state_next = EXIT;
-      EXIT: state_next = FINISH;
+      EXIT: state_next = DRAIN;
+      DRAIN: state_next = FINISH;
       FINISH: begin
         if (!start) begin
           state_next = IDLE;
@@ -219,9 +224,13 @@ module rgc_mbist #(
     end
   end
 
+  // Each memory's compare takes its own copy of the expected bit, so that no one register
+  // drives the compares of a whole group.
   always_ff @(posedge gated_clk) begin
     expect_read <= pattern;
-    expect_compare <= expect_read;
+    for (int m = 0; m < MEMS; m++) begin
+      expect_compare[m] <= expect_read;
+    end
   end
 
   // Read data capture
@@ -250,14 +259,16 @@ module rgc_mbist #(
   end
 
   // Compare
-  always_comb begin
-    mismatch = 1'b0;
-    for (int m = 0; m < MEMS; m++) begin
-      if (a_compare && a_data[m] != {32{expect_compare}}) begin
-        mismatch = 1'b1;
-      end
-      if (b_compare && b_data[m] != {32{expect_compare}}) begin
-        mismatch = 1'b1;
+  // Each port of each memory is compared on its own and the result registered, and only the
+  // registered results are combined into the fail flag, a beat later.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_mismatch <= '0;
+      b_mismatch <= '0;
+    end else begin
+      for (int m = 0; m < MEMS; m++) begin
+        a_mismatch[m] <= a_compare && a_data[m] != {32{expect_compare[m]}};
+        b_mismatch[m] <= b_compare && b_data[m] != {32{expect_compare[m]}};
       end
     end
   end
@@ -267,7 +278,7 @@ module rgc_mbist #(
       fail <= 1'b0;
     end else if (state == IDLE) begin
       fail <= 1'b0;
-    end else if (mismatch) begin
+    end else if (|{a_mismatch, b_mismatch}) begin
       fail <= 1'b1;
     end
   end
