@@ -1,0 +1,131 @@
+# ECO stage on the routed layouts: hold repair against sign-off's own parasitics
+
+# Targets
+# While the repair runs, the new cells' wires are missing from sign-off's parasitics, so the
+# repair aims at twice the hold that the stage must reach. It must leave setup at the slow corner
+# above its own floor.
+ECO_VARIANT = eco
+ECO_HOLD_TARGET = 0.03
+ECO_HOLD_MARGIN = 0.06
+ECO_SETUP_MARGIN = 0.15
+ECO_MODES = func bist shift
+ECO_CORNERS = slow fast
+ECO_ROUTING_LAYERS = Metal2-TopMetal1
+
+# Sign-off's parasitics of the routed layout, one file a corner
+ECO_SPEF_slow = slow_1p08V_125C.spef
+ECO_SPEF_fast = fast_1p32V_m40C.spef
+LANE_ECO_PARASITICS ?= build/signoff/rgc_lane/parasitics
+TOP_ECO_PARASITICS ?= build/signoff/rgc_top/parasitics
+
+# The stage starts from the layout that each level's flow leaves
+LANE_ECO_AFTER ?= lane-final
+TOP_ECO_AFTER ?= top-final
+
+LANE_ECO_RESULTS = $(LANE_LAYOUT)/results/ihp-sg13g2/rgc_lane/$(ECO_VARIANT)
+TOP_ECO_RESULTS = $(TOP_LAYOUT)/results/ihp-sg13g2/rgc_top/$(ECO_VARIANT)
+ECO_FINAL_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds
+
+# Timing of one layout in every mode at both corners, one session each, as a shell fragment:
+# $(1) layout database, $(2) parasitics at the slow corner, $(3) at the fast corner, $(4) mode SDC
+# with MODE in its name, $(5) prefix of the variables that hold the Liberty files of each corner,
+# $(6) folder of the results, which ends with slack.txt.
+define eco_timing
+mkdir -p $(6); \
+for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+  case $$corner in slow) spef=$(2); libs="$($(5)slow)";; fast) spef=$(3); libs="$($(5)fast)";; esac; \
+  ECO_DB=$(abspath $(1)) ECO_SPEF=$$spef ECO_LIBS="$$libs" ECO_SDC=$(subst MODE,$$mode,$(4)) \
+  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_RESULT=$(6)/$${mode}_$${corner}.txt \
+  $(LAYOUT_SHELL) flow/scripts/eco_check.tcl > $(6)/$${mode}_$${corner}.log 2>&1 \
+  || { tail -20 $(6)/$${mode}_$${corner}.log; exit 1; }; \
+done; done; \
+cat $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(6)/$(mode)_$(corner).txt)) > $(6)/slack.txt; \
+awk '{ printf "eco timing: %-5s %-4s setup %+.3f ns hold %+.3f ns\n", $$1, $$2, $$3, $$4 }' $(6)/slack.txt
+endef
+
+# Whether a timing summary misses the hold target, or the setup floor at the slow corner
+eco_hold_missed = awk -v target=$(ECO_HOLD_TARGET) '$$4 < target { missed = 1 } END { exit !missed }' $(1)
+eco_setup_missed = awk -v floor=$(ECO_SETUP_MARGIN) '$$2 == "slow" && $$3 < floor { missed = 1 } END { exit !missed }' $(1)
+
+# One level: $(1) level, $(2) routed results, $(3) ECO results, $(4) sign-off's parasitics,
+# $(5) prefix of the Liberty variables by corner, $(6) flow SDC, $(7) mode SDC with MODE,
+# $(8) flow call for the final report and GDS, $(9) script sourced after detailed routing.
+# A layout that meets the targets is copied through unchanged. Otherwise the repaired database
+# stands as 6_1_fill.odb of the ECO variant, and the flow's own final report and stream write
+# its DEF, netlist, parasitics and GDS, as they do for the routed layout. The repaired layout is
+# timed again on the flow's extraction, scaled by corner as for the views.
+define eco_stage
+	@rm -rf $(3) && mkdir -p $(3)
+	@set -o pipefail; \
+	echo "$(1) eco: timing of the routed layout with sign-off's parasitics"; \
+	$(call eco_timing,$(2)/6_final.odb,$(abspath $(4)/$(ECO_SPEF_slow)),$(abspath $(4)/$(ECO_SPEF_fast)),$(7),$(5),$(3)/before); \
+	if ! $(call eco_hold_missed,$(3)/before/slack.txt); then \
+	  cp $(addprefix $(2)/,$(ECO_FINAL_FILES)) $(3)/; \
+	  echo "$(1) eco: hold meets $(ECO_HOLD_TARGET) ns in every mode, routed layout copied through"; \
+	  exit 0; \
+	fi; \
+	echo "$(1) eco: hold repair to $(ECO_HOLD_MARGIN) ns"; \
+	cp $(2)/6_final.sdc $(3)/6_1_fill.sdc; \
+	cp $(2)/6_final.sdc $(3)/6_final.sdc; \
+	ECO_DB=$(abspath $(2)/6_final.odb) ECO_OUT=$(abspath $(3)) ECO_REPORTS=$(abspath $(3)) \
+	ECO_SPEF_SLOW=$(abspath $(4)/$(ECO_SPEF_slow)) ECO_SPEF_FAST=$(abspath $(4)/$(ECO_SPEF_fast)) \
+	ECO_LIBS_SLOW="$($(5)slow)" ECO_LIBS_FAST="$($(5)fast)" \
+	ECO_SDC=$(abspath $(6)) ECO_FILL_CELLS="$(LANE_FILL_CELLS)" ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_POST_ROUTE_TCL="$(9)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYOUT_SHELL) flow/scripts/eco_repair.tcl > $(3)/eco_repair.log 2>&1 \
+	  || { tail -20 $(3)/eco_repair.log; exit 1; }; \
+	grep '^eco:' $(3)/eco_repair.log; \
+	rm -f $(3)/6_final.gds; \
+	$(8) > $(3)/final.log 2>&1 || { tail -20 $(3)/final.log; exit 1; }; \
+	for file in $(ECO_FINAL_FILES); do \
+	  test -s $(3)/$$file || { echo "$(1) eco: no $$file written"; exit 1; }; \
+	done; \
+	for corner in $(ECO_CORNERS); do \
+	  case $$corner in slow) scale=$(LANE_CAP_SCALE_slow);; fast) scale=$(LANE_CAP_SCALE_fast);; esac; \
+	  sed "0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $$scale PF/" $(3)/6_final.spef > $(3)/after_$$corner.spef; \
+	  grep -q -x "\*C_UNIT $$scale PF" $(3)/after_$$corner.spef || { echo "$(1) eco: no *C_UNIT 1 PF line in 6_final.spef"; exit 1; }; \
+	done; \
+	echo "$(1) eco: timing of the repaired layout with the flow's extraction"; \
+	$(call eco_timing,$(3)/6_final.odb,$(abspath $(3)/after_slow.spef),$(abspath $(3)/after_fast.spef),$(7),$(5),$(3)/after); \
+	rm -f $(3)/after_slow.spef $(3)/after_fast.spef; \
+	if $(call eco_hold_missed,$(3)/after/slack.txt); then echo "$(1) eco: FAIL, hold under $(ECO_HOLD_TARGET) ns after the repair"; exit 1; fi; \
+	if $(call eco_setup_missed,$(3)/after/slack.txt); then echo "$(1) eco: FAIL, setup under $(ECO_SETUP_MARGIN) ns after the repair"; exit 1; fi; \
+	echo "$(1) eco: repaired layout in $(3)"
+endef
+
+.PHONY: lane-eco top-eco eco
+
+# Lane
+LANE_ECO_INPUTS = $(addprefix $(LANE_RESULTS)/,$(ECO_FINAL_FILES)) \
+                  $(LANE_ECO_PARASITICS)/$(ECO_SPEF_slow) $(LANE_ECO_PARASITICS)/$(ECO_SPEF_fast) \
+                  $(LANE_SDC) $(foreach mode,$(ECO_MODES),constraints/rgc_lane_$(mode).sdc) \
+                  flow/eco.mk flow/scripts/eco_check.tcl flow/scripts/eco_repair.tcl tools/flow.mk
+
+lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
+
+$(LANE_LAYOUT)/eco_inputs.sha: FORCE $(LANE_ECO_AFTER)
+	$(call content_stamp,$@,$(LANE_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS))
+
+$(LANE_ECO_RESULTS)/6_final.gds: $(LANE_LAYOUT)/eco_inputs.sha
+	$(call eco_stage,rgc_lane,$(LANE_RESULTS),$(LANE_ECO_RESULTS),$(LANE_ECO_PARASITICS),LANE_CORNER_LIBS_,$(LANE_SDC),constraints/rgc_lane_MODE.sdc,$(call LANE_FLOW,do-6_report do-gds) FLOW_VARIANT=$(ECO_VARIANT),)
+
+# Top
+# The lanes are timed by their views at each corner, and the lane layout goes into the top's GDS.
+# After routing, the trunk script takes the trunk to its rule's width again wherever the router
+# has written a trunk net anew.
+TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/,$(ECO_FINAL_FILES)) \
+                 $(TOP_ECO_PARASITICS)/$(ECO_SPEF_slow) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_fast) \
+                 $(LANE_VIEW_FILES) $(LANE_GDS) \
+                 $(TOP_SDC) constraints/rgc_top.sdc $(foreach mode,$(ECO_MODES),constraints/rgc_top_$(mode).sdc) \
+                 flow/rgc_top/trunk_taper.tcl flow/eco.mk flow/scripts/eco_check.tcl flow/scripts/eco_repair.tcl tools/flow.mk
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_LAYOUT)/eco_inputs.sha: FORCE $(TOP_ECO_AFTER)
+	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS))
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_LAYOUT)/eco_inputs.sha
+	$(call eco_stage,rgc_top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_PARASITICS),TOP_CORNER_LIBS_,$(TOP_SDC),constraints/rgc_top_MODE.sdc,$(call TOP_FLOW,do-6_report do-gds) FLOW_VARIANT=$(ECO_VARIANT),$(abspath flow/rgc_top/trunk_taper.tcl))
+
+eco: lane-eco top-eco

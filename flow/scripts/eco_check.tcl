@@ -1,0 +1,22 @@
+# Worst setup and hold of a routed layout in one mode at one corner
+# One corner is loaded per session, as at sign-off, and the parasitics are read ahead of the SDC
+# because the port delays count from the clock arrivals that they give.
+foreach lib $::env(ECO_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ECO_DB)
+read_spef $::env(ECO_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set result [open $::env(ECO_RESULT) w]
+puts $result [format "%s %s %.4f %.4f" $::env(ECO_MODE) $::env(ECO_CORNER) [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+close $result
+puts [format "eco check: %s %s setup %.4f ns hold %.4f ns" $::env(ECO_MODE) $::env(ECO_CORNER) [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
