@@ -13,10 +13,16 @@ ECO_CORNERS = slow fast
 ECO_ROUTING_LAYERS = Metal2-TopMetal1
 
 # Sign-off's parasitics of the routed layout, one file a corner
+# Sign-off extracts them from the routed DEF in a run of their own, which reads the layout of the
+# flow's base variant instead of the ECO's.
 ECO_SPEF_slow = slow_1p08V_125C.spef
 ECO_SPEF_fast = fast_1p32V_m40C.spef
-LANE_ECO_PARASITICS ?= build/signoff/rgc_lane/parasitics
-TOP_ECO_PARASITICS ?= build/signoff/rgc_top/parasitics
+LANE_ECO_SIGNOFF = $(LANE_LAYOUT)/eco_signoff
+TOP_ECO_SIGNOFF = $(TOP_LAYOUT)/eco_signoff
+LANE_ECO_PARASITICS ?= $(LANE_ECO_SIGNOFF)/parasitics
+TOP_ECO_PARASITICS ?= $(TOP_ECO_SIGNOFF)/parasitics
+LANE_ECO_SIGNOFF_VARS = -D lane_build=$(LANE_BUILD) -D lane_variant=base
+TOP_ECO_SIGNOFF_VARS = -D top_build=$(TOP_BUILD) -D top_variant=base -D lane_views=$(LANE_VIEWS) -D lane_gds=$(LANE_GDS)
 
 # The stage starts from the layout that each level's flow leaves
 LANE_ECO_AFTER ?= lane-final
@@ -94,6 +100,13 @@ define eco_stage
 	echo "$(1) eco: repaired layout in $(3)"
 endef
 
+# Sign-off's extraction: $(1) configuration, $(2) its variables, $(3) folder of the run
+define eco_parasitics
+	@mkdir -p $(3)
+	signoff run $(1) --only parasitics $(2) --out $(3) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	@grep -E '^(PASS|FAIL|ERROR) ' $(3).log
+endef
+
 .PHONY: lane-eco top-eco eco
 
 # Lane
@@ -104,8 +117,11 @@ LANE_ECO_INPUTS = $(addprefix $(LANE_RESULTS)/,$(ECO_FINAL_FILES)) \
 
 lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
 
-$(LANE_LAYOUT)/eco_inputs.sha: FORCE $(LANE_ECO_AFTER)
+$(LANE_LAYOUT)/eco_inputs.sha: FORCE $(LANE_ECO_AFTER) $(LANE_ECO_PARASITICS)/$(ECO_SPEF_slow) $(LANE_ECO_PARASITICS)/$(ECO_SPEF_fast)
 	$(call content_stamp,$@,$(LANE_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS))
+
+$(LANE_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_slow) $(LANE_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_fast) &: $(LANE_RESULTS)/6_final.def
+	$(call eco_parasitics,$(LANE_SIGNOFF),$(LANE_ECO_SIGNOFF_VARS),$(LANE_ECO_SIGNOFF))
 
 $(LANE_ECO_RESULTS)/6_final.gds: $(LANE_LAYOUT)/eco_inputs.sha
 	$(call eco_stage,rgc_lane,$(LANE_RESULTS),$(LANE_ECO_RESULTS),$(LANE_ECO_PARASITICS),LANE_CORNER_LIBS_,$(LANE_SDC),constraints/rgc_lane_MODE.sdc,$(call LANE_FLOW,do-6_report do-gds) FLOW_VARIANT=$(ECO_VARIANT),)
@@ -122,8 +138,11 @@ TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/,$(ECO_FINAL_FILES)) \
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_LAYOUT)/eco_inputs.sha: FORCE $(TOP_ECO_AFTER)
+$(TOP_LAYOUT)/eco_inputs.sha: FORCE $(TOP_ECO_AFTER) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_slow) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_fast)
 	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS))
+
+$(TOP_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_slow) $(TOP_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_fast) &: $(TOP_RESULTS)/6_final.def
+	$(call eco_parasitics,$(TOP_SIGNOFF),$(TOP_ECO_SIGNOFF_VARS),$(TOP_ECO_SIGNOFF))
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_LAYOUT)/eco_inputs.sha
 	$(call eco_stage,rgc_top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_PARASITICS),TOP_CORNER_LIBS_,$(TOP_SDC),constraints/rgc_top_MODE.sdc,$(call TOP_FLOW,do-6_report do-gds) FLOW_VARIANT=$(ECO_VARIANT),$(abspath flow/rgc_top/trunk_taper.tcl))
