@@ -152,7 +152,20 @@ lane-handoff: lane-views
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_HANDOFF_DIR)/rgc_lane.gds
 	cp $(LANE_VIEWS_DIR)/rgc_lane.lef $(LANE_VIEWS_DIR)/rgc_lane.v $(LANE_HANDOFF_DIR)/
 	cp $(foreach corner,slow typ fast,$(LANE_VIEWS_DIR)/rgc_lane_$(corner).lib $(LANE_VIEWS_DIR)/rgc_lane_$(corner).spef) $(LANE_HANDOFF_DIR)/
-	cp $(LANE_SDC) $(foreach mode,func bist shift,constraints/rgc_lane_$(mode).sdc) $(LANE_HANDOFF_DIR)/
+	@for mode in func bist shift; do for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(LANE_CORNER_LIBS_slow)";; \
+	    typ) libs="$(LANE_CORNER_LIBS_typ)";; \
+	    fast) libs="$(LANE_CORNER_LIBS_fast)";; \
+	  esac; \
+	  sdc=$(LANE_HANDOFF_DIR)/rgc_lane_$${mode}_$$corner.sdc; \
+	  HANDOFF_DESIGN=rgc_lane HANDOFF_NETLIST=$(LANE_VIEWS_DIR)/rgc_lane.v HANDOFF_SPEF=$(LANE_VIEWS_DIR)/rgc_lane_$$corner.spef \
+	  HANDOFF_LIBS="$$libs" HANDOFF_MODE_SDC=constraints/rgc_lane_$$mode.sdc HANDOFF_CORNER=$$corner HANDOFF_OUT=$$sdc \
+	  HANDOFF_COMMIT=$$(git rev-parse HEAD) sta -no_init -no_splash -exit scripts/handoff_sdc.tcl > $$sdc.log 2>&1 \
+	  || { tail -20 $$sdc.log; exit 1; }; \
+	  tail -1 $$sdc.log; rm $$sdc.log; \
+	done; done
+	scripts/handoff_manifest.sh rgc_lane $(LANE_HANDOFF_DIR)
 	cd $(LANE_HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	@echo "lane hand-off in $(LANE_HANDOFF_DIR)"
 

@@ -158,7 +158,20 @@ top-handoff: top-views
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF_DIR)/rgc_top.gds
 	cp $(TOP_VIEWS_DIR)/rgc_top.lef $(TOP_VIEWS_DIR)/rgc_top.v $(TOP_HANDOFF_DIR)/
 	cp $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/rgc_top_$(corner).lib $(TOP_VIEWS_DIR)/rgc_top_$(corner).spef) $(TOP_HANDOFF_DIR)/
-	cp constraints/rgc_top.sdc $(foreach mode,func bist shift,constraints/rgc_top_$(mode).sdc) $(TOP_HANDOFF_DIR)/
+	@for mode in func bist shift; do for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(TOP_CORNER_LIBS_slow)";; \
+	    typ) libs="$(TOP_CORNER_LIBS_typ)";; \
+	    fast) libs="$(TOP_CORNER_LIBS_fast)";; \
+	  esac; \
+	  sdc=$(TOP_HANDOFF_DIR)/rgc_top_$${mode}_$$corner.sdc; \
+	  HANDOFF_DESIGN=rgc_top HANDOFF_NETLIST=$(TOP_VIEWS_DIR)/rgc_top.v HANDOFF_SPEF=$(TOP_VIEWS_DIR)/rgc_top_$$corner.spef \
+	  HANDOFF_LIBS="$$libs" HANDOFF_MODE_SDC=constraints/rgc_top_$$mode.sdc HANDOFF_CORNER=$$corner HANDOFF_OUT=$$sdc \
+	  HANDOFF_COMMIT=$$(git rev-parse HEAD) sta -no_init -no_splash -exit scripts/handoff_sdc.tcl > $$sdc.log 2>&1 \
+	  || { tail -20 $$sdc.log; exit 1; }; \
+	  tail -1 $$sdc.log; rm $$sdc.log; \
+	done; done
+	scripts/handoff_manifest.sh rgc_top $(TOP_HANDOFF_DIR)
 	cd $(TOP_HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	@echo "top hand-off in $(TOP_HANDOFF_DIR)"
 
