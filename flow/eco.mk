@@ -4,7 +4,7 @@
 # While the repair runs, the new cells' wires are missing from sign-off's parasitics, so the
 # repair aims at twice the hold that the stage must reach. It must leave setup at the slow corner
 # above its own floor.
-ECO_VARIANT = eco
+ECO_VARIANT ?= eco
 ECO_HOLD_TARGET = 0.03
 ECO_HOLD_MARGIN = 0.06
 ECO_SETUP_MARGIN = 0.15
@@ -28,8 +28,9 @@ TOP_ECO_SIGNOFF_VARS = -D top_build=$(TOP_BUILD) -D top_variant=base -D lane_vie
 LANE_ECO_AFTER ?= lane-final
 TOP_ECO_AFTER ?= top-final
 
-LANE_ECO_RESULTS = $(LANE_LAYOUT)/results/ihp-sg13g2/rgc_lane/$(ECO_VARIANT)
-TOP_ECO_RESULTS = $(TOP_LAYOUT)/results/ihp-sg13g2/rgc_top/$(ECO_VARIANT)
+# The levels' own settings may name these folders first, where they read the ECO's results.
+LANE_ECO_RESULTS ?= $(LANE_LAYOUT)/results/ihp-sg13g2/rgc_lane/$(ECO_VARIANT)
+TOP_ECO_RESULTS ?= $(TOP_LAYOUT)/results/ihp-sg13g2/rgc_top/$(ECO_VARIANT)
 ECO_FINAL_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds
 
 # Timing of one layout in every mode at both corners, one session each, as a shell fragment:
@@ -68,6 +69,7 @@ define eco_stage
 	if ! $(call eco_hold_missed,$(3)/before/slack.txt); then \
 	  cp $(addprefix $(2)/,$(ECO_FINAL_FILES)) $(3)/; \
 	  echo "$(1) eco: hold meets $(ECO_HOLD_TARGET) ns in every mode, routed layout copied through"; \
+	  touch $(3)/eco.done; \
 	  exit 0; \
 	fi; \
 	echo "$(1) eco: hold repair to $(ECO_HOLD_MARGIN) ns"; \
@@ -97,6 +99,7 @@ define eco_stage
 	rm -f $(3)/after_slow.spef $(3)/after_fast.spef; \
 	if $(call eco_hold_missed,$(3)/after/slack.txt); then echo "$(1) eco: FAIL, hold under $(ECO_HOLD_TARGET) ns after the repair"; exit 1; fi; \
 	if $(call eco_setup_missed,$(3)/after/slack.txt); then echo "$(1) eco: FAIL, setup under $(ECO_SETUP_MARGIN) ns after the repair"; exit 1; fi; \
+	touch $(3)/eco.done; \
 	echo "$(1) eco: repaired layout in $(3)"
 endef
 
@@ -115,7 +118,7 @@ LANE_ECO_INPUTS = $(addprefix $(LANE_RESULTS)/,$(ECO_FINAL_FILES)) \
                   $(LANE_SDC) $(foreach mode,$(ECO_MODES),constraints/rgc_lane_$(mode).sdc) \
                   flow/eco.mk flow/scripts/eco_check.tcl flow/scripts/eco_repair.tcl tools/flow.mk
 
-lane-eco: $(LANE_ECO_RESULTS)/6_final.gds
+lane-eco: $(LANE_ECO_RESULTS)/eco.done
 
 $(LANE_LAYOUT)/eco_inputs.sha: FORCE $(LANE_ECO_AFTER) $(LANE_ECO_PARASITICS)/$(ECO_SPEF_slow) $(LANE_ECO_PARASITICS)/$(ECO_SPEF_fast)
 	$(call content_stamp,$@,$(LANE_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS))
@@ -123,7 +126,7 @@ $(LANE_LAYOUT)/eco_inputs.sha: FORCE $(LANE_ECO_AFTER) $(LANE_ECO_PARASITICS)/$(
 $(LANE_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_slow) $(LANE_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_fast) &: $(LANE_RESULTS)/6_final.def
 	$(call eco_parasitics,$(LANE_SIGNOFF),$(LANE_ECO_SIGNOFF_VARS),$(LANE_ECO_SIGNOFF))
 
-$(LANE_ECO_RESULTS)/6_final.gds: $(LANE_LAYOUT)/eco_inputs.sha
+$(LANE_ECO_RESULTS)/eco.done: $(LANE_LAYOUT)/eco_inputs.sha
 	$(call eco_stage,rgc_lane,$(LANE_RESULTS),$(LANE_ECO_RESULTS),$(LANE_ECO_PARASITICS),LANE_CORNER_LIBS_,$(LANE_SDC),constraints/rgc_lane_MODE.sdc,$(call LANE_FLOW,do-6_report do-gds) FLOW_VARIANT=$(ECO_VARIANT),)
 
 # Top
@@ -136,7 +139,7 @@ TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/,$(ECO_FINAL_FILES)) \
                  $(TOP_SDC) constraints/rgc_top.sdc $(foreach mode,$(ECO_MODES),constraints/rgc_top_$(mode).sdc) \
                  flow/rgc_top/trunk_taper.tcl flow/eco.mk flow/scripts/eco_check.tcl flow/scripts/eco_repair.tcl tools/flow.mk
 
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+top-eco: $(TOP_ECO_RESULTS)/eco.done
 
 $(TOP_LAYOUT)/eco_inputs.sha: FORCE $(TOP_ECO_AFTER) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_slow) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_fast)
 	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS))
@@ -144,7 +147,7 @@ $(TOP_LAYOUT)/eco_inputs.sha: FORCE $(TOP_ECO_AFTER) $(TOP_ECO_PARASITICS)/$(ECO
 $(TOP_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_slow) $(TOP_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_fast) &: $(TOP_RESULTS)/6_final.def
 	$(call eco_parasitics,$(TOP_SIGNOFF),$(TOP_ECO_SIGNOFF_VARS),$(TOP_ECO_SIGNOFF))
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_LAYOUT)/eco_inputs.sha
+$(TOP_ECO_RESULTS)/eco.done: $(TOP_LAYOUT)/eco_inputs.sha
 	$(call eco_stage,rgc_top,$(TOP_RESULTS),$(TOP_ECO_RESULTS),$(TOP_ECO_PARASITICS),TOP_CORNER_LIBS_,$(TOP_SDC),constraints/rgc_top_MODE.sdc,$(call TOP_FLOW,do-6_report do-gds) FLOW_VARIANT=$(ECO_VARIANT),$(abspath flow/rgc_top/trunk_taper.tcl))
 
 eco: lane-eco top-eco
