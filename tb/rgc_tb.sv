@@ -12,8 +12,22 @@ module rgc_tb;
   localparam int RESET_CYCLES = 8;
   localparam int PORT_RESET_CYCLES = 4;
 
+  // Port closure of a BIST started with the master pipeline idle: the eight drain beats, the
+  // beat that raises mbist_start, the controllers' 5,639 beats, the lanes' input register on
+  // mbist_start, the beat that sees every group done and three beats of return
+  localparam int BIST_CLOSED_BEATS = BIST_MIN_BEATS + 6;
+
+  // From the first beat that res_valid shows closed to the first edge that samples rst_n low
+  // for a reset that reaches the lanes on the edge after their mbist_done rises, while
+  // mbist_start is still high
+  localparam int BIST_DONE_RESET_EDGE = BIST_CLOSED_BEATS - 10;
+
+  // rms magnitude of the workload's downstream samples, for the flat stimulus of equal rms
+  localparam int WORKLOAD_RMS_LSB = 722;
+
   // stimulus sources
-  typedef enum int { SOURCE_ZERO, SOURCE_NOISE, SOURCE_BINS, SOURCE_EXTREME, SOURCE_PATTERN } source_t;
+  typedef enum int { SOURCE_ZERO, SOURCE_NOISE, SOURCE_BINS, SOURCE_EXTREME, SOURCE_PATTERN, SOURCE_FLAT,
+                     SOURCE_CORNERS, SOURCE_SWEEP } source_t;
   typedef enum int { ECHO_NONE, ECHO_TRUE, ECHO_TRACK, ECHO_RANDOM, ECHO_EXTREME } echo_t;
 
   // clocks and resets
@@ -72,6 +86,7 @@ module rgc_tb;
   rgc_tables truth = new();
 
   string test_name = "workload";
+  string stimulus = "workload";
   longint unsigned random_state = 64'h2545f4914f6cdd1d;
 
   // beat bookkeeping
@@ -103,6 +118,8 @@ module rgc_tb;
   int impulse_lane = 0;
   int impulse_i = 0;
   int impulse_q = 0;
+  int flat_magnitude = 0;
+  int sweep_stride = 37;
 
   // observations
   bit watch_active = 0;
@@ -116,10 +133,15 @@ module rgc_tb;
   logic [9:0] taddr_shadow = '0;
   int invalid_beats = 0;
   int last_gap = 0;
-  int first_bist_gap = 0;
   realtime ack_time = 0;
   realtime request_time = 0;
   int register_accesses = 0;
+  bit close_watch = 0;
+  int close_edge = 0;
+  bit crest_active = 0;
+  longint crest_samples = 0;
+  real crest_energy = 0.0;
+  int crest_peak = 0;
 
   // failure and pass
 
@@ -276,6 +298,18 @@ module rgc_tb;
           sample_in_bin(bin_choices[uniform(0, bin_choices.size() - 1)], sample_i, sample_q);
       SOURCE_PATTERN:
         sample_in_bin(pattern_target(4 * beat + lane) ? pattern_hit : pattern_miss, sample_i, sample_q);
+      SOURCE_FLAT: begin
+        real phase;
+        phase = 6.283185307179586 * real'(uniform(0, 65535)) / 65536.0;
+        sample_i = clip12(int'($rtoi(real'(flat_magnitude) * $cos(phase) + 1000000.5)) - 1000000);
+        sample_q = clip12(int'($rtoi(real'(flat_magnitude) * $sin(phase) + 1000000.5)) - 1000000);
+      end
+      SOURCE_CORNERS: begin
+        sample_i = chance(50) ? -2048 : 2047;
+        sample_q = chance(50) ? -2048 : 2047;
+      end
+      SOURCE_SWEEP:
+        sample_in_bin((sweep_stride * (4 * beat + lane)) % BINS, sample_i, sample_q);
       default: ;
     endcase
     if (beat == impulse_beat && lane == impulse_lane) begin
@@ -422,6 +456,10 @@ module rgc_tb;
       fail($sformatf("res_data changed from %028h to %028h with res_valid low", last_res_data, res_data));
     last_res_data = res_data;
 
+    // first closed beat after a BIST command
+    if (close_watch && close_edge == 0 && res_valid === 1'b0)
+      close_edge = edge_count;
+
     // length of the last gap in res_valid
     if (res_valid === 1'b0)
       invalid_beats++;
@@ -460,6 +498,15 @@ module rgc_tb;
         ds_word[24 * lane +: 24] = pack_sample(sample_i, sample_q);
       end
       model.put_downstream(beat, ds_on, ds_word);
+      if (crest_active && ds_on)
+        for (int lane = 0; lane < LANES; lane++) begin
+          int power;
+          power = field12(ds_word[24 * lane + 12 +: 12]) ** 2 + field12(ds_word[24 * lane +: 12]) ** 2;
+          crest_energy += real'(power);
+          crest_samples++;
+          if (power > crest_peak)
+            crest_peak = power;
+        end
       for (int lane = 0; lane < LANES; lane++) begin
         int sample_i;
         int sample_q;
@@ -762,14 +809,29 @@ module rgc_tb;
         truth.set(TAPS - 1, bin, -900 + bin, 600 - bin, 1);
     end
     configure(1, 11, 12);
-    source = SOURCE_NOISE;
-    noise_rms = 420;
-    peak_per_mille = 25;
+
+    // downstream stimulus: the signed-off one, or another for power comparison
+    case (stimulus)
+      "workload": begin
+        source = SOURCE_NOISE;
+        noise_rms = 420;
+        peak_per_mille = 25;
+      end
+      "flat": begin
+        source = SOURCE_FLAT;
+        flat_magnitude = WORKLOAD_RMS_LSB;
+      end
+      "corners": source = SOURCE_CORNERS;
+      "sweep": source = SOURCE_SWEEP;
+      default: fail($sformatf("no stimulus %s", stimulus));
+    endcase
+    $display("workload stimulus %s", stimulus);
     echo = ECHO_TRUE;
     echo_delay = 12;
     echo_noise = 1;
     ds_percent = 100;
     us_percent = 100;
+    crest_active = 1;
     run_beats(400);
     residual_power = 0.0;
     power_beats = 0;
@@ -798,11 +860,18 @@ module rgc_tb;
     residual_power = 0.0;
     power_beats = 0;
     clocks(400);
+    crest_active = 0;
     power_end = residual_power / real'(power_beats);
     $display("residual power %0.1f at start of adaptation, %0.1f at end (quarter samples squared)", power_start,
              power_end);
-    if (power_end > 0.5 * power_start)
+    if (stimulus == "workload" && power_end > 0.5 * power_start)
       fail("the canceller did not converge");
+
+    // crest factor of the downstream samples driven while adapting, by complex magnitude
+    $display("FIGURE workload_rms_lsb %0.1f", $sqrt(crest_energy / real'(crest_samples)));
+    $display("FIGURE workload_peak_lsb %0.1f", $sqrt(real'(crest_peak)));
+    $display("FIGURE workload_crest_factor %0.3f", $sqrt(real'(crest_peak) / (crest_energy / real'(crest_samples))));
+    $display("crest factor over %0d samples", crest_samples);
     quiet();
     check_counters();
   endtask
@@ -1265,6 +1334,33 @@ module rgc_tb;
     quiet();
     check_counters();
 
+    // rst_n reaching the lanes after they are done and before mbist_start falls, timed from the
+    // first closed beat, since the run's length is exact
+    configure(0, 16, 0);
+    source = SOURCE_NOISE;
+    echo = ECHO_RANDOM;
+    run_beats(40);
+    close_edge = 0;
+    close_watch = 1;
+    write_reg(ADDR_CMD, 32'h2);
+    while (close_edge == 0)
+      @(posedge clk);
+    close_watch = 0;
+    traffic = 0;
+    while (edge_count < close_edge + BIST_DONE_RESET_EDGE - 1)
+      @(negedge clk);
+    rst_n = 0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1;
+    wait_core_ready();
+    expect_reg(ADDR_STATUS, 0, "after rst_n at the end of BIST");
+    clear_tables();
+    configure(1, 12, 4);
+    echo = ECHO_TRUE;
+    run_beats(100);
+    quiet();
+    check_counters();
+
     // BIST requested during a clear starts after it, and a CMD write during BIST waits
     write_reg(ADDR_CMD, 32'h1);
     write_reg(ADDR_CMD, 32'h2);
@@ -1309,15 +1405,10 @@ module rgc_tb;
     clocks(24);
     if (status[7:1] != {expected, 2'b10})
       fail($sformatf("STATUS %08h after BIST with %s, expected fail bits %05b", status, what, expected));
-    if (last_gap < BIST_MIN_BEATS)
-      fail($sformatf("BIST with %s kept the ports closed for %0d beats, at least %0d expected", what, last_gap,
-                     BIST_MIN_BEATS));
-    // every round starts with adaptation off and the pipeline idle, so all close the ports alike
-    if (first_bist_gap == 0)
-      first_bist_gap = last_gap;
-    else if (last_gap != first_bist_gap)
-      fail($sformatf("BIST with %s kept the ports closed for %0d beats, the first run for %0d", what, last_gap,
-                     first_bist_gap));
+    // every round starts with adaptation off and the pipeline idle
+    if (last_gap != BIST_CLOSED_BEATS)
+      fail($sformatf("BIST with %s kept the ports closed for %0d beats, %0d expected", what, last_gap,
+                     BIST_CLOSED_BEATS));
     $display("BIST with %s: STATUS %08h, ports closed for %0d beats", what, status, last_gap);
     $display("FIGURE bist_closed_cycles %0d", last_gap);
 
@@ -1346,37 +1437,43 @@ module rgc_tb;
   endtask
 
   // Faults in one macro of each group, lane 0 to 3 and then the master. Round r gives group g
-  // fault kind (g + r) mod 6, where kind 5 is none, so that every group meets every kind and
-  // each round leaves one group clean. The rounds follow each other without a reset, so each
-  // must clear the last one's results. Faults avoid the entries that the traffic reads.
+  // slot (g + r) mod 10 of the list below, so that every group meets a fault that only port A
+  // reads and one that only port B reads in each of its four tables, a stuck cell, and a round
+  // without a fault. The rounds follow each other without a reset, so each must clear the last
+  // one's results. Faults avoid the entries that the traffic reads.
   task automatic test_bist_faults();
-    string paths [5] = '{"u_lane0. g_tap[0] g_parity[1]", "u_lane1. g_tap[1] g_parity[0]",
-                         "u_lane2. g_tap[1] g_parity[1]", "u_lane3. g_tap[0] g_parity[0]",
-                         "u_tables. g_table[2]"};
+    string groups [5] = '{"u_lane0.", "u_lane1.", "u_lane2.", "u_lane3.", "u_tables."};
     int addresses [7] = '{3, 77, 99, 133, 177, 201, 222};
 
     clear_tables();
     ds_percent = 100;
     us_percent = 100;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 10; round++) begin
       logic [4:0] expected;
       string what;
       expected = '0;
-      what = "";
       for (int group = 0; group < 5; group++) begin
+        int slot;
+        int memory;
         int address;
         int bit_index;
+        string path;
+        slot = (group + round) % 10;
+        memory = (slot < 8) ? slot / 2 : (group + round) % 4;
+        if (group < 4)
+          path = $sformatf("%s g_tap[%0d] g_parity[%0d]", groups[group], memory / 2, memory % 2);
+        else
+          path = $sformatf("%s g_table[%0d]", groups[group], memory);
         address = addresses[(group + 2 * round) % 7];
         bit_index = (7 * group + 5 * round) % 32;
-        case ((group + round) % 6)
-          0: add_fault(paths[group], FAULT_CELL, address, 0, bit_index, 1);
-          1: add_fault(paths[group], FAULT_CELL, address, 0, bit_index, 0);
-          2: add_fault(paths[group], FAULT_A_READ, address, 0, bit_index, round % 2);
-          3: add_fault(paths[group], FAULT_B_READ, address, 0, bit_index, 0);
-          4: add_fault(paths[group], FAULT_COUPLING, 230, 140, bit_index, 1);
+        case (slot)
+          0, 4: add_fault(path, FAULT_A_READ, address, 0, bit_index, round % 2);
+          2, 6: add_fault(path, FAULT_COUPLING, 230, 140, bit_index, 1);
+          1, 3, 5, 7: add_fault(path, FAULT_B_READ, address, 0, bit_index, (round + slot / 2) % 2);
+          8: add_fault(path, FAULT_CELL, address, 0, bit_index, round % 2);
           default: ;
         endcase
-        if ((group + round) % 6 != 5)
+        if (slot != 9)
           expected[group] = 1;
       end
       what = $sformatf("fault round %0d", round);
@@ -1571,6 +1668,7 @@ module rgc_tb;
     int seed;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("stimulus=%s", stimulus));
     if ($value$plusargs("seed=%d", seed))
       random_state ^= longint'(seed) * 64'h9e3779b97f4a7c15;
     foreach (us_valid_at[n]) begin
