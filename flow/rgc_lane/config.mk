@@ -82,9 +82,9 @@ export POST_CTS_TCL = $(SCRIPTS)/post_cts.tcl
 # eight sinks at most, the kit's fanout limit.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2
 export HOLD_SLACK_MARGIN = 0.1
-# Repair after the tree keeps 0.5 ns of setup in hand: sign-off's extraction read the BIST compare
-# path, whose read data fans in from all four SRAMs, up to 0.35 ns slower than the flow's own, and
-# the lane's timing view turns that path into the clock pin's minimum period at the top.
+# Repair after the tree keeps 0.5 ns of setup in hand: sign-off's extraction has read long paths
+# up to 0.35 ns slower than the flow's own, and the lane's timing view turns the worst internal
+# path into the clock pin's minimum period at the top.
 export SETUP_SLACK_MARGIN = 0.5
 
 # Global and detailed routing
