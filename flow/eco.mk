@@ -21,8 +21,8 @@ LANE_ECO_SIGNOFF = $(LANE_LAYOUT)/eco_signoff
 TOP_ECO_SIGNOFF = $(TOP_LAYOUT)/eco_signoff
 LANE_ECO_PARASITICS ?= $(LANE_ECO_SIGNOFF)/parasitics
 TOP_ECO_PARASITICS ?= $(TOP_ECO_SIGNOFF)/parasitics
-LANE_ECO_SIGNOFF_VARS = -D lane_build=$(LANE_BUILD) -D lane_variant=base
-TOP_ECO_SIGNOFF_VARS = -D top_build=$(TOP_BUILD) -D top_variant=base -D lane_views=$(LANE_VIEWS) -D lane_gds=$(LANE_GDS)
+LANE_ECO_SIGNOFF_VARS = -D lane_synth=$(LANE_NETLIST) -D lane_results=$(LANE_RESULTS)
+TOP_ECO_SIGNOFF_VARS = -D top_build=$(TOP_BUILD) -D top_results=$(TOP_RESULTS) -D lane_views=$(LANE_VIEWS) -D lane_gds=$(LANE_GDS)
 
 # The stage starts from the layout that each level's flow leaves
 LANE_ECO_AFTER ?= lane-final
