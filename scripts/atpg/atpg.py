@@ -28,8 +28,9 @@ CLASSES = {
     8: ('untestable', 'unused output'),
     9: ('undetected', 'aborted'),
     10: ('undetected', 'cross-domain capture masked'),
+    11: ('undetected', 'shift only, unknown start'),
 }
-CHAIN_TEST, TIED, SRAM_SHADOW, LANE_SHADOW, TEST_MODE, REDUNDANT, UNUSED, ABORTED, CROSS_DOMAIN = range(2, 11)
+CHAIN_TEST, TIED, SRAM_SHADOW, LANE_SHADOW, TEST_MODE, REDUNDANT, UNUSED, ABORTED, CROSS_DOMAIN, SHIFT_ONLY = range(2, 12)
 LABELS = {DETECTED: ('detected', 'capture patterns'), UNDETECTED: ('undetected', 'not targeted')}
 LABELS.update(CLASSES)
 
@@ -55,7 +56,7 @@ def engine_library(path):
     library.fs_get_status.argtypes = [ctypes.c_void_p, ctypes.c_void_p, ctypes.c_void_p, ctypes.c_void_p]
     library.fs_set_status.argtypes = [ctypes.c_void_p, ctypes.c_void_p]
     library.fs_good.argtypes = [ctypes.c_void_p, ctypes.c_long, ctypes.c_void_p]
-    library.fs_constants.argtypes = [ctypes.c_void_p, ctypes.c_void_p]
+    library.fs_constants.argtypes = [ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int]
     library.fs_flush.restype = ctypes.c_long
     library.fs_flush.argtypes = [ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int, ctypes.c_void_p, ctypes.c_int,
                                  ctypes.c_void_p, ctypes.c_int, ctypes.c_char_p, ctypes.c_int, ctypes.c_void_p,
@@ -272,8 +273,11 @@ def main():
 
     # Constants under the test constraints
     constants = ctypes.create_string_buffer(len(tm.kind))
-    engine.lib.fs_constants(engine.handle, constants)
+    engine.lib.fs_constants(engine.handle, constants, 0)
     constants = constants.raw
+    shift_constants = ctypes.create_string_buffer(len(tm.kind))
+    engine.lib.fs_constants(engine.handle, shift_constants, 1)
+    shift_constants = shift_constants.raw
     status = [UNDETECTED] * fault_count
     reach = reach_of(tm, observed)
     reach_masked = reach_of(tm, masked_observed)
@@ -335,6 +339,13 @@ def main():
     for index in range(fault_count):
         if status[index] == DETECTED and first[index] <= -2:
             status[index] = CHAIN_TEST
+    # A fault that capture cannot excite but shift can, and that the chain test from unknown flops
+    # does not show, is testable: it stays undetected.
+    for index in candidates:
+        fault = faults[index]
+        site = fault[1] if fault[0] == 0 else tm.fanin[fault[1]][fault[2]]
+        if status[index] == TIED and shift_constants[site] != ord(str(fault[3])):
+            status[index] = SHIFT_ONLY
     engine.set_status(status)
     flush_good = flush_good.raw
     mark('chain test (%d candidates, %d detected)' % (len(candidates), sum(1 for s in status if s == CHAIN_TEST)))

@@ -586,10 +586,11 @@ void fs_good(void* handle, long word_index, char* out) {
         }
 }
 
-// Node values of the capture frame with all pattern bits unknown: constants show where the
-// constraints tie logic. One byte a node: '0', '1' or 'X'.
-void fs_constants(void* handle, char* out) {
+// Node values of the capture frame, or of the shift frame, with all pattern bits unknown: constants
+// show where the constraints tie logic. One byte a node: '0', '1' or 'X'.
+void fs_constants(void* handle, char* out, int shift) {
     Engine* e = static_cast<Engine*>(handle);
+    const std::vector<char>& held = shift ? e->shift_value : e->capture_value;
     std::vector<Value>& g = e->good;
     for (int node : e->free_inputs) g[node] = {0, 0};
     for (int node : e->topological) {
@@ -598,7 +599,7 @@ void fs_constants(void* handle, char* out) {
         else if (k == CONST0) g[node] = {0, ALL};
         else if (k == CONST1) g[node] = {ALL, 0};
         else if (k == UNKNOWN) g[node] = {0, 0};
-        else if (k == INPUT && e->capture_value[node] != 'f') g[node] = e->capture_value[node] == '1' ? Value{ALL, 0} : Value{0, ALL};
+        else if (k == INPUT && held[node] != 'f') g[node] = held[node] == '1' ? Value{ALL, 0} : Value{0, ALL};
     }
     for (int n = 0; n < e->node_count; n++) out[n] = (g[n].one & 1) ? '1' : ((g[n].zero & 1) ? '0' : 'X');
 }
