@@ -4,67 +4,146 @@ Integration notes
 The chip integrator receives the regrowth canceller as one hardened block,
 ``rgc_top``, with its four lanes inside, and owns its placement in the
 amplifier die. ``make handoff`` writes the views into
-``build/handoff/rgc_top/`` and ``build/handoff/rgc_lane/``, each folder with
-a checksum list.
+``build/handoff/rgc_top/`` and ``build/handoff/rgc_lane/``. Each folder holds
+a ``MANIFEST``, which names the commit that the views were built from and the
+make target that made each file, and a ``SHA256SUMS`` list. A checksum list
+over both folders stands in ``build/handoff/SHA256SUMS``.
+
+The views need nothing from the machine that built them. The integrator
+reads them with the IHP SG13G2 kit's own standard-cell and SRAM views
+(``sg13g2_stdcell`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``).
 
 Views
 -----
 
+The table gives the files of the top's folder. The lane's folder holds the
+same set under ``rgc_lane``, made by ``lane-final``, ``lane-views`` and
+``lane-handoff``. The commit of every file is the one in its folder's
+``MANIFEST``, since ``make handoff`` builds every view of a release from one
+checkout.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - files
-   * - layout
-     - ``rgc_top.gds`` with the lanes' and SRAMs' layouts merged
-   * - abstract
-     - ``rgc_top.lef``, with the TopMetal2 taps as supply pins
-   * - timing
-     - ``rgc_top_slow.lib``, ``rgc_top_typ.lib``, ``rgc_top_fast.lib``, each
-       written from a session with one corner loaded
-   * - netlist and parasitics
-     - ``rgc_top.v`` and the lanes' ``rgc_lane.v``, SPEF per corner for both
-   * - constraints
-     - ``rgc_top.sdc`` (shared) with ``rgc_top_func.sdc``,
-       ``rgc_top_bist.sdc`` and ``rgc_top_shift.sdc``
+   * - file
+     - what it is
+     - make target
+     - made by
+   * - ``rgc_top.gds``
+     - layout, with the lanes' and SRAMs' layouts merged
+     - ``top-final``
+     - the layout flow's GDS merge
+   * - ``rgc_top.lef``
+     - abstract, with the TopMetal2 taps as supply pins
+     - ``top-views``
+     - ``flow/rgc_top/abstract.tcl``
+   * - ``rgc_top.v``
+     - final netlist without fill cells, with the four ``rgc_lane``
+       instances
+     - ``top-views``
+     - ``flow/rgc_top/abstract.tcl``
+   * - ``rgc_top_slow.lib``, ``rgc_top_typ.lib``, ``rgc_top_fast.lib``
+     - timing view at each corner, each from a session with one corner loaded
+     - ``top-views``
+     - ``flow/rgc_top/views.tcl``
+   * - ``rgc_top_slow.spef``, ``rgc_top_typ.spef``, ``rgc_top_fast.spef``
+     - parasitics of the top at each corner, with the lanes as blocks
+     - ``top-views``
+     - ``flow/rgc_top/views.tcl``
+   * - ``rgc_top_MODE_CORNER.sdc`` (nine files)
+     - constraints of each mode (``func``, ``bist``, ``shift``) at each corner
+     - ``top-handoff``
+     - ``scripts/handoff_sdc.tcl`` from ``constraints/rgc_top_MODE.sdc``
+   * - ``MANIFEST``
+     - commit, state of the checkout, and target of every file
+     - ``top-handoff``
+     - ``scripts/handoff_manifest.sh``
+   * - ``SHA256SUMS``
+     - checksum of every file above
+     - ``top-handoff``
+     - ``sha256sum``
 
-The lane's own views stand beside them for a flat analysis, which needs each
-lane's SPEF read under its instance (``u_lane0`` to ``u_lane3``).
+A flat analysis of the whole block reads the lane's netlist and SPEF under
+each lane instance (``u_lane0`` to ``u_lane3``). The timing views leave out
+exceptions written with ``-through`` or ``-to``, so they can read tighter
+than the block is.
 
-The SDCs take their port delays from the sign-off command's SDC helper,
-which sets each delay against the mean clock arrival at the port registers.
-An integrator without that helper must replace those lines with the
-arrival that the timing views give. The timing views leave out exceptions
-written with ``-through`` or ``-to``, so they can read tighter than the
-block is.
+Constraints
+-----------
 
-Placement and routing
----------------------
+The project's own constraints count every port delay from the mean clock
+arrival at the port registers, which the sign-off command's SDC helper
+measures on the layout. The hand-off SDCs hold the same constraints with that
+arrival written as a number, so they stand alone. An input delay is its
+budget plus the mean arrival and an output delay is its budget less it. The
+arrival changes with the corner, so there is one file for each mode and
+corner. For example, the upstream samples have a 2.9 ns budget, and the mean
+``clk`` arrival at the slow corner is 2.461 ns, so ``rgc_top_func_slow.sdc``
+holds ``set_input_delay -clock clk -max 5.361`` for ``us_data`` and
+``us_valid``.
+
+``scripts/handoff_sdc.tcl`` writes each file from the final netlist and
+parasitics, keeps the project's comments and order (by clock and interface),
+and reads the file back in a second session. The target fails unless that
+session finds the same effective constraints. Each file names its generator,
+commit and inputs in its first lines. The project's sign-off session counts
+instead from the clock arrival at one register near the mean, derated early
+or late, so the port slacks timed with these files differ from it by up to
+0.19 ns at the slow corner: inputs read that much better here, and outputs
+that much worse (run handoff-r1). Setup is signed off at the slow corner,
+and hold at the slow and the fast corner.
+
+Placement and keep-outs
+-----------------------
 
 The block is 3,160 x 2,230.2 um. Its signals use Metal1 to TopMetal1, and
 TopMetal2 carries only its supply straps and taps, so the chip's own
-TopMetal2 routing must keep out of the block, and 5 um from any of its wide
-lines (TM2.bR). Sample pins are on the west edge of the band, residual pins
-on the east edge, and the register, reset, test and clock pins on the south
-edge near the south-west corner.
+TopMetal2 routing must keep out of the block. Near the block, the chip's
+TopMetal2 lines must keep the kit's TM2.bR spacing to the block's lines: 5 um
+where one of the two lines is wider than 5 um and they run side by side for
+over 50 um. The cells in the rows along the block's west and east edges draw
+their NWell up to 0.24 um and their pSD up to 0.07 um beyond the outline, so
+a neighbour placed against the edge must allow for that. Sample pins are on
+the west edge of the band, residual pins on the east edge, and the register,
+reset, test and clock pins on the south edge near the south-west corner.
+
+Fill is the integrator's, as described in the section 'Fill and density'.
 
 Supply
 ------
 
 Each rail has five taps on TopMetal2, three on the north edge and two on the
-south edge, at the positions given in the floorplan document. The chip's
-supply must reach all ten. The block's own drop from these taps to its
-furthest cell at 1.25 times peak power is within 2%, and the chip's grid up
-to the taps comes on top.
+south edge, at the points that the chip plan fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - north edge, x (um)
+     - south edge, x (um)
+   * - ``VDD``
+     - 506.67, 1,560, 2,613.33
+     - 770, 2,350
+   * - ``VSS``
+     - 546.67, 1,600, 2,653.33
+     - 810, 2,390
+
+The chip's grid up to all ten taps is the integrator's. The block's own drop
+from these taps to its furthest cell at 1.25 times peak power is 1.075% on
+``VDD`` and 0.874% on ``VSS`` (run signoff-r3), against 2% for the two levels
+together, and the chip's grid up to the taps comes on top.
 
 Clock and timing
 ----------------
 
-``clk`` (7.324 ns) enters at the south-west corner. Insertion from the pin to
-the block's registers is about 2.2 ns at the slow corner, and the port
-budgets (2.9 ns into ``us_``, 3.3 ns into ``ds_``, 3.7 ns out of ``res_``, 9 ns
-on the register port) count from the mean register arrival, which the timing
-views account for. ``reg_clk`` (20 ns) is asynchronous to ``clk``.
+``clk`` (7.324 ns) enters at the south-west corner, and the integrator drives
+it from the converter clock. The flat check of run signoff-r3 measured
+2.578 ns of insertion from the ``clk`` pin to the furthest register at the
+slow corner, and 0.233 ns of skew over 12,047 register pins, against the
+specification's limits of 5.1 ns and 0.7 ns. The port budgets (2.9 ns into
+``us_``, 3.3 ns into ``ds_``, 3.7 ns out of ``res_``, 9 ns on the register
+port) count from the mean register arrival, which the hand-off SDCs give as
+numbers. ``reg_clk`` (20 ns) is asynchronous to ``clk``.
 
 Test
 ----
@@ -73,3 +152,32 @@ Scan shift runs at 25 MHz with ``test_mode`` and ``scan_en`` high. There are
 twelve chains: 2k and 2k+1 through lane k, 8 to 10 through the top's ``clk``
 domain and 11 through its ``reg_clk`` domain. Memory BIST is started by
 ``CMD.BIST`` over the register port and reports per group in ``STATUS``.
+
+Hand-off check
+--------------
+
+``make handoff-check`` reads the hand-off as the integrator would, in
+sessions that start from an empty environment and read only the hand-off
+folder and the kit:
+
+- the checksums of both folders;
+- in OpenSTA, for each level, mode and corner: the kit's Liberty and, for the
+  top, the lane's view from the lane's folder, the netlist linked with no
+  missing cell, the SPEF on every connected driver, the SDC with no warning
+  and a clean ``check_setup``, the worst setup and hold path of every port
+  budget (``us_``, ``ds_``, ``res_``, ``reg_`` at the top, and ``smp_``,
+  ``us_``, ``res_``, ``tw_``, ``mbist_`` at the lane), and the level's own
+  timing view against the netlist's ports;
+- in OpenROAD: the abstract with the kit's technology LEF, a pin with a shape
+  for every port of the netlist, and the supply taps on TopMetal2 (top) or
+  the TopMetal1 straps (lane);
+- in KLayout: the top cell, the outline against the abstract, the SRAMs (and
+  the lanes in the top) placed as often as expected, and every cell that
+  comes from the kit or from the lane equal to its source layout.
+
+It fails on an unconstrained port, a negative slack, a missing file or any of
+the findings above, and writes the path reports into
+``build/handoff_check/reports``. ``make handoff-check-bad`` runs it on two
+damaged copies, one without the lane's slow timing view and one whose
+functional slow SDC has lost the upstream input delays, and passes only when
+the check refuses each for that reason.
