@@ -148,11 +148,11 @@ dict for {budget modes} $budgets {
             lappend idle [get_full_name $port]
         }
     }
-    set worst_setup [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : "none"}]
-    set worst_hold [expr {[llength $hold] ? [tcl::mathfunc::min {*}$hold] : "none"}]
-    set summary [format "%-10s %4d ports, %4d timed, %4d idle, setup %s, hold %s" $budget [llength $ports] $timed [llength $idle] \
-        [expr {$worst_setup eq "none" ? "none" : [format %+.3f $worst_setup]}] \
-        [expr {$worst_hold eq "none" ? "none" : [format %+.3f $worst_hold]}]]
+    set worst_setup none
+    set worst_hold none
+    if {[llength $setup]} { set worst_setup [format %+.3f [tcl::mathfunc::min {*}$setup]] }
+    if {[llength $hold]} { set worst_hold [format %+.3f [tcl::mathfunc::min {*}$hold]] }
+    set summary "[format {%-10s %4d ports, %4d timed, %4d idle} $budget [llength $ports] $timed [llength $idle]], setup $worst_setup, hold $worst_hold"
     if {[llength $unconstrained]} {
         fail "$budget has [llength $unconstrained] unconstrained ports, [join [lrange $unconstrained 0 4] {, }]"
     }
