@@ -164,7 +164,8 @@ gatesim and ir as well. The project's flat timing, clock, trunk, power grid
 
 Two checks failed: ``rtl``, on 38 registers of the memory BIST, and
 ``levels``. Both come from a later change to ``rtl/rgc_mbist.sv``, which the
-copies of the signoff-r3 layout predate, so they are not the ECO's.
+signoff-r3 layout predates. The routed layout of signoff-r3, before the ECO,
+fails ``rtl`` on the same 38 registers against that RTL.
 
 What was not checked
 --------------------
