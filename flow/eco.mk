@@ -12,6 +12,9 @@ ECO_MODES = func bist shift
 ECO_CORNERS = slow fast
 ECO_ROUTING_LAYERS = Metal2-TopMetal1
 
+# Options of the layout tool's own for the repair
+include tools/eco.mk
+
 # Sign-off's parasitics of the routed layout, one file a corner
 # Sign-off extracts them from the routed DEF in a run of their own, which reads the layout of the
 # flow's base variant instead of the ECO's.
@@ -79,7 +82,8 @@ define eco_stage
 	ECO_SPEF_SLOW=$(abspath $(4)/$(ECO_SPEF_slow)) ECO_SPEF_FAST=$(abspath $(4)/$(ECO_SPEF_fast)) \
 	ECO_LIBS_SLOW="$($(5)slow)" ECO_LIBS_FAST="$($(5)fast)" \
 	ECO_SDC=$(abspath $(6)) ECO_FILL_CELLS="$(LANE_FILL_CELLS)" ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_POST_ROUTE_TCL="$(9)" \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
+	ECO_POST_ROUTE_TCL="$(9)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYOUT_SHELL) flow/scripts/eco_repair.tcl > $(3)/eco_repair.log 2>&1 \
 	  || { tail -20 $(3)/eco_repair.log; exit 1; }; \
@@ -116,12 +120,12 @@ endef
 LANE_ECO_INPUTS = $(addprefix $(LANE_RESULTS)/,$(ECO_FINAL_FILES)) \
                   $(LANE_ECO_PARASITICS)/$(ECO_SPEF_slow) $(LANE_ECO_PARASITICS)/$(ECO_SPEF_fast) \
                   $(LANE_SDC) $(foreach mode,$(ECO_MODES),constraints/rgc_lane_$(mode).sdc) \
-                  flow/eco.mk flow/scripts/eco_check.tcl flow/scripts/eco_repair.tcl tools/flow.mk
+                  flow/eco.mk flow/scripts/eco_check.tcl flow/scripts/eco_repair.tcl tools/flow.mk tools/eco.mk
 
 lane-eco: $(LANE_ECO_RESULTS)/eco.done
 
 $(LANE_LAYOUT)/eco_inputs.sha: FORCE $(LANE_ECO_AFTER) $(LANE_ECO_PARASITICS)/$(ECO_SPEF_slow) $(LANE_ECO_PARASITICS)/$(ECO_SPEF_fast)
-	$(call content_stamp,$@,$(LANE_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS))
+	$(call content_stamp,$@,$(LANE_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS) $(ECO_REPAIR_ARGS))
 
 $(LANE_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_slow) $(LANE_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_fast) &: $(LANE_RESULTS)/6_final.def
 	$(call eco_parasitics,$(LANE_SIGNOFF),$(LANE_ECO_SIGNOFF_VARS),$(LANE_ECO_SIGNOFF))
@@ -137,12 +141,12 @@ TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/,$(ECO_FINAL_FILES)) \
                  $(TOP_ECO_PARASITICS)/$(ECO_SPEF_slow) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_fast) \
                  $(LANE_VIEW_FILES) $(LANE_GDS) \
                  $(TOP_SDC) constraints/rgc_top.sdc $(foreach mode,$(ECO_MODES),constraints/rgc_top_$(mode).sdc) \
-                 flow/rgc_top/trunk_taper.tcl flow/eco.mk flow/scripts/eco_check.tcl flow/scripts/eco_repair.tcl tools/flow.mk
+                 flow/rgc_top/trunk_taper.tcl flow/eco.mk flow/scripts/eco_check.tcl flow/scripts/eco_repair.tcl tools/flow.mk tools/eco.mk
 
 top-eco: $(TOP_ECO_RESULTS)/eco.done
 
 $(TOP_LAYOUT)/eco_inputs.sha: FORCE $(TOP_ECO_AFTER) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_slow) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_fast)
-	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS))
+	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS) $(ECO_REPAIR_ARGS))
 
 $(TOP_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_slow) $(TOP_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_fast) &: $(TOP_RESULTS)/6_final.def
 	$(call eco_parasitics,$(TOP_SIGNOFF),$(TOP_ECO_SIGNOFF_VARS),$(TOP_ECO_SIGNOFF))

@@ -94,10 +94,11 @@ report_worst_slack -max -digits 4
 report_tns -digits 4
 
 # Repair
+# ECO_REPAIR_ARGS holds options of the layout tool's own for the hold repair.
 remove_fillers
 set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}$::env(ECO_REPAIR_ARGS)
 
 # New, resized and moved cells
 set added {}
