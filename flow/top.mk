@@ -20,6 +20,17 @@ LANE_GDS ?= $(abspath $(LANE_RESULTS)/6_final.gds)
 $(LANE_VIEW_FILES) $(LANE_GDS) &:
 	$(MAKE) --no-print-directory lane-views
 
+# The lane's layout for the top's GDS merge, with the kit's cells and the SRAM left empty, since
+# the merge reads those from the kit as well and would otherwise draw them twice.
+LANE_MERGE_GDS = $(abspath $(TOP_BUILD)/lane_merge/rgc_lane.gds)
+LANE_MERGE_LIBRARY = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TOP_SRAM).gds
+
+$(LANE_MERGE_GDS): $(LANE_GDS) scripts/gds_merge_view.py
+	@mkdir -p $(dir $@)
+	python3 scripts/gds_merge_view.py --block $(LANE_GDS) --top rgc_lane --library $(LANE_MERGE_LIBRARY) --out $(dir $@)next.gds
+	$(call copy_on_change,$(dir $@)next.gds,$@)
+	@rm -f $(dir $@)next.gds
+
 # Synthesis
 # The lane's slow view stands in for its RTL, so each lane is a black box with the lane's timing.
 TOP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -44,7 +55,7 @@ top-synth: $(TOP_NETLIST)
 # flow makes it and all after it again. The flow's SDC sources the shared one from its own folder,
 # so that one also stands beside the copy in the results.
 .PHONY: top-layout-inputs
-top-layout-inputs: $(TOP_NETLIST) $(LANE_GDS)
+top-layout-inputs: $(TOP_NETLIST) $(LANE_GDS) $(LANE_MERGE_GDS)
 	@mkdir -p $(TOP_RESULTS)
 	$(call copy_on_change,$(TOP_NETLIST),$(TOP_RESULTS)/1_2_yosys.v)
 	$(call copy_on_change,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc)
@@ -56,11 +67,12 @@ top-layout-inputs: $(TOP_NETLIST) $(LANE_GDS)
 	$(call stage_inputs,$(TOP_RESULTS)/2_4_floorplan_pdn.odb,flow/rgc_top/pdn.tcl flow/rgc_top/taps.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,flow/scripts/scan_stitch.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/3_5_place_dp.odb,flow/scripts/place_checks.tcl)
-	$(call stage_inputs,$(TOP_RESULTS)/4_1_cts.odb,flow/rgc_top/clock_trunk.tcl flow/scripts/post_cts.tcl)
-	$(call stage_inputs,$(TOP_RESULTS)/5_1_grt.odb,flow/rgc_top/pre_route.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/4_1_cts.odb,flow/rgc_top/clock_trunk.tcl flow/scripts/post_cts.tcl flow/scripts/corner_rc.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/5_1_grt.odb,flow/rgc_top/pre_route.tcl flow/scripts/corner_rc.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/5_2_route.odb,flow/rgc_top/trunk_taper.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/6_final.gds,$(LANE_MERGE_GDS))
 
-TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_LAYOUT),$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_GDS)
+TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_LAYOUT),$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS) LANE_MERGE_GDS=$(LANE_MERGE_GDS)
 
 top-floorplan: top-layout-inputs
 	$(call TOP_FLOW,floorplan)

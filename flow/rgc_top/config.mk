@@ -14,11 +14,12 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rgc_top_flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Hardened lanes and master SRAMs
-# LANE_VIEWS holds the lane's abstract and its Liberty view at each corner, and LANE_GDS its layout.
+# LANE_VIEWS holds the lane's abstract and its Liberty view at each corner, and LANE_MERGE_GDS its
+# layout with the kit's cells left to the kit's own files.
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_VIEWS)/rgc_lane.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(LANE_GDS)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(LANE_MERGE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/rgc_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(LANE_VIEWS)/rgc_lane_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(LANE_VIEWS)/rgc_lane_typ.lib
@@ -87,11 +88,11 @@ export SCAN_BAND_UM = 15.12
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
 
 # Repair after the tree runs in the trunk script, once the trunk has its rule and the SDC has been
-# read again. It leaves 0.1 ns of setup in hand, since sign-off's extraction read the worst path
-# 0.07 ns slower than the flow's own.
+# read again. It leaves 0.3 ns of setup in hand, since sign-off's extraction read the worst path
+# (the LMS step from MU into the delta shifters) up to 0.14 ns slower than the flow's own.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/clock_trunk.tcl
-export SETUP_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 
 # Global and detailed routing

@@ -1,4 +1,6 @@
-# Before global routing: diodes at the lane inputs, and the router's capacity
+# Before global routing: diodes at the lane inputs, the router's capacity, and corner wire estimates
+
+source $::env(PROJECT_DIR)/flow/scripts/corner_rc.tcl
 
 # Lane input diodes
 # The lanes' abstract gives each input pin the gate area and metal behind it, and the top's wires

@@ -3,6 +3,7 @@
 # arrival at the lane's registers.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+source $::env(PROJECT_DIR)/flow/scripts/corner_rc.tcl
 estimate_parasitics -placement
 
 repair_timing_helper
