@@ -73,6 +73,7 @@ foreach {label side} {setup max hold min} {
     dict set figures $label [list $wns $tns $failing [get_full_name [$worst pin]]]
     report_checks -path_delay $side -group_path_count 20 -format end -digits 3 > $out_dir/${label}_endpoints.rpt
     report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out_dir/${label}_path.rpt
+    report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 3 > $out_dir/${label}_worst.rpt
 }
 
 # Result
