@@ -63,7 +63,8 @@ eco_setup_missed = awk -v floor=$(ECO_SETUP_MARGIN) '$$2 == "slow" && $$3 < floo
 # A layout that meets the targets is copied through unchanged. Otherwise the repaired database
 # stands as 6_1_fill.odb of the ECO variant, and the flow's own final report and stream write
 # its DEF, netlist, parasitics and GDS, as they do for the routed layout. The repaired layout is
-# timed again on the flow's extraction, scaled by corner as for the views.
+# timed again on the flow's extraction, scaled by corner as for the views. The flow's call stands
+# on a line of its own, because make runs every line that calls make even under -n.
 define eco_stage
 	@rm -rf $(3) && mkdir -p $(3)
 	@set -o pipefail; \
@@ -72,7 +73,6 @@ define eco_stage
 	if ! $(call eco_hold_missed,$(3)/before/slack.txt); then \
 	  cp $(addprefix $(2)/,$(ECO_FINAL_FILES)) $(3)/; \
 	  echo "$(1) eco: hold meets $(ECO_HOLD_TARGET) ns in every mode, routed layout copied through"; \
-	  touch $(3)/eco.done; \
 	  exit 0; \
 	fi; \
 	echo "$(1) eco: hold repair to $(ECO_HOLD_MARGIN) ns"; \
@@ -83,28 +83,28 @@ define eco_stage
 	ECO_LIBS_SLOW="$($(5)slow)" ECO_LIBS_FAST="$($(5)fast)" \
 	ECO_SDC=$(abspath $(6)) ECO_FILL_CELLS="$(LANE_FILL_CELLS)" ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
-	ECO_POST_ROUTE_TCL="$(9)" \
-	PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_POST_ROUTE_TCL="$(9)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYOUT_SHELL) flow/scripts/eco_repair.tcl > $(3)/eco_repair.log 2>&1 \
 	  || { tail -20 $(3)/eco_repair.log; exit 1; }; \
-	grep '^eco:' $(3)/eco_repair.log; \
-	rm -f $(3)/6_final.gds; \
-	$(8) > $(3)/final.log 2>&1 || { tail -20 $(3)/final.log; exit 1; }; \
-	for file in $(ECO_FINAL_FILES); do \
-	  test -s $(3)/$$file || { echo "$(1) eco: no $$file written"; exit 1; }; \
-	done; \
-	for corner in $(ECO_CORNERS); do \
-	  case $$corner in slow) scale=$(LANE_CAP_SCALE_slow);; fast) scale=$(LANE_CAP_SCALE_fast);; esac; \
-	  sed "0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $$scale PF/" $(3)/6_final.spef > $(3)/after_$$corner.spef; \
-	  grep -q -x "\*C_UNIT $$scale PF" $(3)/after_$$corner.spef || { echo "$(1) eco: no *C_UNIT 1 PF line in 6_final.spef"; exit 1; }; \
-	done; \
-	echo "$(1) eco: timing of the repaired layout with the flow's extraction"; \
-	$(call eco_timing,$(3)/6_final.odb,$(abspath $(3)/after_slow.spef),$(abspath $(3)/after_fast.spef),$(7),$(5),$(3)/after); \
-	rm -f $(3)/after_slow.spef $(3)/after_fast.spef; \
-	if $(call eco_hold_missed,$(3)/after/slack.txt); then echo "$(1) eco: FAIL, hold under $(ECO_HOLD_TARGET) ns after the repair"; exit 1; fi; \
-	if $(call eco_setup_missed,$(3)/after/slack.txt); then echo "$(1) eco: FAIL, setup under $(ECO_SETUP_MARGIN) ns after the repair"; exit 1; fi; \
-	touch $(3)/eco.done; \
-	echo "$(1) eco: repaired layout in $(3)"
+	grep '^eco:' $(3)/eco_repair.log
+	if test -f $(3)/6_1_fill.odb; then $(8) > $(3)/final.log 2>&1 || { tail -20 $(3)/final.log; exit 1; }; fi
+	@if test -f $(3)/6_1_fill.odb; then \
+	  for file in $(ECO_FINAL_FILES); do \
+	    test -s $(3)/$$file || { echo "$(1) eco: no $$file written"; exit 1; }; \
+	  done; \
+	  for corner in $(ECO_CORNERS); do \
+	    case $$corner in slow) scale=$(LANE_CAP_SCALE_slow);; fast) scale=$(LANE_CAP_SCALE_fast);; esac; \
+	    sed "0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $$scale PF/" $(3)/6_final.spef > $(3)/after_$$corner.spef; \
+	    grep -q -x "\*C_UNIT $$scale PF" $(3)/after_$$corner.spef || { echo "$(1) eco: no *C_UNIT 1 PF line in 6_final.spef"; exit 1; }; \
+	  done; \
+	  echo "$(1) eco: timing of the repaired layout with the flow's extraction"; \
+	  $(call eco_timing,$(3)/6_final.odb,$(abspath $(3)/after_slow.spef),$(abspath $(3)/after_fast.spef),$(7),$(5),$(3)/after); \
+	  rm -f $(3)/after_slow.spef $(3)/after_fast.spef; \
+	  if $(call eco_hold_missed,$(3)/after/slack.txt); then echo "$(1) eco: FAIL, hold under $(ECO_HOLD_TARGET) ns after the repair"; exit 1; fi; \
+	  if $(call eco_setup_missed,$(3)/after/slack.txt); then echo "$(1) eco: FAIL, setup under $(ECO_SETUP_MARGIN) ns after the repair"; exit 1; fi; \
+	  echo "$(1) eco: repaired layout in $(3)"; \
+	fi
+	@touch $(3)/eco.done
 endef
 
 # Sign-off's extraction: $(1) configuration, $(2) its variables, $(3) folder of the run
