@@ -1,0 +1,121 @@
+# Power of the final layouts under other downstream stimuli than the signed-off workload
+#
+# Each stimulus is a plusarg of the bench's workload run. Sign-off's own power check runs on a
+# copy of the final layouts, so that a rebuild in build/lane or build/top can't change them
+# under a run. The top counts each lane with the lane's power from build/signoff, so the table
+# also gives the top with its four lanes at the lane's power under the same stimulus.
+
+WORKLOAD_STIMULI ?= workload flat corners sweep
+WORKLOAD_DIR ?= build/workload
+WORKLOAD_JOBS ?= 4
+WORKLOAD_SNAPSHOT = $(WORKLOAD_DIR)/snapshot
+
+WORKLOAD_TOP_RESULTS = layout/results/ihp-sg13g2/rgc_top/base
+WORKLOAD_LANE_RESULTS = layout/results/ihp-sg13g2/rgc_lane/base
+
+WORKLOAD_TOP_VARS = -D top_build=$(WORKLOAD_SNAPSHOT)/top -D lane_views=$(WORKLOAD_SNAPSHOT)/lane/views \
+                    -D lane_gds=$(WORKLOAD_SNAPSHOT)/lane/$(WORKLOAD_LANE_RESULTS)/6_final.gds
+
+.PHONY: workload-snapshot workload-compare workload-table $(foreach s,$(WORKLOAD_STIMULI),workload-top-$(s) workload-lane-$(s))
+
+# Copy of the final layouts, netlists and lane views
+workload-snapshot:
+	rm -rf $(WORKLOAD_SNAPSHOT)
+	mkdir -p $(WORKLOAD_SNAPSHOT)/top/$(WORKLOAD_TOP_RESULTS) $(WORKLOAD_SNAPSHOT)/top/synth \
+	  $(WORKLOAD_SNAPSHOT)/lane/$(WORKLOAD_LANE_RESULTS) $(WORKLOAD_SNAPSHOT)/lane/synth $(WORKLOAD_SNAPSHOT)/lane/views
+	cp -p build/top/$(WORKLOAD_TOP_RESULTS)/6_final.* $(WORKLOAD_SNAPSHOT)/top/$(WORKLOAD_TOP_RESULTS)/
+	cp -p build/top/synth/rgc_top.v $(WORKLOAD_SNAPSHOT)/top/synth/
+	cp -p build/lane/$(WORKLOAD_LANE_RESULTS)/6_final.* $(WORKLOAD_SNAPSHOT)/lane/$(WORKLOAD_LANE_RESULTS)/
+	cp -p build/lane/synth/rgc_lane.v $(WORKLOAD_SNAPSHOT)/lane/synth/
+	cp -p build/lane/views/* $(WORKLOAD_SNAPSHOT)/lane/views/
+	git rev-parse --short HEAD > $(WORKLOAD_SNAPSHOT)/commit
+
+# The lane's configuration reads its layout from fixed paths, so the copy gets a configuration
+# of its own with the lane configuration's design, files, macro, modes and scan holds.
+$(WORKLOAD_DIR)/rgc_lane_workload.toml: signoff/rgc_lane.toml
+	mkdir -p $(WORKLOAD_DIR)
+	printf '%s\n' \
+	  'include = "signoff/rgc_lane.limits.toml"' \
+	  'design = "designs/rgc_lane.json"' \
+	  'name = "rgc_lane-$$stimulus"' \
+	  '[vars]' \
+	  'stimulus = "workload"' \
+	  'lane_build = "$(WORKLOAD_SNAPSHOT)/lane"' \
+	  '[files]' \
+	  'synth = "$$lane_build/synth/rgc_lane.v"' \
+	  'def = "$$lane_build/$(WORKLOAD_LANE_RESULTS)/6_final.def"' \
+	  'gds = "$$lane_build/$(WORKLOAD_LANE_RESULTS)/6_final.gds"' \
+	  '[[macro]]' \
+	  'name = "RM_IHPSG13_2P_256x32_c2_bm_bist"' \
+	  'model = ["tb/rgc_sram_model.sv"]' \
+	  '[[mode]]' \
+	  'name = "func"' \
+	  'sdc = ["constraints/rgc_lane_func.sdc"]' \
+	  '[[mode]]' \
+	  'name = "bist"' \
+	  'sdc = ["constraints/rgc_lane_bist.sdc"]' \
+	  '[[mode]]' \
+	  'name = "shift"' \
+	  'sdc = ["constraints/rgc_lane_shift.sdc"]' \
+	  '[[inserted]]' \
+	  'hold = { scan_en = 0, test_mode = 0 }' \
+	  'ports = ["scan_in*", "scan_out*"]' \
+	  'stage = "layout"' \
+	  'reason = "scan flops are swapped in after the floorplan and stitched after global placement"' \
+	  '[power]' \
+	  'workload = "test=workload +stimulus=$$stimulus"' > $@
+	signoff validate $@
+
+# One power run a level and stimulus
+define workload_runs
+workload-top-$(1):
+	signoff run signoff/rgc_top_workload.toml --only power -j $(WORKLOAD_JOBS) -D stimulus=$(1) \
+	  $(WORKLOAD_TOP_VARS) --out $(WORKLOAD_DIR)/top-$(1) > $(WORKLOAD_DIR)/top-$(1).log 2>&1; \
+	  status=$$$$?; tail -1 $(WORKLOAD_DIR)/top-$(1).log; exit $$$$status
+
+workload-lane-$(1): $(WORKLOAD_DIR)/rgc_lane_workload.toml
+	signoff run $(WORKLOAD_DIR)/rgc_lane_workload.toml --only power -j $(WORKLOAD_JOBS) -D stimulus=$(1) \
+	  --out $(WORKLOAD_DIR)/lane-$(1) > $(WORKLOAD_DIR)/lane-$(1).log 2>&1; \
+	  status=$$$$?; tail -1 $(WORKLOAD_DIR)/lane-$(1).log; exit $$$$status
+endef
+$(foreach s,$(WORKLOAD_STIMULI),$(eval $(call workload_runs,$(s))))
+
+# Runs one after the other, since each takes the jobs that it is given, then the table
+workload-compare:
+	$(MAKE) --no-print-directory -f flow/workload.mk workload-snapshot WORKLOAD_DIR=$(WORKLOAD_DIR)
+	for stimulus in $(WORKLOAD_STIMULI); do \
+	  $(MAKE) --no-print-directory -f flow/workload.mk workload-lane-$$stimulus workload-top-$$stimulus \
+	    WORKLOAD_DIR=$(WORKLOAD_DIR) || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f flow/workload.mk workload-table WORKLOAD_DIR=$(WORKLOAD_DIR)
+
+# Power in mW from each run's report: total, SRAMs, logic (registers and gates) and clock tree.
+# The top's own figures leave out the lanes, which it counts at a lane run's power where it finds
+# one on the same layout, and the last column adds four lanes at the lane's power under the same
+# stimulus. The crest factor is the workload run's own.
+define workload_table
+import json, re, sys
+folder, stimuli = sys.argv[1], sys.argv[2:]
+print(f"{'stimulus':10} {'crest':>6} {'level':6} {'total':>8} {'macro':>8} {'logic':>8} {'clock':>8} {'with lanes':>10}")
+for stimulus in stimuli:
+    figures = {}
+    lanes_counted = {}
+    for level in ("lane", "top"):
+        report = json.load(open(f"{folder}/{level}-{stimulus}/report.json"))
+        figures[level] = report["figures"]
+        counted = re.search(r"each rgc_lane counts with the (\S+) mW", " ".join(report["checks"]["power"]["notes"]))
+        lanes_counted[level] = 4 * float(counted.group(1)) if counted else 0.0
+    log = open(f"{folder}/top-{stimulus}/activity/run.log").read()
+    crest = float(re.search(r"FIGURE workload_crest_factor (\S+)", log).group(1))
+    for level, figure in figures.items():
+        total = figure["power_mw"] - lanes_counted[level]
+        macro = figure["macro_power_mw"] - lanes_counted[level]
+        logic = figure["sequential_power_mw"] + figure["combinational_power_mw"]
+        whole = total + (4 * figures["lane"]["power_mw"] if level == "top" else 0.0)
+        print(f"{stimulus:10} {crest:6.3f} {level:6} {total:8.2f} {macro:8.2f} {logic:8.2f} "
+              f"{figure['clock_power_mw']:8.2f} {whole:10.2f}")
+endef
+export workload_table
+
+workload-table:
+	python3 -c "$$workload_table" $(WORKLOAD_DIR) $(WORKLOAD_STIMULI) | tee $(WORKLOAD_DIR)/table.txt
