@@ -3,6 +3,7 @@
 DECKS_BUILD = build/decks
 DECKS_KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 DECKS_PYTHON ?= $(PYTHON_EXE)
+DECKS_FILL = $(DECKS_BUILD)/fill
 
 # Layouts
 # The current build by default. Point these at copies to check a layout that the flow has moved on from.
@@ -19,7 +20,8 @@ DECKS_TOP_VARS = -D lane_views=$(DECKS_LANE_VIEWS) -D lane_gds=$(DECKS_LANE_RESU
                  -D top_results=$(DECKS_TOP_RESULTS)
 
 .PHONY: decks decks-lane decks-top antenna-strict antenna-strict-lane antenna-strict-top \
-        antenna-strict-bad density density-lane density-top
+        antenna-strict-bad density density-lane density-top density-fill-lane density-fill-top \
+        fill fill-lane fill-top fill-check fill-check-lane fill-check-top
 
 # Extra DRC rules
 # The kit runs them on one core: about 20 minutes for the lane and an hour for the top. A run with
@@ -82,3 +84,45 @@ density-lane:
 
 density-top:
 	$(call decks_density,$(DECKS_TOP_RESULTS)/6_final.gds,rgc_top,$(DECKS_BUILD)/density_top)
+
+density-fill-lane:
+	$(call decks_density,$(DECKS_FILL)/rgc_lane.gds,rgc_lane,$(DECKS_BUILD)/density_fill_lane)
+
+density-fill-top:
+	$(call decks_density,$(DECKS_FILL)/rgc_top.gds,rgc_top,$(DECKS_BUILD)/density_fill_top)
+
+# Metal fill
+# Tiles on Metal1 to TopMetal1 in the lane's own top cell, clear of its SRAMs. The top takes the
+# filled lane in place of the lane cell and fills Metal1 to TopMetal2 around the lanes and its
+# SRAMs, and TopMetal2 over the lanes, which the lane does not use.
+fill: fill-lane fill-top
+
+fill-lane:
+	@mkdir -p $(DECKS_FILL)
+	nice -n 5 $(DECKS_PYTHON) scripts/metal_fill.py $(DECKS_LANE_RESULTS)/6_final.gds $(DECKS_FILL)/rgc_lane.gds \
+	  --top rgc_lane --hard 'RM_IHPSG13_*'
+
+fill-top: fill-lane
+	nice -n 5 $(DECKS_PYTHON) scripts/metal_fill.py $(DECKS_TOP_RESULTS)/6_final.gds $(DECKS_FILL)/rgc_top.gds \
+	  --top rgc_top --hard 'RM_IHPSG13_*' --hard rgc_lane --replace rgc_lane=$(DECKS_FILL)/rgc_lane.gds \
+	  --layers Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
+
+# Density, drc and lvs on the filled copies
+# The top's run takes each lane as a black box on the filled lane's own run, so the lane goes first.
+define decks_fill_check
+	nice -n 5 signoff run $(1) -j 1 --only drc,lvs --out $(2) $(3) > $(2).log 2>&1 || true
+	@grep -E '^(PASS|FAIL|ERROR) +(drc|lvs)|^FAIL |^  +note: (density|the kit)|^SIGNOFF' $(2).log
+	@grep -q '^PASS  *lvs' $(2).log || { echo "fill: FAIL, lvs on the filled $(4), see $(2)"; exit 1; }
+	@grep -q '^PASS  *drc' $(2).log || { echo "fill: FAIL, drc or density on the filled $(4), see $(2)/drc"; exit 1; }
+endef
+
+fill-check: fill-check-lane fill-check-top
+
+fill-check-lane:
+	$(call decks_fill_check,signoff/rgc_lane_fill.toml,$(DECKS_BUILD)/fill_lane,$(DECKS_LANE_VARS) \
+	  -D lane_filled=$(DECKS_FILL)/rgc_lane.gds,lane)
+
+fill-check-top:
+	$(call decks_fill_check,signoff/rgc_top_fill.toml,$(DECKS_BUILD)/fill_top,-D lane_views=$(DECKS_LANE_VIEWS) \
+	  -D lane_filled=$(DECKS_FILL)/rgc_lane.gds -D lane_report=$(DECKS_BUILD)/fill_lane/report.json \
+	  -D top_synth=$(DECKS_TOP_SYNTH) -D top_results=$(DECKS_TOP_RESULTS) -D top_filled=$(DECKS_FILL)/rgc_top.gds,top)

@@ -2,6 +2,7 @@
 include = "signoff/rgc_lane.limits.toml"
 design = "designs/rgc_lane.json"
 name = "rgc_lane-decks"
+patience = 3
 
 [vars]
 lane_synth = "build/lane/synth/rgc_lane.v"
