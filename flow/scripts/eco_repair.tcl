@@ -212,4 +212,4 @@ check_placement -verbose
 report_worst_slack -min -digits 4
 report_worst_slack -max -digits 4
 write_db $::env(ECO_OUT)/6_1_fill.odb
-puts "eco: [llength $added] buffers added, [llength $resized] cells resized, $removed removed"
+puts "eco: [llength $added] cells added and [llength $resized] resized by the repair, $removed removed"
