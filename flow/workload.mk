@@ -5,7 +5,7 @@
 # under a run. The top counts each lane with the lane's power from build/signoff, so the table
 # also gives the top with its four lanes at the lane's power under the same stimulus.
 
-WORKLOAD_STIMULI ?= workload flat corners sweep
+WORKLOAD_STIMULI ?= workload flat corners sweep stress
 WORKLOAD_DIR ?= build/workload
 WORKLOAD_JOBS ?= 4
 WORKLOAD_SNAPSHOT = $(WORKLOAD_DIR)/snapshot

@@ -808,7 +808,9 @@ module rgc_tb;
       if (TAPS > 1)
         truth.set(TAPS - 1, bin, -900 + bin, 600 - bin, 1);
     end
-    configure(1, 11, 12);
+    // The stress stimulus adds random full-scale upstream samples and the largest step, so that
+    // the error signs are random and the entries move far on every update.
+    configure(1, (stimulus == "stress") ? MU_MIN : 11, 12);
 
     // downstream stimulus: the signed-off one, or another for power comparison
     case (stimulus)
@@ -822,11 +824,11 @@ module rgc_tb;
         flat_magnitude = WORKLOAD_RMS_LSB;
       end
       "corners": source = SOURCE_CORNERS;
-      "sweep": source = SOURCE_SWEEP;
+      "sweep", "stress": source = SOURCE_SWEEP;
       default: fail($sformatf("no stimulus %s", stimulus));
     endcase
     $display("workload stimulus %s", stimulus);
-    echo = ECHO_TRUE;
+    echo = (stimulus == "stress") ? ECHO_RANDOM : ECHO_TRUE;
     echo_delay = 12;
     echo_noise = 1;
     ds_percent = 100;
