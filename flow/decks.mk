@@ -93,8 +93,9 @@ density-fill-top:
 
 # Metal fill
 # Tiles on Metal1 to TopMetal1 in the lane's own top cell, clear of its SRAMs. The top takes the
-# filled lane in place of the lane cell and fills Metal1 to TopMetal2 around the lanes and its
-# SRAMs, and TopMetal2 over the lanes, which the lane does not use.
+# filled lane in place of the lane cell and fills the same layers around the lanes and its SRAMs.
+# TopMetal2 gets none: the supply grid alone covers 52% of the die, and fill over the lanes took
+# it past the rule's 70%.
 fill: fill-lane fill-top
 
 fill-lane:
@@ -104,8 +105,7 @@ fill-lane:
 
 fill-top: fill-lane
 	nice -n 5 $(DECKS_PYTHON) scripts/metal_fill.py $(DECKS_TOP_RESULTS)/6_final.gds $(DECKS_FILL)/rgc_top.gds \
-	  --top rgc_top --hard 'RM_IHPSG13_*' --hard rgc_lane --replace rgc_lane=$(DECKS_FILL)/rgc_lane.gds \
-	  --layers Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
+	  --top rgc_top --hard 'RM_IHPSG13_*' --hard rgc_lane --replace rgc_lane=$(DECKS_FILL)/rgc_lane.gds
 
 # Density, drc and lvs on the filled copies
 # The top's run takes each lane as a black box on the filled lane's own run, so the lane goes first.
