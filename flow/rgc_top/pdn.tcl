@@ -78,6 +78,121 @@ foreach span [concat $covered [list [list [um [$die xMax]] [um [$die xMax]]]]] {
 set lane_straps [lsort -real -index 1 $lane_straps]
 puts "Power grid: [llength $lane_straps] straps, [join [lmap s $lane_straps {format {%s %.2f} {*}[lrange $s 0 1]}] {, }]"
 
+set band_strap_width 4.0
+
+# Band feeds
+# In the band the Metal1 rails are fed only where a TopMetal1 strap crosses them. With one strap
+# of each net every 78 um a rail segment carried the current of up to 42 um of the densest logic
+# in the hub (81.5% of the derated limit), and feeds at half that pitch still left 77 to 100% near
+# the die centre. So feed straps go between the lane straps, every 20 um of each net across the
+# hub and every 40 um elsewhere in the band. They are 2.4 um wide, so that their via stacks close
+# fewer Metal2 to Metal4 tracks at each rail, while their TopVia1 still takes the two cuts that a
+# Metal5 tie over 1.4 um wide needs (the LEF's MINIMUMCUT). They keep 4 um from the edge of every
+# other strap: closer than about 3.5 um the grid generator leaves a strap out without a message.
+# They have no TopMetal2 above them: Metal5 ties laid over rails of their own net join them to the
+# lane straps (see below).
+set feed_width 2.4
+set feed_space 4.0
+set band_low [um [$core yMin]]
+set band_high [um [$core yMax]]
+set srams {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "rgc_lane"} {
+        if {[um [$box yMax]] <= [um [$die dy]] / 2} {
+            set band_low [expr {max($band_low, [um [$box yMax]])}]
+        } else {
+            set band_high [expr {min($band_high, [um [$box yMin]])}]
+        }
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend srams [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+}
+if {[llength $srams] != 4} {
+    utl::error FLW 914 "found [llength $srams] master SRAMs, not 4"
+}
+
+# The hub lies between the two SRAM pairs.
+set hub_low [tcl::mathfunc::min {*}[lmap sram $srams { lindex $sram 2 }]]
+set hub_high [tcl::mathfunc::max {*}[lmap sram $srams { lindex $sram 0 }]]
+set hub_low [tcl::mathfunc::max $hub_low {*}[lmap sram $srams { expr {[lindex $sram 2] < [um [$die dx]] / 2 ? [lindex $sram 2] : 0} }]]
+set hub_high [tcl::mathfunc::min $hub_high {*}[lmap sram $srams { expr {[lindex $sram 0] > [um [$die dx]] / 2 ? [lindex $sram 0] : [um [$die dx]]} }]]
+
+set occupied [lmap strap $lane_straps { list [expr {([lindex $strap 1] + [lindex $strap 2]) / 2}] [expr {([lindex $strap 2] - [lindex $strap 1]) / 2}] }]
+set feeds {}
+foreach net {VDD VSS} {
+    set own [lsort -real [lmap strap $lane_straps { if {[lindex $strap 0] ne $net} continue; expr {([lindex $strap 1] + [lindex $strap 2]) / 2} }]]
+    foreach left [lrange $own 0 end-1] right [lrange $own 1 end] {
+        set middle [expr {($left + $right) / 2}]
+        set target [expr {$middle > $hub_low && $middle < $hub_high ? 20.0 : 40.0}]
+        set count [expr {int(ceil(($right - $left) / $target)) - 1}]
+        for {set index 1} {$index <= $count} {incr index} {
+            # tried outward from the ideal place, on a 0.5 um grid that keeps the edges on the
+            # manufacturing grid
+            set ideal [expr {round(2 * ($left + $index * ($right - $left) / ($count + 1))) / 2.0}]
+            for {set step 0} {$step <= 40} {incr step} {
+                set centre [expr {$ideal + ($step % 2 ? 0.5 : -0.5) * (($step + 1) / 2)}]
+                set clear 1
+                foreach other $occupied {
+                    lassign $other other_centre other_half
+                    if {abs($centre - $other_centre) < $other_half + $feed_width / 2 + $feed_space} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear} {
+                    lappend feeds [list $net $centre]
+                    lappend occupied [list $centre [expr {$feed_width / 2}]]
+                    break
+                }
+            }
+        }
+    }
+}
+puts "Power grid: [llength $feeds] band feed straps, hub from [format {%.2f to %.2f} $hub_low $hub_high] um"
+
+# Ties
+# Each tie is a 2 um Metal5 strip laid over a rail of its own net, so it takes in the Metal5 pad of
+# that rail's via stack at every strap of the net that it crosses, and the stacks' TopVia1 cuts
+# join it to those straps. The other net's stacks lie on the rails 3.78 um away. A VDD and a VSS
+# tie go on neighbouring rails, a pair about every 70 um of the band, and only where no master SRAM
+# lies, whose Metal5 carries its own grid and the signals across each pair. taps.tcl draws them
+# once the grid is built, since the generator would take them for obstructions.
+set tie_height 2.0
+set tie_margin 10.0
+set row_height 3.78
+set row_base [um [$core yMin]]
+set tie_rows [expr {int(($band_high - $band_low) / 70.0)}]
+set ::band_ties {}
+for {set level 1} {$level <= $tie_rows} {incr level} {
+    set wanted [expr {$band_low + $level * ($band_high - $band_low) / ($tie_rows + 1)}]
+    set rail_index [expr {round(($wanted - $row_base) / $row_height)}]
+    foreach offset {0 1} {
+        set index [expr {$rail_index + $offset}]
+        set y [expr {$row_base + $index * $row_height}]
+        # rows alternate from R0 at the core's foot, so even rails carry VSS and odd ones VDD
+        set net [expr {$index % 2 == 0 ? "VSS" : "VDD"}]
+        set blocked {}
+        foreach sram $srams {
+            lassign $sram x1 y1 x2 y2
+            if {$y + $tie_height / 2 > $y1 - $tie_margin && $y - $tie_height / 2 < $y2 + $tie_margin} {
+                lappend blocked [list [expr {$x1 - $tie_margin}] [expr {$x2 + $tie_margin}]]
+            }
+        }
+        set start [um [$core xMin]]
+        foreach span [lsort -real -index 0 $blocked] {
+            if {[lindex $span 0] > $start} {
+                lappend ::band_ties [list $net $start [expr {$y - $tie_height / 2}] [lindex $span 0] [expr {$y + $tie_height / 2}]]
+            }
+            set start [expr {max($start, [lindex $span 1])}]
+        }
+        if {$start < [um [$core xMax]]} {
+            lappend ::band_ties [list $net $start [expr {$y - $tie_height / 2}] [um [$core xMax]] [expr {$y + $tie_height / 2}]]
+        }
+    }
+}
+puts "Power grid: [llength $::band_ties] Metal5 ties in $tie_rows rows"
+
 # The grid generator lays straps along a layer's preferred direction, and TopMetal2 prefers
 # horizontal, so the layer is turned upright while the grid is defined and built. The flow builds
 # it right after this script, and taps.tcl turns the layer back.
@@ -88,7 +203,6 @@ $top_layer setDirection VERTICAL
 # TopMetal2 straps lie over the lane straps and the gap straps, and TopMetal1 straps continue them
 # through the band, where the rails join them by via stacks. Those straps are 4 um wide, because
 # the generator finds no via stack from the rails to a TopMetal1 strap of 8 um or more.
-set band_strap_width 4.0
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 foreach strap $lane_straps {
@@ -97,6 +211,11 @@ foreach strap $lane_straps {
     add_pdn_stripe -grid top -layer TopMetal1 -width $band_strap_width -offset $center \
         -pitch [um [$core dx]] -number_of_straps 1 -nets $net
     add_pdn_stripe -grid top -layer TopMetal2 -width [expr {$x2 - $x1 + 2 * $overhang}] -offset $center \
+        -pitch [um [$core dx]] -number_of_straps 1 -nets $net
+}
+foreach feed $feeds {
+    lassign $feed net centre
+    add_pdn_stripe -grid top -layer TopMetal1 -width $feed_width -offset [expr {$centre - [um [$core xMin]]}] \
         -pitch [um [$core dx]] -number_of_straps 1 -nets $net
 }
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}

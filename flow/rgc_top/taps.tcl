@@ -41,5 +41,18 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# Band ties
+# The Metal5 ties of pdn.tcl, drawn once the grid is built so that the generator does not take
+# them for obstructions. Each overlaps the Metal5 pads of its own rail's via stacks.
+set tie_layer [$tech findLayer Metal5]
+foreach tie $::band_ties {
+    lassign $tie net_name x1 y1 x2 y2
+    set net [$block findNet $net_name]
+    set wire [lindex [$net getSWires] 0]
+    odb::dbSBox_create $wire $tie_layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] STRIPE
+}
+puts "Power grid: [llength $::band_ties] Metal5 ties drawn"
+
 # Floorplan for the floorplan checks
 write_def $::env(RESULTS_DIR)/2_floorplan.def
