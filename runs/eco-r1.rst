@@ -141,24 +141,30 @@ Checks on the ECO result
 ------------------------
 
 Sign-off passed placement, routing, antenna, parasitics, corners, slack,
-clocks, electrical, sdc, constrained and exceptions on the top's ECO result.
-The project's flat timing, clock and trunk checks passed.
+clocks, electrical, sdc, constrained, exceptions, drc, lvs, size, structure,
+crossings, equiv, grid, power, macros, gatesim and ir on the top's ECO result.
+The project's flat timing, clock, trunk and TopMetal2 spacing checks passed.
 
 ::
 
   PASS  slack        69 of 69 items passed, 192 s
   PASS  routing      6 of 6 items passed, 161 s
+  PASS  drc          3 of 3 items passed, 2204 s
+  PASS  lvs          11 of 11 items passed, 373 s
   figures: ... setup_slack_ns=0.27807 hold_slack_ns=0.060657 ...
 
-On the first, padded layout, sign-off also passed drc, lvs, size,
-structure, crossings, equiv, grid, power, macros, gatesim and ir, and the
-project's power grid check (top alone: VDD 81.5% and VSS 70.6% of the derated
-limit at the worst Metal1 cell pin, against 81.5% and 70.3% before) and
-TopMetal2 spacing check passed. Two checks failed there: ``rtl``, on 38
-registers of the memory BIST, and ``levels``. Both come from a later change
-to ``rtl/rgc_mbist.sv``, which the signoff-r3 layout predates. The routed
-layout of signoff-r3, before the ECO, fails ``rtl`` on the same 38 registers
-against that RTL.
+The run with the power and ir checks simulated a workload of 89.9 mW, against
+300.8 mW in signoff-r3, for a reason that was not looked into, so its drop
+and rail currents are not compared here. On the first, padded layout, at
+300.95 mW, the project's power grid check (top alone) read 81.5% (VDD) and
+70.6% (VSS) of the derated limit at the worst Metal1 cell pin, against 81.5%
+and 70.3% before, and drops of 1.011% and 0.788% at 1.25 times peak.
+
+On the padded layout, ``rtl`` failed on 38 registers of the memory BIST, and
+``levels`` failed with it. Both come from a later change to
+``rtl/rgc_mbist.sv``, which the signoff-r3 layout predates. The routed layout
+of signoff-r3, before the ECO, fails ``rtl`` on the same 38 registers against
+that RTL. ``rtl`` was not run on the final ECO layout.
 
 The lane's repair branch ran with the target raised to +0.07 ns and the aim to
 +0.1 ns: 90 buffers and 25 resized cells, after which sign-off read +0.100 ns
@@ -169,7 +175,9 @@ What was not checked
 --------------------
 
 No whole sign-off run and no ``make signoff`` covered the ECO. The bench,
-coverage, mutants, the scan shift simulation, the latency check, the kit's
-extra DRC rules and the strict antenna deck were not run on the ECO result,
-and the power grid check was not run on both levels together. The lane's
-forced repair was not given to drc or lvs.
+coverage, mutants, rtl, levels, the scan shift simulation, the latency check,
+the kit's extra DRC rules and the strict antenna deck were not run on the
+final ECO layout, and the power grid check was not run on both levels
+together. The DRC ran on a GDS streamed with the whole lane layout merged in,
+and the LVS on one streamed with the lane's merge view; both hold the same
+DEF. The lane's forced repair was not given to drc or lvs.
