@@ -40,6 +40,8 @@ include flow/ci.mk
 include flow/power_checks.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/atpg.mk
+include flow/handoff_check.mk
 
 .PHONY: help ci-flow
 help:
@@ -49,7 +51,8 @@ help:
 	@echo "top-synth top-floorplan top-place top-cts top-route top-final"
 	@echo "top-early top-layout-checks top-check-floorplan top-check-floorplan-bad top-ci"
 	@echo "top-views top-handoff top-picture"
-	@echo "handoff signoff checks checks-bad check-power check-power-bad"
+	@echo "handoff handoff-check handoff-check-bad signoff checks checks-bad check-power check-power-bad"
+	@echo "atpg atpg-lane atpg-top atpg-bad"
 	@echo "ci-flow"
 
 ci-flow: lane-ci

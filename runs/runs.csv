@@ -21,3 +21,10 @@ signoff-r2,rgc_lane,sign-off,0.862,0,0.063,6,0,274526,16177,make signoff with th
 signoff-r2,rgc_top,sign-off,0.258,0,0.066,1,0,477652,23964,port registers fenced into their columns; SIGNOFF PASS; own checks failed: flat shift setup -0.034 ns and a Metal1 rail at 112.3% of the derated limit; fence taken out
 signoff-r3,rgc_lane,sign-off,0.862,0,0.063,6,0,274526,16177,make signoff after the fence was taken out; same layout and figures as signoff-r1; SIGNOFF PASS; recorded
 signoff-r3,rgc_top,sign-off,0.278,0,0.022,1,0,474892,24237,make signoff after the fence was taken out; same layout and figures as signoff-r1; SIGNOFF PASS; all own checks pass; recorded
+lane-r4,rgc_lane,sign-off,0.778,0,0.052,,0,,,BIST compare registered beside each memory; timing group only; the BIST compare has left the worst paths
+top-r10,rgc_top,route,0.075,0,0.015,6,0,,,BIST change and reset bound into the lane pins; timing group; flat shift setup +0.935 ns; lane power left out of IR (lane not yet signed off)
+top-r11,rgc_top,route,-0.272,-0.272,0.069,,0,,,0.3 ns of setup in hand; master BIST compare -0.272 ns at sign-off against more than +0.25 ns in the flow
+lane-r5,rgc_lane,sign-off,0.833,0,0.044,,0,279467,16450,corner wire estimates; whole sign-off run; all checks pass but record (new bench figures)
+top-r12,rgc_top,route,0.446,0,0.028,,0,,,corner wire estimates; one feed strap between straps with TopMetal1 bars; worst Metal1 rail 64.1% VDD and 76.2% VSS
+top-r13,rgc_top,route,0.523,0,0.050,1,473,,,feeds every 20 um in the hub and Metal5 ties; 2 um feeds broke MINIMUMCUT on TopVia1 (473 router markers)
+top-r14,rgc_top,route,0.307,0,0.065,1,0,,,2.4 um feeds 4 um clear of other straps; worst Metal1 rail 55.2% VDD and 64.0% VSS; 76.3% VSS on a second placement at density 0.72
