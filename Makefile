@@ -34,6 +34,7 @@ FORCE:
 include tools/flow.mk
 include flow/lane.mk
 -include flow/top.mk
+include flow/eco.mk
 -include tools/sim.mk
 include flow/ci.mk
 -include formal/model.mk

@@ -8,6 +8,9 @@ LANE_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(s
 LANE_NETLIST = $(abspath $(LANE_BUILD)/synth/rgc_lane.v)
 LANE_LAYOUT = $(LANE_BUILD)/layout
 LANE_RESULTS = $(LANE_LAYOUT)/results/ihp-sg13g2/rgc_lane/base
+# The ECO stage's copy or repair of the routed layout, which the views, the hand-off and sign-off take
+ECO_VARIANT = eco
+LANE_ECO_RESULTS = $(LANE_LAYOUT)/results/ihp-sg13g2/rgc_lane/$(ECO_VARIANT)
 LANE_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # Synthesis
@@ -114,7 +117,7 @@ lane-ci: lane-place
 # Each corner's timing view and parasitics come from a session of their own, and the SDC is read
 # without its driving cell. The extraction rules are the kit's, with capacitance scaled per corner.
 LANE_VIEWS_DIR = $(LANE_BUILD)/views
-LANE_FINAL_DB = $(LANE_RESULTS)/6_final.odb
+LANE_FINAL_DB = $(LANE_ECO_RESULTS)/6_final.odb
 LANE_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 LANE_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 LANE_CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
@@ -126,7 +129,7 @@ LANE_CAP_SCALE_fast = 0.88
 
 .PHONY: lane-views lane-handoff
 
-lane-views: lane-final
+lane-views: lane-eco
 	@mkdir -p $(LANE_VIEWS_DIR)
 	VIEW_DIR=$(LANE_VIEWS_DIR) VIEW_DB=$(LANE_FINAL_DB) VIEW_FILL_CELLS="$(LANE_FILL_CELLS)" \
 	  $(LAYOUT_SHELL) flow/scripts/lane_abstract.tcl > $(LANE_VIEWS_DIR)/abstract.log 2>&1 \
@@ -150,7 +153,7 @@ LANE_HANDOFF_DIR = build/handoff/rgc_lane
 
 lane-handoff: lane-views
 	@rm -rf $(LANE_HANDOFF_DIR) && mkdir -p $(LANE_HANDOFF_DIR)
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_HANDOFF_DIR)/rgc_lane.gds
+	cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_HANDOFF_DIR)/rgc_lane.gds
 	cp $(LANE_VIEWS_DIR)/rgc_lane.lef $(LANE_VIEWS_DIR)/rgc_lane.v $(LANE_HANDOFF_DIR)/
 	cp $(foreach corner,slow typ fast,$(LANE_VIEWS_DIR)/rgc_lane_$(corner).lib $(LANE_VIEWS_DIR)/rgc_lane_$(corner).spef) $(LANE_HANDOFF_DIR)/
 	@for mode in func bist shift; do for corner in slow typ fast; do \
@@ -175,9 +178,9 @@ lane-handoff: lane-views
 LANE_PICTURE = doc/images/rgc_lane.png
 
 .PHONY: lane-picture
-lane-picture: lane-final
+lane-picture: lane-eco
 	@mkdir -p $(dir $(LANE_PICTURE)) $(LANE_BUILD)/picture
-	PICTURE_LEFS="$(LANE_ALL_LEFS)" PICTURE_DEF=$(abspath $(LANE_RESULTS)/6_final.def) \
+	PICTURE_LEFS="$(LANE_ALL_LEFS)" PICTURE_DEF=$(abspath $(LANE_ECO_RESULTS)/6_final.def) \
 	  PICTURE_PNG=$(abspath $(LANE_BUILD)/picture/rgc_lane_full.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/scripts/lane_picture.tcl > $(LANE_BUILD)/picture/picture.log 2>&1 \
 	  || { tail -20 $(LANE_BUILD)/picture/picture.log; exit 1; }

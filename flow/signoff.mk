@@ -29,7 +29,7 @@ SIGNOFF_MAKE = make --no-print-directory
 signoff:
 	@start=$$(date +%s); \
 	rm -rf $(SIGNOFF_CLEAN) && mkdir -p $(SIGNOFF_LOG_DIR); \
-	echo "build: lane and top to GDS, views and hand-off"; \
+	echo "build: lane and top to GDS, ECO, views and hand-off"; \
 	$(SIGNOFF_MAKE) handoff > $(SIGNOFF_LOG_DIR)/build.log 2>&1 \
 	  || { tail -30 $(SIGNOFF_LOG_DIR)/build.log; echo "make signoff: FAIL, the build stopped after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	echo "build: done after $$(( $$(date +%s) - start )) s"; \

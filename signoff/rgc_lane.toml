@@ -1,10 +1,14 @@
 include = "signoff/rgc_lane.limits.toml"
 design = "designs/rgc_lane.json"
 
+[vars]
+lane_synth = "build/lane/synth/rgc_lane.v"
+lane_results = "build/lane/layout/results/ihp-sg13g2/rgc_lane/eco"
+
 [files]
-synth = "build/lane/synth/rgc_lane.v"
-def = "build/lane/layout/results/ihp-sg13g2/rgc_lane/base/6_final.def"
-gds = "build/lane/layout/results/ihp-sg13g2/rgc_lane/base/6_final.gds"
+synth = "$lane_synth"
+def = "$lane_results/6_final.def"
+gds = "$lane_results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -6,7 +6,7 @@ patience = 3
 
 [vars]
 lane_synth = "build/lane/synth/rgc_lane.v"
-lane_results = "build/lane/layout/results/ihp-sg13g2/rgc_lane/base"
+lane_results = "build/lane/layout/results/ihp-sg13g2/rgc_lane/eco"
 
 [files]
 synth = "$lane_synth"

@@ -4,13 +4,14 @@ patience = 4
 
 [vars]
 lane_views = "build/lane/views"
-lane_gds = "build/lane/layout/results/ihp-sg13g2/rgc_lane/base/6_final.gds"
+lane_gds = "build/lane/layout/results/ihp-sg13g2/rgc_lane/eco/6_final.gds"
 top_build = "build/top"
+top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/eco"
 
 [files]
 synth = "$top_build/synth/rgc_top.v"
-def = "$top_build/layout/results/ihp-sg13g2/rgc_top/base/6_final.def"
-gds = "$top_build/layout/results/ihp-sg13g2/rgc_top/base/6_final.gds"
+def = "$top_results/6_final.def"
+gds = "$top_results/6_final.gds"
 
 # Macros
 [[macro]]

@@ -6,10 +6,10 @@ patience = 4
 
 [vars]
 lane_views = "build/lane/views"
-lane_gds = "build/lane/layout/results/ihp-sg13g2/rgc_lane/base/6_final.gds"
+lane_gds = "build/lane/layout/results/ihp-sg13g2/rgc_lane/eco/6_final.gds"
 lane_report = "build/signoff/rgc_lane/report.json"
 top_synth = "build/top/synth/rgc_top.v"
-top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/base"
+top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/eco"
 
 [files]
 synth = "$top_synth"
