@@ -3,8 +3,8 @@
 NETLIST_SIM_DIR = build/netlist_sim
 NETLIST_SIM_THREADS ?= 4
 NETLIST_SIM_TIMEOUT ?= 3600
-LANE_FINAL_NETLIST = $(LANE_RESULTS)/6_final.v
-TOP_FINAL_NETLIST = $(TOP_RESULTS)/6_final.v
+LANE_FINAL_NETLIST = $(LANE_ECO_RESULTS)/6_final.v
+TOP_FINAL_NETLIST = $(TOP_ECO_RESULTS)/6_final.v
 
 # The top's final netlist with the lane's, or, while the top is not routed, the top's RTL around the
 # lane's final netlist. The package stays in both, since the bench imports it.
