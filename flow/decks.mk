@@ -66,14 +66,16 @@ antenna-strict-bad:
 	@echo "antenna-strict-bad: the check failed on the bad input, as it must"
 
 # Density
-# The kit's density rules alone, on one thread. Its runner exits 0 whatever it finds, so the target
-# counts the markers in the report.
+# The kit's density rules alone, on one thread. Its runner exits 1 on a marker as on a crash, so the
+# target reads the deck's last line and counts the markers in the report itself.
 define decks_density
 	@rm -rf $(3) && mkdir -p $(3)
 	nice -n 5 $(DECKS_PYTHON) $(DECKS_KIT_DRC)/run_drc.py --path=$(abspath $(1)) --topcell=$(2) \
-	  --run_dir=$(abspath $(3)) --density_only --density_thr=1 > $(3)/density.log 2>&1
-	@grep -E 'density *(of|:|=)|Density|%' $(3)/density.log | grep -v -i 'executing\|starting' | tail -20
-	@markers=$$(cat $(3)/*.lyrdb | grep -c '<item>'); echo "density $(2): $$markers markers"; \
+	  --run_dir=$(abspath $(3)) --density_only --density_thr=1 > $(3)/density.log 2>&1 || true
+	@grep -q 'density table completed' $(3)/density.log || { tail -5 $(3)/density.log; echo "density $(2): ERROR, the deck did not finish"; exit 1; }
+	@grep -E 'Density % =' $(3)/density.log | sed 's/.*: //'
+	@markers=$$(cat $(3)/*.lyrdb | grep -c '<item>'); \
+	  echo "density $(2): $$markers markers in $$(grep -o "<category>'[^<]*" $(3)/*.lyrdb | sed "s/.*'//" | sort -u | tr '\n' ' ')"; \
 	  test $$markers -eq 0 || { echo "density $(2): FAIL"; exit 1; }
 endef
 
