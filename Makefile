@@ -43,6 +43,7 @@ include flow/checks.mk
 include flow/signoff.mk
 include flow/atpg.mk
 include flow/handoff_check.mk
+include flow/decks.mk
 
 .PHONY: help ci-flow
 help:
@@ -54,6 +55,7 @@ help:
 	@echo "top-views top-handoff top-picture"
 	@echo "handoff handoff-check handoff-check-bad signoff checks checks-bad check-power check-power-bad"
 	@echo "atpg atpg-lane atpg-top atpg-bad"
+	@echo "decks decks-lane decks-top antenna-strict antenna-strict-bad density fill fill-check"
 	@echo "ci-flow"
 
 ci-flow: lane-ci

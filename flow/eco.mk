@@ -4,9 +4,14 @@
 # While the repair runs, the new cells' wires are missing from sign-off's parasitics, so the
 # repair aims at twice the hold that the stage must reach. It must leave setup at the slow corner
 # above its own floor.
+# The stage repairs a level whose worst hold is under ECO_HOLD_TRIGGER: the flat check counts the
+# port budgets from the mean clock arrival over both levels' registers, and there the top's input
+# port registers read up to 0.06 ns less hold than at the top's own level, so the level needs about
+# 0.09 ns for 0.03 ns flat.
 ECO_VARIANT ?= eco
 ECO_HOLD_TARGET = 0.03
-ECO_HOLD_MARGIN = 0.06
+ECO_HOLD_TRIGGER = 0.09
+ECO_HOLD_MARGIN = 0.12
 ECO_SETUP_MARGIN = 0.15
 ECO_MODES = func bist shift
 ECO_CORNERS = slow fast
@@ -54,7 +59,7 @@ awk '{ printf "eco timing: %-5s %-4s setup %+.3f ns hold %+.3f ns\n", $$1, $$2, 
 endef
 
 # Whether a timing summary misses the hold target, or the setup floor at the slow corner
-eco_hold_missed = awk -v target=$(ECO_HOLD_TARGET) '$$4 < target { missed = 1 } END { exit !missed }' $(1)
+eco_hold_missed = awk -v target=$(2) '$$4 < target { missed = 1 } END { exit !missed }' $(1)
 eco_setup_missed = awk -v floor=$(ECO_SETUP_MARGIN) '$$2 == "slow" && $$3 < floor { missed = 1 } END { exit !missed }' $(1)
 
 # One level: $(1) level, $(2) routed results, $(3) ECO results, $(4) sign-off's parasitics,
@@ -70,9 +75,9 @@ define eco_stage
 	@set -o pipefail; \
 	echo "$(1) eco: timing of the routed layout with sign-off's parasitics"; \
 	$(call eco_timing,$(2)/6_final.odb,$(abspath $(4)/$(ECO_SPEF_slow)),$(abspath $(4)/$(ECO_SPEF_fast)),$(7),$(5),$(3)/before); \
-	if ! $(call eco_hold_missed,$(3)/before/slack.txt); then \
+	if ! $(call eco_hold_missed,$(3)/before/slack.txt,$(ECO_HOLD_TRIGGER)); then \
 	  cp $(addprefix $(2)/,$(ECO_FINAL_FILES)) $(3)/; \
-	  echo "$(1) eco: hold meets $(ECO_HOLD_TARGET) ns in every mode, routed layout copied through"; \
+	  echo "$(1) eco: hold meets $(ECO_HOLD_TRIGGER) ns in every mode, routed layout copied through"; \
 	  exit 0; \
 	fi; \
 	echo "$(1) eco: hold repair to $(ECO_HOLD_MARGIN) ns"; \
@@ -100,7 +105,7 @@ define eco_stage
 	  echo "$(1) eco: timing of the repaired layout with the flow's extraction"; \
 	  $(call eco_timing,$(3)/6_final.odb,$(abspath $(3)/after_slow.spef),$(abspath $(3)/after_fast.spef),$(7),$(5),$(3)/after); \
 	  rm -f $(3)/after_slow.spef $(3)/after_fast.spef; \
-	  if $(call eco_hold_missed,$(3)/after/slack.txt); then echo "$(1) eco: FAIL, hold under $(ECO_HOLD_TARGET) ns after the repair"; exit 1; fi; \
+	  if $(call eco_hold_missed,$(3)/after/slack.txt,$(ECO_HOLD_TARGET)); then echo "$(1) eco: FAIL, hold under $(ECO_HOLD_TARGET) ns after the repair"; exit 1; fi; \
 	  if $(call eco_setup_missed,$(3)/after/slack.txt); then echo "$(1) eco: FAIL, setup under $(ECO_SETUP_MARGIN) ns after the repair"; exit 1; fi; \
 	  echo "$(1) eco: repaired layout in $(3)"; \
 	fi
@@ -125,7 +130,7 @@ LANE_ECO_INPUTS = $(addprefix $(LANE_RESULTS)/,$(ECO_FINAL_FILES)) \
 lane-eco: $(LANE_ECO_RESULTS)/eco.done
 
 $(LANE_LAYOUT)/eco_inputs.sha: FORCE $(LANE_ECO_AFTER) $(LANE_ECO_PARASITICS)/$(ECO_SPEF_slow) $(LANE_ECO_PARASITICS)/$(ECO_SPEF_fast)
-	$(call content_stamp,$@,$(LANE_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS) $(ECO_REPAIR_ARGS))
+	$(call content_stamp,$@,$(LANE_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_TRIGGER) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS) $(ECO_REPAIR_ARGS))
 
 $(LANE_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_slow) $(LANE_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_fast) &: $(LANE_RESULTS)/6_final.def
 	$(call eco_parasitics,$(LANE_SIGNOFF),$(LANE_ECO_SIGNOFF_VARS),$(LANE_ECO_SIGNOFF))
@@ -146,7 +151,7 @@ TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/,$(ECO_FINAL_FILES)) \
 top-eco: $(TOP_ECO_RESULTS)/eco.done
 
 $(TOP_LAYOUT)/eco_inputs.sha: FORCE $(TOP_ECO_AFTER) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_slow) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_fast)
-	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS) $(ECO_REPAIR_ARGS))
+	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_TRIGGER) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS) $(ECO_REPAIR_ARGS))
 
 $(TOP_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_slow) $(TOP_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_fast) &: $(TOP_RESULTS)/6_final.def
 	$(call eco_parasitics,$(TOP_SIGNOFF),$(TOP_ECO_SIGNOFF_VARS),$(TOP_ECO_SIGNOFF))

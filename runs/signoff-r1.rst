@@ -20,8 +20,9 @@ the top's and 172 s for the own checks.
 record is N/A because the run wrote runs/signoff.csv; the lane's pending rows
 on coverage and mutants had been closed by the bench's BIST fault runs, and
 the top's ``levels`` check passed on the lane's verdict. The kit's extra DRC
-rules were left out at both levels (``decks.extra_rules = false``, as for any
-block of over 10,000 cells), and the SRAMs and the lanes are black boxes in
+rules were left out at both levels (``decks.extra_rules = false``, as a release
+run of a design over 10,000 cells does; runs/decks-r1.rst runs them), and the
+SRAMs and the lanes are black boxes in
 the top's DRC and LVS.
 
 Sign-off figures

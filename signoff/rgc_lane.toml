@@ -50,7 +50,7 @@ names = ["test_mode"]
 reason = "the lane has no reset synchronizer or other logic that test mode bypasses; the pin keeps the lane's test ports equal to the top's"
 
 # Decks
-# The lane has about 16,000 cells, so the kit's extra rules are left to the release run, as for any
-# block of over 10,000 cells.
+# A release run of a design over 10,000 cells leaves the kit's extra rules out, and this run does
+# the same. signoff/rgc_lane_decks.toml runs them in a run of its own (make decks-lane).
 [decks]
 extra_rules = false

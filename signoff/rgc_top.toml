@@ -107,6 +107,7 @@ sources.VDD = [["TopMetal2", 770.0, 8.5], ["TopMetal2", 2350.0, 8.5], ["TopMetal
 sources.VSS = [["TopMetal2", 810.0, 8.5], ["TopMetal2", 2390.0, 8.5], ["TopMetal2", 546.67, 2221.7], ["TopMetal2", 1600.0, 2221.7], ["TopMetal2", 2653.33, 2221.7]]
 
 # Decks
-# Over 10,000 cells, as at a release, the kit's extra rules are left out.
+# As a release run of a design over 10,000 cells does, this run leaves the kit's extra rules out.
+# signoff/rgc_top_decks.toml runs them in a run of its own (make decks-top).
 [decks]
 extra_rules = false
