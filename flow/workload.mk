@@ -10,58 +10,39 @@ WORKLOAD_DIR ?= build/workload
 WORKLOAD_JOBS ?= 4
 WORKLOAD_SNAPSHOT = $(WORKLOAD_DIR)/snapshot
 
-WORKLOAD_TOP_RESULTS = layout/results/ihp-sg13g2/rgc_top/base
-WORKLOAD_LANE_RESULTS = layout/results/ihp-sg13g2/rgc_lane/base
+# The layouts that sign-off reads
+WORKLOAD_VARIANT ?= eco
+WORKLOAD_TOP_RESULTS = build/top/layout/results/ihp-sg13g2/rgc_top/$(WORKLOAD_VARIANT)
+WORKLOAD_LANE_RESULTS = build/lane/layout/results/ihp-sg13g2/rgc_lane/$(WORKLOAD_VARIANT)
 
-WORKLOAD_TOP_VARS = -D top_build=$(WORKLOAD_SNAPSHOT)/top -D lane_views=$(WORKLOAD_SNAPSHOT)/lane/views \
-                    -D lane_gds=$(WORKLOAD_SNAPSHOT)/lane/$(WORKLOAD_LANE_RESULTS)/6_final.gds
+WORKLOAD_TOP_VARS = -D top_build=$(WORKLOAD_SNAPSHOT)/top -D top_results=$(WORKLOAD_SNAPSHOT)/top/results \
+                    -D lane_views=$(WORKLOAD_SNAPSHOT)/lane/views -D lane_gds=$(WORKLOAD_SNAPSHOT)/lane/results/6_final.gds
+WORKLOAD_LANE_VARS = -D lane_synth=$(WORKLOAD_SNAPSHOT)/lane/synth/rgc_lane.v \
+                     -D lane_results=$(WORKLOAD_SNAPSHOT)/lane/results
 
 .PHONY: workload-snapshot workload-compare workload-table $(foreach s,$(WORKLOAD_STIMULI),workload-top-$(s) workload-lane-$(s))
 
 # Copy of the final layouts, netlists and lane views
 workload-snapshot:
 	rm -rf $(WORKLOAD_SNAPSHOT)
-	mkdir -p $(WORKLOAD_SNAPSHOT)/top/$(WORKLOAD_TOP_RESULTS) $(WORKLOAD_SNAPSHOT)/top/synth \
-	  $(WORKLOAD_SNAPSHOT)/lane/$(WORKLOAD_LANE_RESULTS) $(WORKLOAD_SNAPSHOT)/lane/synth $(WORKLOAD_SNAPSHOT)/lane/views
-	cp -p build/top/$(WORKLOAD_TOP_RESULTS)/6_final.* $(WORKLOAD_SNAPSHOT)/top/$(WORKLOAD_TOP_RESULTS)/
+	mkdir -p $(WORKLOAD_SNAPSHOT)/top/results $(WORKLOAD_SNAPSHOT)/top/synth \
+	  $(WORKLOAD_SNAPSHOT)/lane/results $(WORKLOAD_SNAPSHOT)/lane/synth $(WORKLOAD_SNAPSHOT)/lane/views
+	cp -p $(WORKLOAD_TOP_RESULTS)/6_final.* $(WORKLOAD_SNAPSHOT)/top/results/
 	cp -p build/top/synth/rgc_top.v $(WORKLOAD_SNAPSHOT)/top/synth/
-	cp -p build/lane/$(WORKLOAD_LANE_RESULTS)/6_final.* $(WORKLOAD_SNAPSHOT)/lane/$(WORKLOAD_LANE_RESULTS)/
+	cp -p $(WORKLOAD_LANE_RESULTS)/6_final.* $(WORKLOAD_SNAPSHOT)/lane/results/
 	cp -p build/lane/synth/rgc_lane.v $(WORKLOAD_SNAPSHOT)/lane/synth/
 	cp -p build/lane/views/* $(WORKLOAD_SNAPSHOT)/lane/views/
 	git rev-parse --short HEAD > $(WORKLOAD_SNAPSHOT)/commit
 
-# The lane's configuration reads its layout from fixed paths, so the copy gets a configuration
-# of its own with the lane configuration's design, files, macro, modes and scan holds.
+# The lane's configuration has no power table, so the stimulus takes a configuration of its own
+# that adds one.
 $(WORKLOAD_DIR)/rgc_lane_workload.toml: signoff/rgc_lane.toml
 	mkdir -p $(WORKLOAD_DIR)
 	printf '%s\n' \
-	  'include = "signoff/rgc_lane.limits.toml"' \
-	  'design = "designs/rgc_lane.json"' \
+	  'include = "signoff/rgc_lane.toml"' \
 	  'name = "rgc_lane-$$stimulus"' \
 	  '[vars]' \
 	  'stimulus = "workload"' \
-	  'lane_build = "$(WORKLOAD_SNAPSHOT)/lane"' \
-	  '[files]' \
-	  'synth = "$$lane_build/synth/rgc_lane.v"' \
-	  'def = "$$lane_build/$(WORKLOAD_LANE_RESULTS)/6_final.def"' \
-	  'gds = "$$lane_build/$(WORKLOAD_LANE_RESULTS)/6_final.gds"' \
-	  '[[macro]]' \
-	  'name = "RM_IHPSG13_2P_256x32_c2_bm_bist"' \
-	  'model = ["tb/rgc_sram_model.sv"]' \
-	  '[[mode]]' \
-	  'name = "func"' \
-	  'sdc = ["constraints/rgc_lane_func.sdc"]' \
-	  '[[mode]]' \
-	  'name = "bist"' \
-	  'sdc = ["constraints/rgc_lane_bist.sdc"]' \
-	  '[[mode]]' \
-	  'name = "shift"' \
-	  'sdc = ["constraints/rgc_lane_shift.sdc"]' \
-	  '[[inserted]]' \
-	  'hold = { scan_en = 0, test_mode = 0 }' \
-	  'ports = ["scan_in*", "scan_out*"]' \
-	  'stage = "layout"' \
-	  'reason = "scan flops are swapped in after the floorplan and stitched after global placement"' \
 	  '[power]' \
 	  'workload = "test=workload +stimulus=$$stimulus"' > $@
 	signoff validate $@
@@ -75,7 +56,7 @@ workload-top-$(1):
 
 workload-lane-$(1): $(WORKLOAD_DIR)/rgc_lane_workload.toml
 	signoff run $(WORKLOAD_DIR)/rgc_lane_workload.toml --only power -j $(WORKLOAD_JOBS) -D stimulus=$(1) \
-	  --out $(WORKLOAD_DIR)/lane-$(1) > $(WORKLOAD_DIR)/lane-$(1).log 2>&1; \
+	  $(WORKLOAD_LANE_VARS) --out $(WORKLOAD_DIR)/lane-$(1) > $(WORKLOAD_DIR)/lane-$(1).log 2>&1; \
 	  status=$$$$?; tail -1 $(WORKLOAD_DIR)/lane-$(1).log; exit $$$$status
 endef
 $(foreach s,$(WORKLOAD_STIMULI),$(eval $(call workload_runs,$(s))))

@@ -278,15 +278,106 @@ lanes, and the last column adds four lanes at the lane's power under the same st
      - 60.97
      - 7.85
      - 314.87
+   * - stress, the sweep with random full-scale upstream samples and ``MU`` = 8
+     - 1.414
+     - 2,048
+     - 55.90
+     -
+     -
+     -
+     - 98.30
+     -
+     -
+     -
+     - 321.91
 
-Logic is the registers and gates. The signed-off workload does not draw the most: the sweep, whose
+Logic is the registers and gates. The stress row came from a later bench (commit b717487), which
+only adds that stimulus, and its split was not tabulated. The signed-off workload does not draw the most: the sweep, whose
 bins move to a far bin every beat so that every update writes all four tables and every entry is
 read, draws 4.2% more (314.9 against 302.1 mW), although its crest factor is lower. At equal rms
 the constant-magnitude stream draws 2.9% less than the workload. Full-scale corners every sample
 draw 31% less, since every sample falls in bin 511, where the even tables are not written and the
-interpolation difference is zero. We propose making the sweep, or a workload whose adaptation part
-sweeps the bins, the signed-off workload. That would raise the IR and current-density figures by
-about 4% if the currents scale evenly.
+interpolation difference is zero. The stress stimulus, which also makes the error signs random
+and the steps the largest, draws 6.6% more than the workload (321.9 mW). We propose making the
+sweep, or the stress stimulus if the upstream and the step are to be at their worst as well, the
+signed-off workload.
+
+Sign-off's power averages over the whole run, 53,681 ns, of which about 15% is the latency
+impulse, two clears, register writes and the drain. Over the run's own window of full traffic
+(``window_start_ns`` to ``window_end_ns``, 36,800 ns), set with ``from_ns`` and ``to_ns`` in copies of
+the configurations in build/bench_work/workload, the figures are 17% to 20% higher:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stimulus
+     - lane, window (mW)
+     - top alone, window
+     - top with four lanes, window
+     - top with four lanes, whole run
+   * - workload
+     - 64.21
+     - 105.77
+     - 362.62
+     - 302.09
+   * - flat
+     - 63.92
+     - 97.99
+     - 353.68
+     - 293.41
+   * - corners
+     - 45.46
+     - 68.94
+     - 250.77
+     - 207.96
+   * - sweep
+     - 66.40
+     - 111.94
+     - 377.55
+     - 314.87
+   * - stress
+     - 67.49
+     - 115.94
+     - 385.89
+     - 321.91
+
+We then ran sign-off's ``power`` and ``ir`` on both levels of the same copies, with the top counting
+each lane at the lane's figure (``power.macro_mw``), and the project's grid check
+(``scripts/power_grid_check.py``, shares 0.6% lane and 0.9% top) on their results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - power, top with four lanes
+     - top VDD drop at peak (share 0.9%)
+     - VDD, both levels at 1.25 x peak (limit 2%)
+     - worst share of the derated current limit
+     - sign-off ``ir`` at the top
+     - grid check
+   * - workload, whole run, 302.1 mW
+     - 0.796%
+     - 1.066%
+     - 95.2%, VSS Metal1 cell pin at (1547.72, 1330.56)
+     - pass
+     - PASS
+   * - workload, window, 362.6 mW
+     - 0.958%
+     - 1.280%
+     - 112.8%, same pin
+     - fail, drop/VDD 0.958% (at most 0.9)
+     - FAIL
+   * - stress, window, 385.9 mW
+     - 1.020%
+     - 1.358%
+     - 118.9%, same pin; Metal1 wire 104.0%
+     - fail, drop/VDD 1.020%
+     - FAIL
+
+So the top's grid meets its drop share and the current limit only at the whole run's average.
+At the power of full traffic it fails both, with the signed-off workload already. The layouts here
+are the base variant that the flow wrote at 05:55, before the ECO stage, and their worst Metal1
+pin at the whole run's power (95.2%) is already above the 81.5% that signoff-r3 recorded. These
+runs are the lead's to repeat on the layouts that are signed off.
 
 The top's sign-off run counted the lanes at 53.09 mW in the corners and sweep runs, where it found
 a lane run of the same layout in build/signoff, and left them out in the others, so the table
@@ -296,12 +387,14 @@ What was not checked
 --------------------
 
 - The last six beats of the exact closure are not in the specification yet.
-- Sign-off's power averages over the whole workload run, 15% of which is the impulse, the clears,
-  register writes and the drain. No run with a window on the full-traffic part was made, since
-  that needs a change to the main configurations.
-- Other stimuli that could draw more were not run: tables loaded with random words (more toggles on
-  the read data and the 160-bit broadcast), ``MU`` = 8 (larger deltas), and random full-scale
-  upstream samples (more ``res_`` toggles and random error signs).
+- The power window and the stimulus were tried on copies of the configurations only. The main
+  configurations still average the signed-off workload over the whole run.
+- Tables loaded with random words (more toggles on the read data and the 160-bit broadcast) were
+  not tried as a stimulus. The adaptation overwrites such tables within the run.
+- The power comparisons ran on the base layouts of 05:55, not on the ECO stage's results that
+  sign-off now reads. flow/workload.mk copies the ECO's results by default, and its
+  ``workload-compare`` with the workload stimulus alone gave 304.87 mW on them (lane 53.56, top
+  alone 90.64), against 302.09 mW on the base layouts. The other stimuli were not repeated there.
 - Gate-level simulation of the changed runs was not run here.
 - The reset at the end of BIST was seen to land while the lanes hold ``mbist_done`` only with a
   probe in a scratch copy, since the committed bench may not look inside the design.
