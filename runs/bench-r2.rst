@@ -81,17 +81,20 @@ shows the gain.
 
 ``bist`` adds a core reset that reaches the lanes on the edge after their ``mbist_done`` rises,
 while ``mbist_start`` is still high. Because the closure is exact, the bench times it from the
-first closed beat. A probe in a scratch copy of the bench (not committed) saw ``mbist_done`` high
-in all four lanes when the reset arrived. STATUS must read 0 afterwards, and the tables work again
-once cleared.
+first closed beat. A probe in a scratch copy of the bench (not committed), with the reset one edge
+later, saw ``mbist_done`` rise in lane 0 at edge 14,344, ``mbist_start`` fall at 14,345 and the
+lanes' reset arrive after edge 14,345 with ``mbist_done`` high in all four. The committed count is
+one edge earlier, so the reset arrives after edge 14,344, while ``mbist_start`` is still high; that
+aim was not probed again. STATUS must read 0 afterwards, and the tables work again once cleared.
 
 The workload run prints the crest factor of the downstream samples that it drives while adapting
 (``FIGURE workload_crest_factor``, with ``workload_rms_lsb`` and ``workload_peak_lsb``), and takes
-``+stimulus=flat``, ``corners`` or ``sweep`` for the power comparison below. Without the plusarg it
+``+stimulus=flat``, ``corners``, ``sweep`` or ``stress`` for the power comparison below. Without the plusarg it
 is unchanged. Only the default stimulus must converge, since the others are activity sources.
 
-No run was added, so the top keeps its twelve and the lane its seven. Every run passes in the
-simulator's four-state mode too (``workload``, ``bist``, ``bist_faults`` and the ``xcheck`` run).
+No run was added, so the top keeps its twelve and the lane its seven. The ``workload``, ``bist``,
+``bist_faults`` and ``xcheck`` runs also pass in the simulator's four-state mode; the others were not
+run there.
 
 Results
 -------
