@@ -36,11 +36,12 @@ def fail_to_run(message):
     sys.exit(2)
 
 
-# LEF masters: size and input pin rectangles
+# LEF masters: size and the rectangles of signal input pins
 def read_lef(path, masters):
     macro = None
     pin = None
     direction = None
+    use = None
     in_port = False
     with open(path) as stream:
         for line in stream:
@@ -57,11 +58,15 @@ def read_lef(path, masters):
             elif words[0] == "PIN":
                 pin = words[1]
                 direction = None
+                use = None
             elif words[0] == "DIRECTION" and pin is not None:
                 direction = words[1]
+            elif words[0] == "USE" and pin is not None:
+                use = words[1]
             elif words[0] == "PORT":
                 in_port = True
-            elif words[0] == "RECT" and in_port and direction in ("INPUT", "INOUT"):
+            elif words[0] == "RECT" and in_port and direction in ("INPUT", "INOUT") \
+                    and use not in ("POWER", "GROUND"):
                 macro["pins"].setdefault(pin, []).append(tuple(float(value) for value in words[1:5]))
             elif words[0] == "END":
                 if in_port and len(words) == 1:
