@@ -198,8 +198,25 @@ def nearest_input(master, u, v):
     return best[1] if best else None
 
 
-def locate(x, y):
+def in_lane(prefix, u, v):
+    inner = lane_design.find(u, v)
+    if inner is None:
+        return (prefix, "rgc_lane", None, None)
+    inner_master = lane_design.components[inner][0]
+    if inner_master.startswith("RM_IHPSG13"):
+        return (f"{prefix}/{inner}", inner_master, None, None)
+    pu, pv = lane_design.to_cell(inner, u, v)
+    return (f"{prefix}/{inner}", inner_master, nearest_input(inner_master, pu, pv), ("lane", inner))
+
+
+def locate(x, y, cell):
     """Instance path, master, pin and the design that holds the pin's net."""
+    # The deck reports a marker that lies wholly inside a lane in the lane's own coordinates, once
+    # for every lane, and one whose net leaves the lane in the top's.
+    if cell != top_cell:
+        if cell == "rgc_lane" and lane_design is not None:
+            return in_lane("every rgc_lane", x, y)
+        return (f"inside {cell}", cell, None, None)
     if design is None:
         return None
     name = design.find(x, y)
@@ -208,14 +225,7 @@ def locate(x, y):
     master = design.components[name][0]
     if master == "rgc_lane" and lane_design is not None:
         u, v = design.to_cell(name, x, y)
-        inner = lane_design.find(u, v)
-        if inner is None:
-            return (name, master, None, None)
-        inner_master = lane_design.components[inner][0]
-        if inner_master.startswith("RM_IHPSG13"):
-            return (f"{name}/{inner}", inner_master, None, None)
-        pu, pv = lane_design.to_cell(inner, u, v)
-        return (f"{name}/{inner}", inner_master, nearest_input(inner_master, pu, pv), ("lane", inner))
+        return in_lane(name, u, v)
     if master.startswith("RM_IHPSG13"):
         return (name, master, None, None)
     u, v = design.to_cell(name, x, y)
@@ -239,6 +249,7 @@ try:
     root = ElementTree.parse(args.report).getroot()
 except ElementTree.ParseError as error:
     fail_to_run(f"unreadable report {args.report}: {error}")
+top_cell = root.find("top-cell").text
 categories = [element.find("name").text.strip("'") for element in root.find("categories").iter("category")]
 if not any(name.startswith("Ant.b") for name in categories):
     fail_to_run(f"the report {args.report} has no Ant.b category")
@@ -246,6 +257,7 @@ if not any(name.startswith("Ant.b") for name in categories):
 gates = {}
 for item in root.find("items"):
     rule = item.find("category").text.strip("'")
+    cell = item.find("cell").text
     values = [value.text for value in item.find("values")]
     shape = values[0]
     numbers = [float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", shape.split(":", 1)[1])]
@@ -266,8 +278,9 @@ for item in root.find("items"):
         ratio = properties.get(stage)
         if ratio is None:
             fail_to_run(f"marker of {rule} at {box} has no {stage}")
-    key = (family, box)
-    entry = gates.setdefault(key, {"rule": family, "box": box, "ratio": ratio, "layer": layer, "layers": []})
+    key = (family, cell, box)
+    entry = gates.setdefault(key, {"rule": family, "box": box, "cell": cell, "ratio": ratio, "layer": layer,
+                                   "layers": []})
     entry["layers"].append(layer)
     if ratio is not None and ratio > (entry["ratio"] or 0):
         entry["ratio"] = ratio
@@ -276,7 +289,7 @@ for item in root.find("items"):
 for entry in gates.values():
     x = (entry["box"][0] + entry["box"][2]) / 2
     y = (entry["box"][1] + entry["box"][3]) / 2
-    entry["where"] = locate(x, y)
+    entry["where"] = locate(x, y, entry["cell"])
 by_design = defaultdict(set)
 for entry in gates.values():
     where = entry["where"]
@@ -301,6 +314,8 @@ for entry in sorted(gates.values(), key=lambda item: -(item["ratio"] or 1e9)):
             net = nets.get((owner[0], owner[1], pin))
             if owner[0] == "lane" and net:
                 net = f"{instance.split('/')[0]}/{net}"
+        if entry["cell"] != top_cell:
+            instance = f"{instance} (in {entry['cell']}'s coordinates)"
         place = f"{instance} ({master}{'/' + pin if pin else ''})"
     else:
         place = "no cell found" if design else "no DEF given"
