@@ -91,6 +91,42 @@ cells, one beside each lane input that the top drives (flow/rgc_top/
 pre_route.tcl) and those that the router's repair placed, against 55 in the
 lane. The lanes' clock pins have no diode, and none of their nets was flagged.
 
+The margin is small, though. A copy of the strict deck that reports every
+ratio from 100 up (not kept in the project) found 1,421 gates at the top, 94
+of them at 190 or more, and the worst just under the limit, since the router's
+repair stops at the kit's ratio:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - gate
+     - ratio
+     - layer
+   * - reg_wdata[14]
+     - input4227/A, register port input buffer
+     - 199.3
+     - Metal5
+   * - us_data[89]
+     - input4357/A, upstream input buffer
+     - 198.9
+     - Metal3
+   * - u_tables.g_table[1].u_table.tw_data[13]
+     - scan input of the next flop
+     - 198.2
+     - Metal4
+   * - tw_data[93], into every lane
+     - input2976/A inside each lane
+     - 198.2
+     - Metal4
+   * - ds_data[82]
+     - input4195/A, downstream input buffer
+     - 198.2
+     - Metal5
+
+A repair with a ratio margin after global routing would leave room for the
+reroutes of an ECO round.
+
 ``make antenna-strict-bad`` runs the check on ``tests/cases/antenna_bad.cif``,
 written by ``tests/cases/antenna_bad_gen.py``: two 0.065 um2 gates, each on
 40 um2 of Metal2, one without a diode and one whose diode only Metal3 joins.
