@@ -24,8 +24,9 @@ DECKS_TOP_VARS = -D lane_views=$(DECKS_LANE_VIEWS) -D lane_gds=$(DECKS_LANE_RESU
         fill fill-lane fill-top fill-check fill-check-lane fill-check-top
 
 # Extra DRC rules
-# The kit runs them on one core: about 20 minutes for the lane and an hour for the top. A run with
-# --only ends PARTIAL when its checks pass, so the target reads the drc line itself.
+# The kit's extra deck runs on one core: 71 minutes for the lane on a loaded machine, and over two
+# hours for the top. A run with --only ends PARTIAL when its checks pass, so the target reads the
+# drc line itself.
 define decks_drc
 	@mkdir -p $(DECKS_BUILD)
 	nice -n 5 signoff run $(1) -j 1 --only drc --out $(2) $(3) > $(2).log 2>&1 || true
