@@ -5,7 +5,7 @@ name = "rgc_lane-fill"
 
 [vars]
 lane_synth = "build/lane/synth/rgc_lane.v"
-lane_results = "build/lane/layout/results/ihp-sg13g2/rgc_lane/base"
+lane_results = "build/lane/layout/results/ihp-sg13g2/rgc_lane/eco"
 lane_filled = "build/decks/fill/rgc_lane.gds"
 
 [files]

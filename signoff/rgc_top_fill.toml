@@ -9,7 +9,7 @@ lane_views = "build/lane/views"
 lane_filled = "build/decks/fill/rgc_lane.gds"
 lane_report = "build/decks/fill_lane/report.json"
 top_synth = "build/top/synth/rgc_top.v"
-top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/base"
+top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/eco"
 top_filled = "build/decks/fill/rgc_top.gds"
 
 [files]
