@@ -44,6 +44,7 @@ include flow/signoff.mk
 include flow/atpg.mk
 include flow/handoff_check.mk
 include flow/decks.mk
+include flow/workload.mk
 
 .PHONY: help ci-flow
 help:
@@ -55,6 +56,7 @@ help:
 	@echo "top-views top-handoff top-picture"
 	@echo "handoff handoff-check handoff-check-bad signoff checks checks-bad check-power check-power-bad"
 	@echo "atpg atpg-lane atpg-top atpg-bad"
+	@echo "workload-compare paths-record"
 	@echo "decks decks-lane decks-top antenna-strict antenna-strict-bad density fill fill-check"
 	@echo "ci-flow"
 

@@ -1,7 +1,8 @@
 # Power of the final layouts under other downstream stimuli than the signed-off workload
 #
-# Each stimulus is a plusarg of the bench's workload run. Sign-off's own power check runs on a
-# copy of the final layouts, so that a rebuild in build/lane or build/top can't change them
+# Each stimulus is a plusarg of the bench's workload run, given to the main configurations as their
+# stimulus variable, over the same window of full traffic as the signed-off peak. Sign-off's own
+# power check runs on a copy of the final layouts, so that a rebuild in build/lane or build/top can't change them
 # under a run. The top counts each lane with the lane's power from build/signoff, so the table
 # also gives the top with its four lanes at the lane's power under the same stimulus.
 
@@ -34,28 +35,16 @@ workload-snapshot:
 	cp -p build/lane/views/* $(WORKLOAD_SNAPSHOT)/lane/views/
 	git rev-parse --short HEAD > $(WORKLOAD_SNAPSHOT)/commit
 
-# The lane's configuration has no power table, so the stimulus takes a configuration of its own
-# that adds one.
-$(WORKLOAD_DIR)/rgc_lane_workload.toml: signoff/rgc_lane.toml
-	mkdir -p $(WORKLOAD_DIR)
-	printf '%s\n' \
-	  'include = "signoff/rgc_lane.toml"' \
-	  'name = "rgc_lane-$$stimulus"' \
-	  '[vars]' \
-	  'stimulus = "workload"' \
-	  '[power]' \
-	  'workload = "test=workload +stimulus=$$stimulus"' > $@
-	signoff validate $@
-
 # One power run a level and stimulus
 define workload_runs
 workload-top-$(1):
-	signoff run signoff/rgc_top_workload.toml --only power -j $(WORKLOAD_JOBS) -D stimulus=$(1) \
+	signoff run signoff/rgc_top.toml --only power -j $(WORKLOAD_JOBS) -D stimulus=$(1) \
 	  $(WORKLOAD_TOP_VARS) --out $(WORKLOAD_DIR)/top-$(1) > $(WORKLOAD_DIR)/top-$(1).log 2>&1; \
 	  status=$$$$?; tail -1 $(WORKLOAD_DIR)/top-$(1).log; exit $$$$status
 
-workload-lane-$(1): $(WORKLOAD_DIR)/rgc_lane_workload.toml
-	signoff run $(WORKLOAD_DIR)/rgc_lane_workload.toml --only power -j $(WORKLOAD_JOBS) -D stimulus=$(1) \
+workload-lane-$(1):
+	mkdir -p $(WORKLOAD_DIR)
+	signoff run signoff/rgc_lane.toml --only power -j $(WORKLOAD_JOBS) -D stimulus=$(1) \
 	  $(WORKLOAD_LANE_VARS) --out $(WORKLOAD_DIR)/lane-$(1) > $(WORKLOAD_DIR)/lane-$(1).log 2>&1; \
 	  status=$$$$?; tail -1 $(WORKLOAD_DIR)/lane-$(1).log; exit $$$$status
 endef

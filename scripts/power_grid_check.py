@@ -28,9 +28,10 @@ CUT_BETWEEN = {
 }
 
 # Node positions are written to 0.1 nm, and the solver ties a via to the nearest node of each layer,
-# which can lie a few um beyond the via's own outline on a rail.
+# which can lie a few um beyond the via's own outline on a rail, and up to about 6 um beyond the
+# cuts of a via array under a 30 um TopMetal2 strap.
 TOLERANCE = 0.0015
-VIA_REACH = 5.0
+VIA_REACH = 8.0
 BIN = 20.0
 
 

@@ -4,6 +4,7 @@ design = "designs/rgc_lane.json"
 [vars]
 lane_synth = "build/lane/synth/rgc_lane.v"
 lane_results = "build/lane/layout/results/ihp-sg13g2/rgc_lane/eco"
+stimulus = "stress"
 
 [files]
 synth = "$lane_synth"
@@ -48,6 +49,13 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane has no reset synchronizer or other logic that test mode bypasses; the pin keeps the lane's test ports equal to the top's"
+
+# Peak load, as at the top: the workload run with the stimulus that draws the most, over its window
+# of full traffic
+[power]
+workload = "test=workload +stimulus=$stimulus"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # Decks
 # A release run of a design over 10,000 cells leaves the kit's extra rules out, and this run does

@@ -7,6 +7,7 @@ lane_views = "build/lane/views"
 lane_gds = "build/lane/layout/results/ihp-sg13g2/rgc_lane/eco/6_final.gds"
 top_build = "build/top"
 top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/eco"
+stimulus = "stress"
 
 [files]
 synth = "$top_build/synth/rgc_top.v"
@@ -103,6 +104,12 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 # carries.
 [power]
 mode = "func"
+# Peak load: the workload run with the stimulus that draws the most (bins swept so that every entry
+# is read and written, random full-scale upstream samples, the smallest MU shift), over its window
+# of full traffic, which leaves out the start, the table clears and the drain.
+workload = "test=workload +stimulus=$stimulus"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 sources.VDD = [["TopMetal2", 770.0, 8.5], ["TopMetal2", 2350.0, 8.5], ["TopMetal2", 506.67, 2221.7], ["TopMetal2", 1560.0, 2221.7], ["TopMetal2", 2613.33, 2221.7]]
 sources.VSS = [["TopMetal2", 810.0, 8.5], ["TopMetal2", 2390.0, 8.5], ["TopMetal2", 546.67, 2221.7], ["TopMetal2", 1600.0, 2221.7], ["TopMetal2", 2653.33, 2221.7]]
 
