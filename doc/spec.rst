@@ -323,7 +323,17 @@ multiplexer. The sequence on port A of every SRAM of a group in parallel is
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), followed
 by up(r0) on port B. The whole sequence runs twice, with the data
 backgrounds 0x00000000 and 0xFFFFFFFF, which takes 5,639 beats. Any mismatch
-sets the group's fail flag.
+sets the group's fail flag. Each memory's read data is compared beside it and
+the result registered per port, and the fail flag takes those results a beat
+later, which is why the run ends with a beat of its own after the last read.
+
+Started with the master pipeline and the broadcast idle, a run keeps the data
+ports closed for exactly 5,653 beats: the eight drain beats, the beat that
+raises ``mbist_start``, the controllers' 5,639 beats, one beat of the lanes'
+input register on ``mbist_start``, the beat on which the top sees all five
+groups done and lowers ``mbist_start``, and three beats of return. With
+``us_valid`` high throughout, ``res_valid`` is low for exactly these 5,653
+beats.
 
 ``CMD.BIST`` starts a run. The top clears ``CTRL.ADAPT``, waits until any
 clear has ended and the master pipeline and broadcast have drained (eight
@@ -399,6 +409,75 @@ through the top's ``clk`` domain and chain 11 through its ``reg_clk`` domain.
 They are balanced within 10% where the domain allows, and no chain ends on a
 synchronizer's first stage. The scan ports stand in the RTL. Chains are
 swapped and stitched after placement by the layout scripts.
+
+Stuck-at patterns for each level's final netlist in scan mode come from the
+project's own fault simulator, with a SAT check of every fault that the
+random patterns leave (``make atpg``). Every pin of every logic cell has a
+stuck-at-0 and a stuck-at-1 fault. The SRAMs are black boxes, and at the top
+the lanes are too, since each lane has its own patterns. The untestable faults
+are mostly the SRAMs' and the lanes' shadows and the reset pins, which the
+tester holds inactive. The largest undetected group is faults that only the
+shift can excite, which a chain test from unknown flops does not show. The
+figures are in the README and in the run record atpg-r1.
+
+Peak load
+---------
+
+The supply is sized for the peak load. The testbench's workload run drives
+full traffic on every port with the LMS engine taking an update every beat,
+and its ``+stimulus`` plusarg picks the downstream and upstream samples. By
+default the downstream samples are Gaussian in I and Q at 420 LSB rms, with
+2.5% of them full-scale samples at the corners and edges of the format, so
+the complex magnitude is 722 LSB rms and 2,896 LSB at peak, a crest factor of
+4.01 (12.1 dB). That is the highest crest factor that any traffic of the
+format reaches at that rms, since no 12-bit sample exceeds the magnitude of
+(-2048, -2048), and this default run gives the latency, throughput and
+update figures.
+
+The crest factor does not decide the power, though. What switches each beat
+is the sample bits and the squarers, the bins, whose change reads other SRAM
+words, the interpolation differences, the four master writes of each update
+with their broadcast into sixteen lane tables, and the residual bits. The
+``stress`` stimulus takes each of these to its most: the downstream bins are
+swept at random phase, so every update writes all four tables and every
+entry is read (crest factor 1.41 at 2,048 LSB rms), the upstream samples are
+random at full scale, so the error signs are random, and ``MU`` takes its
+smallest shift, so the steps are the largest. Sign-off's power and drop
+analysis take that run over its window of full traffic, which leaves out the
+start, the two table clears and the drain (``window_start_ns`` to
+``window_end_ns``). Among the stimuli compared it draws the most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stimulus
+     - crest factor
+     - top with four lanes, full-traffic window
+   * - default (Gaussian, 722 LSB rms)
+     - 4.01
+     - 362.6 mW
+   * - constant magnitude, same rms
+     - 1.00
+     - 353.7 mW
+   * - full-scale corners every sample
+     - 1.00
+     - 250.8 mW
+   * - bins swept
+     - 1.41
+     - 377.6 mW
+   * - stress (bins swept, random full-scale upstream, smallest ``MU`` shift)
+     - 1.41
+     - 385.9 mW
+
+These figures are from run bench-r2, on the layouts before the ECO stage.
+Full-scale corners draw least, because every sample then falls in bin 511,
+where the even tables are not written and the interpolation difference is
+zero. Traffic whose sample bits all toggle every beat would raise the
+datapath's switching, but it holds the magnitude, and so the bins and the
+SRAM addresses, nearly fixed, and the SRAMs draw two thirds of the power.
+Tables loaded with random words, which would raise the toggles of the read
+data and of the broadcast, were not tried; the adaptation overwrites such
+tables within the run.
 
 Pipeline
 --------
