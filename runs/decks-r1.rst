@@ -38,10 +38,10 @@ configurations set ``extra_rules = false``, as at a release.
      - 4,632 s (extra deck 4,236 s)
      - drc PASS
    * - rgc_top
-     - main and extra
-     - not finished
-     - over 2 h, extra deck still running
-     - none yet
+     - 862 (590 main, 272 extra)
+     - 0 counted (28 raw, at the lane cut)
+     - 9,785 s (extra deck 8,901 s)
+     - drc PASS
 
 ::
 
@@ -52,6 +52,15 @@ configurations set ``extra_rules = false``, as at a release.
 The SRAMs are black boxes at both levels and the lanes at the top, as in the
 main run; the top's run accepts each lane on the lane's signoff-r1 report of
 the same GDS, and the lane's own extra rules are judged by the lane's run.
+
+The top's extra deck wrote 28 raw markers (27 of M4.d and one of M3.d, the
+0.144 um2 minimum area), which sign-off did not count. Each lies within 3 um
+of a lane's edge toward the hub, and each is exactly the Metal4 pad of one of
+the lane's own Via3 cells (0.20 x 0.29 um, at lane x 1,225 to 1,491 um). In
+the real layout that pad sits on a Metal4 wire of the lane, 23 um long at the
+first marker, and the lane's own run of the same GDS has no marker. In the
+top's checked GDS the lane is cut out as a black box, and its wires are gone
+while those via pads remain, so they stand alone. No layout change follows.
 
 Strict antenna deck
 -------------------
@@ -263,10 +272,6 @@ What stays open
   layout of both levels.
 - The fill is not in the DEF, so sign-off's extraction and timing do not see
   it. It keeps 0.6 to 0.8 um from every wire.
-- The top's run with the extra rules had not finished when this record was
-  written: its extra deck, on one core, had run for over two hours (the lane's
-  took 71 minutes). Its markers are in build/decks/snap_top_extra/drc once it
-  ends; ``make decks-top`` repeats it.
 - The extra rules and the strict antenna deck ran on the snapshot only, not on
   a clean build; ``make decks antenna-strict fill fill-check`` repeats them on
   the current one.
