@@ -93,13 +93,18 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/clock_trunk.tcl
 export SETUP_SLACK_MARGIN = 0.3
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired to 0.15 ns, so that sign-off reads about 0.1 ns and the ECO stage (flow/eco.mk)
+# has nothing to do at the top: its reroute can take a trunk net back to the default width at a
+# pin, which the trunk script then cannot always widen again.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Global and detailed routing
 # The hook before global routing places the lane input diodes and sets the router's capacity.
-# Antenna repair runs after global routing and again after detailed routing, each until clean.
+# Antenna repair runs after global routing and again after detailed routing, each until clean,
+# and the hook after global routing repairs once more with a margin under the kit's ratio.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/antenna_margin.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # The hook after detailed routing takes the clock trunk to its rule's width down to the pins.

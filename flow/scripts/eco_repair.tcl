@@ -120,6 +120,46 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $before] + [llength $added] - [llength [$block getInsts]]}]
 puts "eco: [llength $added] cells added, [llength $resized] resized, $removed removed, [llength $moved] moved by the repair"
 
+# Lane input diodes
+# A hold buffer in front of a lane input takes the lane pin onto a net of its own and leaves the
+# pin's diode on the driver's side, where the lane's gate area no longer needs it. Each such diode
+# moves to the lane pin's new net, and stays where it stands beside the pin.
+set diodes_moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rgc_lane"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set guarded 0
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                set guarded 1
+            }
+        }
+        if {$guarded} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] getName] ni [lmap added_inst $added {$added_inst getName}]} {
+            continue
+        }
+        set input [lindex [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+        foreach other [[$input getNet] getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                $other disconnect
+                $other connect $net
+                incr diodes_moved
+                break
+            }
+        }
+    }
+}
+puts "eco: $diodes_moved lane input diodes moved onto the lane pins' new nets"
+
 # Unchanged cells go back to where they stood, and are locked while the new and resized cells are
 # legalized around them.
 foreach inst $moved {
