@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work began, by reading concrete cases
 through it and recomputing its budgets. A second reading later added cases
-S1 to S4. Each finding below names the fix and the test or run that covers
+S1 to S4, and a reading of the first signed-off layout as a hand-off added
+C1 to C7. Each finding below names the fix and the test or run that covers
 it.
 
 .. list-table::
@@ -122,3 +123,81 @@ it.
        for invalid beats; ``res_valid`` follows ``us_valid`` alone; an
        update needs the upstream sample and both tap samples valid.
      - bench run ``test=tables`` (valid gaps)
+   * - C1
+     - A Metal1 rail in the hub, fed only at TopMetal1 straps 78 um apart
+       for each net, carried 39 um of the densest logic: 81.5% of the
+       derated current limit, and 112% on another placement of the same
+       netlist.
+     - high
+     - TopMetal1 feed straps every 20 um of each net across the hub and
+       every 40 um elsewhere in the band, joined to the TopMetal2-fed
+       straps by Metal5 ties over rails of their own net.
+     - ``check-power-grid`` on the signed-off layout and on a second
+       placement at density 0.72 (runs/top-r10.rst)
+   * - C2
+     - In shift mode the reset through the synchronizer bypass reached the
+       lane pins through a chain of small buffers, +0.233 ns flat and
+       -0.034 ns on another placement, because the lane's view credits its
+       own clock latency against the pin.
+     - medium
+     - The flow bounds ``rst_n`` to the lane pins at 7.3 ns less the lane's
+       clock latency and 0.2 ns for extraction.
+     - flat timing in shift mode (``check-flat-timing``)
+   * - C3
+     - The BIST compare fanned the expected data out to every SRAM of a
+       group and back into one fail flag: the lane's worst path and its
+       view's minimum clock period, and the top's worst path in top-r7.
+     - medium
+     - Each memory's read data is compared beside it and the result
+       registered per port; the fail flag takes the registered results a
+       beat later, and a run takes 5,639 beats.
+     - bench runs ``test=bist`` and ``test=bist_faults`` on RTL and
+       netlists, sign-off's worst paths (runs/paths-r1.rst)
+   * - C4
+     - The flow repaired every corner with nominal wire capacitance while
+       sign-off extracts the slow corner at 1.12 times it, so long nets
+       behind small drivers read up to 0.5 ns slower at sign-off.
+     - medium
+     - The repairs after the tree and after global routing scale the
+       platform's wire estimates per corner.
+     - sign-off timing of top-r11 against top-r12 (runs/top-r10.rst)
+   * - C5
+     - Hold at the top was +0.022 ns (flat +0.016 ns), with the flow's own
+       extraction as the only guide to its repair.
+     - medium
+     - A scripted ECO stage repairs hold on the routed layout against
+       sign-off's own parasitics and routes the change incrementally.
+     - ``make signoff`` with the ECO stage (runs/eco-r1.rst)
+   * - C6
+     - The top's GDS held every kit cell and SRAM shape twice, since the
+       merge read the kit's layouts and then the lane's GDS, which holds
+       them too.
+     - medium
+     - The merge reads a copy of the lane's GDS with the kit's cells left
+       empty.
+     - ``make handoff-check`` (runs/handoff-r1.rst)
+   * - C7
+     - The kit's extra DRC rules, its density rules and the stricter
+       antenna deck had never been run on either level.
+     - medium
+     - Each runs on the final GDS of both levels as a run of its own.
+     - runs/decks-r1.rst
+   * - C8
+     - Sign-off's power averaged the default workload over its whole run,
+       of which about 15% is the start, two clears and the drain, and other
+       legal traffic draws more. At the full-traffic power of the stimulus
+       that draws the most the top dropped 1.033% to the lanes, over its
+       0.9% share.
+     - high
+     - Both levels take the stress stimulus over the full-traffic window
+       (389.4 mW for the top with its lanes), and the top's TopMetal2
+       straps are 30 um wide.
+     - sign-off ``ir`` and ``check-power-grid`` (runs/bench-r2.rst,
+       runs/signoff-r4.rst)
+   * - C9
+     - The router's antenna repair stops at the ratio of 200 as the layout
+       tool counts it, and sign-off read 208 to 275 on nets into the lanes'
+       table write pins.
+     - medium
+     - A second repair after global routing aims 30% under the ratio.
+     - sign-off ``antenna`` and the strict antenna deck

@@ -109,6 +109,83 @@ reset, test and clock pins on the south edge near the south-west corner.
 
 Fill is the integrator's, as described in the section 'Fill and density'.
 
+Fill and density
+----------------
+
+Both levels are delivered unfilled. The GDS that is handed off is the one
+that sign-off judged, and the timing views and parasitics come from the same
+unfilled layout, so a block-level fill would either go unjudged by the full
+sign-off or leave the views without its coupling. The kit's density rules are
+also global over the die, and Activ cannot reach its 35% inside the block,
+whose rows are full of filler cells, so the chip's fill has to make it up in
+any case. Fill is therefore done once, at chip level, after the block is
+placed.
+
+The kit's density deck on the unfilled layouts (run decks-r1, on the layouts
+of signoff-r1) gives these global densities, against the kit's minimum and
+maximum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rule, min to max (%)
+     - rgc_lane (%)
+     - rgc_top (%)
+   * - Activ
+     - 35 to 55
+     - 31.1
+     - 29.4
+   * - GatPoly
+     - 15 min
+     - 19.1
+     - 17.9
+   * - Metal1
+     - 35 to 60
+     - 25.7
+     - 24.3
+   * - Metal2
+     - 35 to 60
+     - 15.8
+     - 14.6
+   * - Metal3
+     - 35 to 60
+     - 18.8
+     - 18.0
+   * - Metal4
+     - 35 to 60
+     - 17.3
+     - 16.4
+   * - Metal5
+     - 35 to 60
+     - 17.9
+     - 16.2
+   * - TopMetal1
+     - 25 to 70
+     - 15.0
+     - 17.0
+   * - TopMetal2
+     - 25 to 70
+     -
+     - 52.3
+
+Unfilled, Metal1 to Metal5 also miss the 25% window rule in some 800 um
+windows (down to 7.1% on Metal2 at the top). The integrator's fill should:
+
+- fill Metal1 to Metal5 and TopMetal1 inside the block as well as around it,
+  keeping 0.6 um (Metal1) and 0.8 um (Metal2 to Metal5) from every drawn
+  shape and 3 um on TopMetal1, and no fill over the SRAMs, on any layer that
+  they draw on;
+- leave TopMetal2 over the block unfilled, since the supply straps already
+  take it to 52.3% and filling it took it over TM2.d's 70% in a trial;
+- make up Activ's global density outside the block.
+
+``scripts/metal_fill.py`` (``make fill``) is a tile fill with exactly these
+keep-outs. On copies of the layouts of signoff-r1 it took every window rule
+to a pass, left only Activ's global density short, and the filled lane passed
+sign-off's DRC and LVS (run decks-r1). The integrator may use it as a
+reference. Timing with fill was not analysed.
+
 Supply
 ------
 

@@ -30,9 +30,9 @@ never a pass.
 Power grid at 1.25 times peak
 -----------------------------
 
-Sign-off's power figure comes from the testbench's workload run, which is the
-peak load: full traffic at the highest crest factor, with the LMS engine
-adapting every beat. Its static drop analysis writes, for each rail, the
+Sign-off's power figure comes from the testbench's workload run with the
+stress stimulus, over its window of full traffic, which is the peak load (see
+the specification's section on it). Its static drop analysis writes, for each rail, the
 voltage at every instance pin (``ir/VDD.voltage.csv``) and the current in
 every connection of the solver's network in amperes
 (``ir/VDD.current.csv``). The analysis is static and linear, so at 1.25 times
@@ -96,15 +96,24 @@ script finds the metal behind it in the database:
   both ends. A segment that runs from one shape into another, such as from a
   rail into a cell's pin, takes the narrower of the two.
 * A connection between two layers has one end inside a via of the cut layer
-  between them and the other end within 5 um of that via. The solver ties a
-  via to the nearest node of each layer, and on a rail that node can lie a
-  few um beyond the via.
+  between them and the other end within 8 um of that via's cuts. The solver
+  ties a via to the nearest node of each layer, and on a rail that node can
+  lie a few um beyond the via, and under a 30 um TopMetal2 strap up to 6 um
+  beyond the cuts of the array below it.
 * The solver splits a large via array into several connections. Their
   currents are added and spread evenly over the array's cuts.
 
 The script prints, for each rail, the worst share of the derated limit on
 every layer with its place, and segments in cells' own pins on a line of
 their own. Any share over 100% fails.
+
+Note that the solver's network joins the current of many cells at some nodes
+of a rail, and that it runs a rail's current through a node on a cell's pin,
+so the segments next to such a node, and the cell-pin segments (0.26 um
+against the rail's 0.44 um), read more than the rail physically carries. The
+check judges every segment as the solver gives it. Run top-r10 works one case
+by hand: a rail segment that reads 0.161 mA holds, between its two straps,
+only two flops that draw current, 0.019 mA in all.
 
 Bad inputs
 ~~~~~~~~~~

@@ -181,3 +181,38 @@ final ECO layout, and the power grid check was not run on both levels
 together. The DRC ran on a GDS streamed with the whole lane layout merged in,
 and the LVS on one streamed with the lane's merge view; both hold the same
 DEF. The lane's forced repair was not given to drc or lvs.
+
+In the build (signoff-r4)
+-------------------------
+
+The flat check counts port budgets from the mean clock arrival over both
+levels' registers, and there the top's input port registers read up to
+0.06 ns less hold than at the top's own level: flat hold was +0.009 ns on a
+top that read +0.066 ns (layout top-r14). The stage therefore repairs a level
+whose worst hold is under 0.09 ns and aims at 0.12 ns, while it still only
+has to leave 0.03 ns. In the clean build of ``make signoff`` (signoff-r4), with
+sign-off's parasitics before the repair and the flow's extraction after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold, fast, before / after (ns)
+     - setup, slow, before / after (ns)
+     - cells added / resized
+     - nets routed again
+   * - rgc_lane
+     - +0.044 / +0.106
+     - +0.833 / +0.823
+     - 181 / 103
+     - 568
+   * - rgc_top
+     - +0.062 / +0.110
+     - +0.410 / +0.403
+     - 53 / 32
+     - 169
+
+At the top the router wrote five of the eight trunk nets anew, and the trunk
+script took them to the rule's width again (the trunk check passes). The
+figures that sign-off and the own checks read on these layouts are in
+runs/signoff-r4.rst.
