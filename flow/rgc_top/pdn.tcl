@@ -29,11 +29,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Every TopMetal1 supply strap of every lane, as {net x1 x2 overhang} in die coordinates, where
 # overhang is how far the TopMetal2 strap above it reaches past it on each side. Lanes above and
 # below the band share their x positions, so each strap runs the whole height of the die. The
-# TopMetal2 straps over the lanes are 30 um wide, since each lane's whole current reaches it along
+# TopMetal2 straps over the lanes are 33 um wide, since each lane's whole current reaches it along
 # the straps from both margins. At 10 um the drop to the southern lanes was 1.15% of the supply,
-# and at 20 um 0.80% of the average power but 1.02% at the peak load's power, over the top's 0.9%.
-# At 30 um the gap between straps is 9 um, over the 5 um that TM2.bR asks beside wide lines.
-set lane_overhang 13.0
+# and at 20 um 0.80% of the average power but 1.02% at the peak load's power, over the top's 0.9%;
+# at 30 um the drop in the hub next to the lanes read 0.89 to 0.92%. At 33 um the gap between
+# straps is 6 um, over the 5 um that TM2.bR asks beside wide lines.
+set lane_overhang 14.5
 set gap_overhang 3.0
 set lane_straps {}
 foreach inst [$block getInsts] {
