@@ -93,12 +93,18 @@ from the lane's west edge and VSS straps 39 um after each. The pattern is its
 own mirror image, because 1,520 - 19 = 19 + 19 x 78. The TopMetal1 straps are
 the lane's supply pins.
 
-The top lays a 20 um TopMetal2 strap over every lane strap, from the north
-margin to the south margin, and joins the two layers along the lane. Buses on
-TopMetal1 and TopMetal2 in the two margins join the straps to the taps. In the
-band the top adds TopMetal1 straps of its own under the TopMetal2 straps, and
-Metal5 straps over the master SRAMs. Signals stop at TopMetal1, so TopMetal2
-carries only supply and keeps 5 um from every wide line (TM2.bR).
+The top lays a 33 um TopMetal2 strap over every lane strap, from the north
+margin to the south margin, and joins the two layers along the lane. The
+straps of the two nets alternate every 39 um, so 6 um lie between them. At the
+peak load each lane draws 68 mW through these straps, and 33 um is what keeps
+the top's drop to the lanes within its 0.9% share. Buses on TopMetal1 and
+TopMetal2 in the two margins join the straps to the taps. In the band the top
+adds TopMetal1 straps of its own under the TopMetal2 straps, feed straps of
+2.4 um between them (every 20 um of each net across the hub, every 40 um
+elsewhere), seven rows of Metal5 ties over rails of their own net that join
+the feeds to the TopMetal2-fed straps, and Metal5 straps over the master
+SRAMs. Signals stop at TopMetal1, so TopMetal2 carries only supply and keeps
+5 um from every wide line (TM2.bR).
 
 Each rail has five TopMetal2 taps, 12 um wide:
 

@@ -206,17 +206,17 @@ south edge, at the points that the chip plan fixes:
      - 810, 2,390
 
 The chip's grid up to all ten taps is the integrator's. The block's own drop
-from these taps to its furthest cell at 1.25 times peak power is 1.075% on
-``VDD`` and 0.874% on ``VSS`` (run signoff-r3), against 2% for the two levels
+from these taps to its furthest cell at 1.25 times peak power is 1.190% on
+``VDD`` and 0.864% on ``VSS`` (run release-1.0, at a peak of 391 mW), against 2% for the two levels
 together, and the chip's grid up to the taps comes on top.
 
 Clock and timing
 ----------------
 
 ``clk`` (7.324 ns) enters at the south-west corner, and the integrator drives
-it from the converter clock. The flat check of run signoff-r3 measured
-2.578 ns of insertion from the ``clk`` pin to the furthest register at the
-slow corner, and 0.233 ns of skew over 12,047 register pins, against the
+it from the converter clock. The flat check of run release-1.0 measured
+2.877 ns of insertion from the ``clk`` pin to the furthest register at the
+slow corner, and 0.474 ns of skew over 12,107 register pins, against the
 specification's limits of 5.1 ns and 0.7 ns. The port budgets (2.9 ns into
 ``us_``, 3.3 ns into ``ds_``, 3.7 ns out of ``res_``, 9 ns on the register
 port) count from the mean register arrival, which the hand-off SDCs give as

@@ -169,9 +169,9 @@ that the gates are simulated.
 Results
 -------
 
-The lane's figures are from its sign-off run of 2026-12-25 01:28 (52.6 mW),
-and the top's from its run of 01:32 (300 mW), each on the database that its
-run exported.
+The figures are from run release-1.0 (the recorded ``make signoff`` of the
+release's clean checkout, commit 31238b0), at the peak load: 68.1 mW a lane
+and 391.0 mW for the top with its four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -181,64 +181,58 @@ run exported.
      - limit
      - verdict
    * - lane drop, VDD
-     - 0.052% at peak, 0.065% at 1.25 times
+     - 0.071% at peak, 0.089% at 1.25 times
      - 0.6% at peak
      - pass
    * - lane drop, VSS
-     - 0.090% at peak, 0.112% at 1.25 times
+     - 0.119% at peak, 0.149% at 1.25 times
      - 0.6% at peak
      - pass
    * - lane current, VDD
-     - 33.4% in a 0.26 um Metal1 cell pin, 30.8% in a rail, 3.4% in Via1 to Via4
+     - 46.6% in a 0.26 um Metal1 cell pin, 39.6% in a rail
      - 100%
      - pass
    * - lane current, VSS
-     - 35.0% in a Metal1 rail, 4.7% in Via1 to Via4
+     - 45.0% in a Metal1 cell pin, 38.3% in a rail
      - 100%
      - pass
    * - top drop, VDD
-     - 1.146% at peak at ``u_lane3``'s pins, 1.432% at 1.25 times
+     - 0.881% at peak, 1.101% at 1.25 times
      - 0.9% at peak
-     - fail
+     - pass
    * - top drop, VSS
-     - 0.951% at peak at ``u_lane2``'s pins, 1.189% at 1.25 times
+     - 0.572% at peak, 0.715% at 1.25 times
      - 0.9% at peak
-     - fail
+     - pass
    * - top current, VDD
-     - 95.5% in a Metal1 rail in the hub, 78.5% in the TopMetal2 of the middle north tap
+     - 104.1% in a 0.26 um Metal1 cell pin in the hub, 93.3% in a rail, 79.7%
+       in the TopMetal2 of the east north tap
+     - 100%
+     - fail, listed as open
+   * - top current, VSS
+     - 89.9% in a Metal1 cell pin, 64.9% in a rail
      - 100%
      - pass
-   * - top current, VSS
-     - 129.2% in a 0.255 um Metal1 cell pin in the hub, 76.9% in a rail
-     - 100%
-     - fail
    * - both levels' drops at 1.25 times
-     - VDD 1.497%, VSS 1.301%
+     - VDD 1.190%, VSS 0.864%
      - 2%
      - pass
    * - TopMetal2 spacing, top
-     - 466 polygons, 41 parts wider than 5 um, no violation (GDS of 01:32)
+     - no violation
      - 5 um over a run of 50 um
      - pass
    * - TopMetal2 spacing, lane
-     - no TopMetal2 (GDS of 01:37)
-     - 
+     - no TopMetal2
+     -
      - pass
    * - latency, update rate
-     - 16 cycles, 1.000 a clock (top netlist of 01:32, lane netlist of 01:37)
+     - 16 cycles, 1.000 a clock, on the final netlists of both levels
      - at most 16, at least 1.0
      - pass
 
-The lane's VSS drop agrees with sign-off's own figure for the same run
-(1.077 mV, 0.090%). The lane's grid is fed over the whole length of its
-TopMetal1 pins, so its TopMetal1 straps carry almost nothing there. They carry
-the lane's current in the top's analysis, where the lane's pins stand as macro
-pins.
-
-Near the wide parts of the top's TopMetal2, eighteen places come closer than
-5 um, none of them along more than 18 um. Before the top was routed, the
-workload also ran on the top's RTL with the lane's final netlist, with the
-same figures.
+The top's VDD current fails only on segments in cells' own pins, where the
+solver's network runs the rail's current (see below and run top-r10). It
+stands in signoff/pending.
 
 Known weak points
 -----------------

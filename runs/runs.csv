@@ -28,3 +28,11 @@ lane-r5,rgc_lane,sign-off,0.833,0,0.044,,0,279467,16450,corner wire estimates; w
 top-r12,rgc_top,route,0.446,0,0.028,,0,,,corner wire estimates; one feed strap between straps with TopMetal1 bars; worst Metal1 rail 64.1% VDD and 76.2% VSS
 top-r13,rgc_top,route,0.523,0,0.050,1,473,,,feeds every 20 um in the hub and Metal5 ties; 2 um feeds broke MINIMUMCUT on TopVia1 (473 router markers)
 top-r14,rgc_top,route,0.307,0,0.065,1,0,,,2.4 um feeds 4 um clear of other straps; worst Metal1 rail 55.2% VDD and 64.0% VSS; 76.3% VSS on a second placement at density 0.72
+top-r15,rgc_top,sign-off,0.409,0,0.103,,0,,,lane ECO at a 0.09 ns trigger (181 buffers) and top ECO (112); flat hold +0.106 ns; layout of the first extra-rule and strict antenna runs of the top (not final)
+top-r16,rgc_top,sign-off,0.409,0,0.103,,0,,,peak load at the stress stimulus over the full-traffic window (389.4 mW); TopMetal2 straps 30 um; top drop 0.888% VDD
+signoff-r4,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,make signoff --record with the ECO stage; SIGNOFF PASS; 68.1 mW at the peak load
+signoff-r4,rgc_top,sign-off,0.409,0,0.103,,0,485613,25077,make signoff --record; SIGNOFF FAIL on antenna (u_lane1/tw_addr[8] 208 against 200); trunk check failed on one pin taper after the ECO
+top-r19,rgc_top,route,0.383,0,0.096,,0,,,lane inputs on shared nets buffered apart (549 pins); antenna repair with a 30% margin; hold repaired to 0.15 ns in the flow; antenna and trunk pass
+signoff-r5,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,make signoff --record; SIGNOFF PASS
+signoff-r5,rgc_top,sign-off,0.370,0,0.120,,0,493154,25994,make signoff --record; SIGNOFF FAIL on ir (drop 0.917% VDD against 0.9%); grid check failed on a cell-pin segment at 100.3%
+top-r20,rgc_top,sign-off,0.568,0,0.122,,0,,,TopMetal2 straps 33 um; drop 0.881% VDD; worst Metal1 rail 93.3% and cell-pin segment 104.1% of the derated limit at 1.25 x peak
