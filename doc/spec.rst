@@ -418,7 +418,8 @@ the lanes are too, since each lane has its own patterns. The untestable faults
 are mostly the SRAMs' and the lanes' shadows and the reset pins, which the
 tester holds inactive. The largest undetected group is faults that only the
 shift can excite, which a chain test from unknown flops does not show. The
-figures are in the README and in the run record atpg-r1.
+figures are in the README and in the run record atpg-r1, whose run atpg-r2
+on the release netlists gives 98.11% for the lane and 97.71% for the top.
 
 Peak load
 ---------

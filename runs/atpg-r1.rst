@@ -217,3 +217,43 @@ Not checked
 - The SAT checks of the redundant faults were not repeated with another
   solver.
 - The netlists of a rebuild after signoff-r3.
+
+atpg-r2: the release netlists
+-----------------------------
+
+``make atpg`` ran again on the final netlists of release 1.0 (the clean
+checkout of commit 31238b0), two cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - rgc_lane
+     - rgc_top
+   * - faults on cell pins
+     - 111,166
+     - 178,314
+   * - detected, capture patterns
+     - 96,830
+     - 144,761
+   * - detected, chain test
+     - 5,305
+     - 12,263
+   * - untestable: tied logic, SRAMs' shadow, lanes' shadow, test mode held, redundant
+     - 2,031, 4,894, -, 0, 138
+     - 5,528, 5,212, 6,692, 4, 181
+   * - undetected: shift only, cross-domain capture, aborted
+     - 1,968, -, 0
+     - 3,165, 507, 1
+   * - test coverage
+     - 98.11% (102,135 of 104,103)
+     - 97.71% (157,024 of 160,697)
+   * - patterns, chain test
+     - 913, 1,009 cycles
+     - 1,694, 1,380 cycles
+   * - run time
+     - 61 s
+     - 309 s
+
+The pattern check passed at both levels. The patterns were not shifted
+through the chains in the simulator with the kit's cell models.

@@ -275,3 +275,43 @@ What stays open
 - The extra rules and the strict antenna deck ran on the snapshot only, not on
   a clean build; ``make decks antenna-strict fill fill-check`` repeats them on
   the current one.
+
+On the release layouts
+----------------------
+
+The layouts changed after this record: the ECO stage, the band feeds, the
+wider TopMetal2 straps and the lane input buffers. The release build
+(runs/release-1.0.rst) is deterministic at a fixed thread count: its lane DEF
+equals that of layout lane-r15 byte for byte, and its top DEF that of
+top-r20. The GDS files of such rebuilds differ only in the cells' time
+stamps (the same size, 1,458 of 28.4 million bytes apart for the lane). The
+checks were therefore run again on copies of those layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rgc_lane (lane-r15)
+     - rgc_top (top-r20)
+   * - extra DRC rules (``make decks-lane``, ``decks-top``)
+     - PASS, 0 markers, 4,156 s
+     - not finished: started on one core 58 minutes before this record was written, where the run on the layout of signoff-r1 took 9,785 s
+   * - strict antenna deck (``make antenna-strict-lane``, ``-top``)
+     - PASS, no ratio over 200
+     - PASS, no ratio over 200
+   * - density rules, unfilled (``make density-lane``, ``-top``)
+     - FAIL, 34 markers: Activ 31.3%, Metal1 25.9%, Metal2 15.8%, Metal3 18.6%, Metal4 17.7%, Metal5 18.3%, TopMetal1 14.5%, all under their minimum
+     - FAIL, 162 markers: Activ 29.6%, Metal1 to Metal5 14.7 to 24.6%, TopMetal1 19.0% under their minimum, and TopMetal2 83.4% over its 70% maximum
+
+Both levels are delivered unfilled, for the reasons in the integration notes'
+section on fill and density. The fill above stands as the tested reference
+for the integrator.
+
+The minimum densities are the chip fill's to meet. TopMetal2's maximum is
+not: the 33 um supply straps over the lanes, which the top's drop share at
+the peak load asked for (runs/top-r10.rst and the release record), cover
+83.4% of the die, where the 20 um straps of signoff-r1 covered 52.3%. Sign-off
+does not run the density rules, so its verdict does not show this. It stays
+open: narrower straps at the same pitch bring back the drop over 0.9% at the
+peak load, so the way out is a slotted strap, more taps, or part of the
+current on TopMetal1, none of which was tried.

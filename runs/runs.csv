@@ -36,3 +36,5 @@ top-r19,rgc_top,route,0.383,0,0.096,,0,,,lane inputs on shared nets buffered apa
 signoff-r5,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,make signoff --record; SIGNOFF PASS
 signoff-r5,rgc_top,sign-off,0.370,0,0.120,,0,493154,25994,make signoff --record; SIGNOFF FAIL on ir (drop 0.917% VDD against 0.9%); grid check failed on a cell-pin segment at 100.3%
 top-r20,rgc_top,sign-off,0.568,0,0.122,,0,,,TopMetal2 straps 33 um; drop 0.881% VDD; worst Metal1 rail 93.3% and cell-pin segment 104.1% of the derated limit at 1.25 x peak
+release-1.0,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 31238b0; signoff --release PASS; extra DRC rules PASS on the same layout
+release-1.0,rgc_top,sign-off,0.568,0,0.122,,0,502055,27134,clean checkout of 31238b0; signoff --release PASS; power grid check open (cell-pin segment 104.1%); TopMetal2 density 83.4% over 70%
