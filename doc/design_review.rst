@@ -152,7 +152,7 @@ it.
        registered per port; the fail flag takes the registered results a
        beat later, and a run takes 5,639 beats.
      - bench runs ``test=bist`` and ``test=bist_faults`` on RTL and
-       netlists, sign-off's worst paths (runs/paths-r1.rst)
+       netlists, sign-off's worst paths (runs/paths-release-1.0.rst)
    * - C4
      - The flow repaired every corner with nominal wire capacitance while
        sign-off extracts the slow corner at 1.12 times it, so long nets

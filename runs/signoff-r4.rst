@@ -32,8 +32,19 @@ lane pin's diode onto the pin's new net, and the flow repairs hold to 0.15 ns
 so that the ECO has less to do at the top. On top-r19 sign-off's antenna,
 routing and slack groups and the trunk check passed.
 
-signoff-r5
-----------
+signoff-r5 (commit 7562fc8)
+---------------------------
 
-See the release record, runs/release-1.0.rst, whose clean-checkout run gave
-the same layouts.
+The lane passed again. The top failed sign-off's ``ir`` on one item, and the
+grid check on one cell-pin segment:
+
+::
+
+  fail drop/VDD: 0.91692 % (at most 0.9), 11 mV at lane_input_buffer10334 (1866.31, 881.017)
+  FAIL rgc_top VDD: Metal1 cell pins at 100.3% of its derated limit
+
+The lane input buffers had moved the hub's densest cells, and the drop next
+to the lanes' port groups rose from 0.888% to 0.917% at the peak load. The
+TopMetal2 straps went from 30 to 33 um (commit 31238b0, layout top-r20), which
+gave 0.881%. The cell-pin figure stands in signoff/pending. The release
+record, runs/release-1.0.rst, covers the build of that commit.

@@ -21,9 +21,11 @@ and the list of hand-off files are in [doc/integration.rst](doc/integration.rst)
 
 This is release 1.0. It was built from a clean checkout of commit
 31238b0 with `make signoff SIGNOFF_ARGS=--release`, which gave SIGNOFF PASS
-for `rgc_lane` and then for `rgc_top` at the release bars, and every one of
-the project's own checks passed (run release-1.0,
-[runs/release-1.0.rst](runs/release-1.0.rst)). The hand-off's checksum list
+for `rgc_lane` and then for `rgc_top` at the release bars (run release-1.0,
+[runs/release-1.0.rst](runs/release-1.0.rst)). Every one of the project's own
+checks passed but the power grid check, which stands open in
+signoff/pending for one cell-pin segment (below), so `make signoff` reports
+the design as not signed off on that item. The hand-off's checksum list
 is [runs/release-1.0.sha256](runs/release-1.0.sha256).
 
 Closed:
