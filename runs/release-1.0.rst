@@ -114,3 +114,11 @@ What is open
 - The kit's extra DRC rules on the release top had not finished when this
   record was written.
 - The top's drop at the peak load, 0.881% against 0.9%, has little margin.
+- ``make handoff-check`` on the release's hand-off: 225 checks passed and
+  one failed, 15 via cells of the top's GDS with each shape twice::
+
+    FAIL rgc_top layout: 15 of 244 cells differ from their source layouts, 15 of them with each shape twice: VIA_TopVia1EWNS (each shape twice), VIA_Via1_XY (each shape twice), ...
+
+  The top's stream writes these via cells from its own DEF, and the lane's
+  merge copy (scripts/gds_merge_view.py) keeps its own copies, with the same
+  shapes. Sign-off's DRC and LVS passed on this GDS.

@@ -43,8 +43,9 @@ Closed:
   peak, TopMetal2 spacing, latency and update rate on the final netlists.
 - The stricter antenna deck on both levels, the kit's extra DRC rules on the
   lane, the density rules run and recorded (runs/decks-r1.rst), stuck-at scan coverage
-  (runs/atpg-r1.rst, run atpg-r2 on the release netlists), and a check of the hand-off as the integrator reads it
-  (`make handoff-check`).
+  (runs/atpg-r1.rst, run atpg-r2 on the release netlists), and the standalone
+  hand-off constraints with a check of the hand-off as the integrator reads it
+  (`make handoff-check`, one item open below).
 
 Open, each with its reason:
 
@@ -82,6 +83,12 @@ Open, each with its reason:
 - The scan patterns are checked by the project's own fault simulator only;
   they were not shifted through the chains in the simulator with the kit's
   cell models.
+- The hand-off check fails on the release's views on one item: 15 via cells
+  of the top's GDS (`VIA_TopVia1EWNS`, `VIA_Via1_XY` and others) hold each
+  shape twice, since the top's stream writes them from its DEF and the lane's
+  merge copy brings its own, with the same shapes. The other 225 checks pass,
+  and sign-off's DRC and LVS pass on that GDS. The merge copy should leave
+  those via cells empty as well; not done.
 - The SRAMs, and at the top the lanes, are black boxes in DRC and LVS.
 
 ## Targets and results
