@@ -19,9 +19,9 @@ and the list of hand-off files are in [doc/integration.rst](doc/integration.rst)
 
 ## Status: release 1.0
 
-This is release 1.0. It was built from a clean checkout of commit
-31238b0 with `make signoff SIGNOFF_ARGS=--release`, which gave SIGNOFF PASS
-for `rgc_lane` and then for `rgc_top` at the release bars (run release-1.0,
+This is release 1.0. It was built from a clean checkout of commit 31238b0
+with `make signoff SIGNOFF_ARGS=--record`, and `signoff run --release` then
+gave SIGNOFF PASS for `rgc_lane` and then for `rgc_top` (run release-1.0,
 [runs/release-1.0.rst](runs/release-1.0.rst)). Every one of the project's own
 checks passed but the power grid check, which stands open in
 signoff/pending for one cell-pin segment (below), so `make signoff` reports
@@ -39,8 +39,8 @@ Closed:
   routed layouts against sign-off's own parasitics.
 - Layout: placement, grid, routing, antennas, static IR at the peak load,
   DRC and LVS at both levels; trunk widths, flat clock insertion and skew,
-  scan shift through all 12 chains, IR and current density at 1.25 times
-  peak, TopMetal2 spacing, latency and update rate on the final netlists.
+  scan shift through all 12 chains, IR drop at 1.25 times peak, TopMetal2
+  spacing, latency and update rate on the final netlists.
 - The stricter antenna deck on both levels, the kit's extra DRC rules on the
   lane, the density rules run and recorded (runs/decks-r1.rst), stuck-at scan coverage
   (runs/atpg-r1.rst, run atpg-r2 on the release netlists), and the standalone
