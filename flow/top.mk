@@ -73,7 +73,9 @@ top-layout-inputs: $(TOP_NETLIST) $(LANE_GDS) $(LANE_MERGE_GDS)
 	$(call stage_inputs,$(TOP_RESULTS)/5_2_route.odb,flow/rgc_top/trunk_taper.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/6_final.gds,$(LANE_MERGE_GDS))
 
-TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_LAYOUT),$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS) LANE_MERGE_GDS=$(LANE_MERGE_GDS)
+# As for the lane, the flow's KLayout check is taken as done, or the flow streams the GDS again on
+# every call with a new time stamp, and the ECO stage, which reads it, is redone each time.
+TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_LAYOUT),$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS) LANE_MERGE_GDS=$(LANE_MERGE_GDS) -o check-klayout
 
 top-floorplan: top-layout-inputs
 	$(call TOP_FLOW,floorplan)
