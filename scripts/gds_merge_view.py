@@ -4,7 +4,9 @@
 # The parent's GDS merge reads the kit's cell and SRAM layouts and then each block's GDS, and a cell
 # read twice keeps both copies of its shapes. Every cell that a library file also defines is
 # therefore emptied here, so that the parent takes it from the library alone. The block's own
-# cells, its vias among them, keep their contents.
+# cells, its vias among them, keep their contents and take the block's name as a prefix: the
+# parent's own stream writes via cells of the same names, and a name that both define would draw
+# that cell's shapes twice.
 
 import argparse
 import sys
@@ -45,9 +47,13 @@ def main():
             cell.clear()
             emptied += 1
         else:
+            cell.name = f'{args.top}_{cell.name}'
+            if cell.name in library_cells:
+                print(f'gds_merge_view: a library file also defines {cell.name}', file=sys.stderr)
+                return 1
             kept += 1
     block.write(args.out)
-    print(f'gds_merge_view: {args.top}, {emptied} library cells emptied, {kept} own cells kept')
+    print(f'gds_merge_view: {args.top}, {emptied} library cells emptied, {kept} own cells kept under the prefix {args.top}_')
     return 0
 
 
