@@ -129,9 +129,13 @@ LANE_CAP_SCALE_fast = 0.88
 
 .PHONY: lane-views lane-handoff
 
+# The views are written into a folder of their own and copied over only where their content
+# changed, so that a later call leaves the top's inputs with their dates and the top is not redone.
+LANE_VIEW_NAMES = rgc_lane.lef rgc_lane.v $(foreach corner,slow typ fast,rgc_lane_$(corner).lib rgc_lane_$(corner).spef)
+
 lane-views: lane-eco
-	@mkdir -p $(LANE_VIEWS_DIR)
-	VIEW_DIR=$(LANE_VIEWS_DIR) VIEW_DB=$(LANE_FINAL_DB) VIEW_FILL_CELLS="$(LANE_FILL_CELLS)" \
+	@rm -rf $(LANE_VIEWS_DIR)/next && mkdir -p $(LANE_VIEWS_DIR)/next
+	VIEW_DIR=$(LANE_VIEWS_DIR)/next VIEW_DB=$(LANE_FINAL_DB) VIEW_FILL_CELLS="$(LANE_FILL_CELLS)" \
 	  $(LAYOUT_SHELL) flow/scripts/lane_abstract.tcl > $(LANE_VIEWS_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(LANE_VIEWS_DIR)/abstract.log; exit 1; }
 	@for corner in slow typ fast; do \
@@ -141,12 +145,17 @@ lane-views: lane-eco
 	    fast) libs="$(LANE_CORNER_LIBS_fast)"; scale=$(LANE_CAP_SCALE_fast);; \
 	  esac; \
 	  echo "lane views: $$corner"; \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS_DIR) VIEW_DB=$(LANE_FINAL_DB) VIEW_LIBS="$$libs" \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS_DIR)/next VIEW_DB=$(LANE_FINAL_DB) VIEW_LIBS="$$libs" \
 	  VIEW_SDC=$(LANE_SDC) VIEW_RULES=$(LANE_RCX_RULES) VIEW_CAP_SCALE=$$scale \
 	  $(LAYOUT_SHELL) flow/scripts/lane_views.tcl > $(LANE_VIEWS_DIR)/views_$$corner.log 2>&1 \
 	  || { tail -20 $(LANE_VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	  grep -A8 '^rise -> rise' $(LANE_VIEWS_DIR)/views_$$corner.log; \
 	done
+	@for name in $(LANE_VIEW_NAMES); do \
+	  test -s $(LANE_VIEWS_DIR)/next/$$name || { echo "lane views: no $$name written"; exit 1; }; \
+	  cmp -s $(LANE_VIEWS_DIR)/next/$$name $(LANE_VIEWS_DIR)/$$name || cp $(LANE_VIEWS_DIR)/next/$$name $(LANE_VIEWS_DIR)/$$name; \
+	done
+	@rm -rf $(LANE_VIEWS_DIR)/next
 
 # Everything the chip integrator takes: layout, abstract, timing views, netlist, parasitics and constraints
 LANE_HANDOFF_DIR = build/handoff/rgc_lane
