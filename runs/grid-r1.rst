@@ -5,7 +5,7 @@ The release layout's TopMetal2 covers 83.4% of the top's die, over the kit's
 global maximum of 70% (TM2.d), because the straps over the lanes are 33 um
 wide at a 39 um pitch (runs/decks-r1.rst). These runs looked for a grid with
 narrower straps that keeps the top's drop to the lanes within its 0.9% share
-at the peak load. None was found; the release grid stays, and the density
+at the peak load. Six layouts were tried and none kept both nets within it; the release grid stays, and the density
 item stays open.
 
 All layouts below are the release netlist with only the top's grid changed
@@ -92,18 +92,60 @@ every time. In each of A to C the east lanes were worse than the west ones
 of its VDD tap, the bus segment east of the last VSS tap of a margin has no
 VDD tap of its own.
 
+Layouts with a TopMetal1 strip under each bus
+---------------------------------------------
+
+The analysis carried current well through TopVia2 and through whole
+rectangles, so the next layouts gave each net a TopMetal1 strip that runs
+unbroken along the margin: VDD's along the die edge (1 to 13 um), under its
+TopMetal2, and VSS's on the core side (18 to 38 um), with the VSS straps
+reaching over it and joined by TopVia2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - VSS taps
+     - VDD drop
+     - VSS drop
+   * - D
+     - a TopMetal2 foot from each tap to the nearest VSS strap, which runs down to the die edge as a column over the VDD strip
+     - 0.610%
+     - 1.326%
+   * - E
+     - a TopMetal2 pad 29 um deep over the VSS strip, joined to it by TopVia2
+     - 0.704%
+     - 1.991%
+   * - F
+     - as E, with the VSS straps within 5 um of a tap ended at the core edge
+     - 0.698%
+     - 1.415%
+
+VDD met its share on all three, with the TopMetal1 strip carrying it past the
+VSS taps. VSS did not. On D the north-east tap, joined to its column through
+a foot that overlaps both, delivered about 2 mA, and on E two taps delivered
+about 2 mA each, those whose pads a VSS strap end overlapped: the analysis
+found no path from the pad (and, under one, no TopVia2). On F every tap delivered its share (60
+to 140 mA in its stretch of the margin), and VSS still read 1.415%: 20 um of
+TopMetal1 along the margin carries too little, where the release's outer bus
+has 16 um each of TopMetal1 and TopMetal2 stacked.
+
 What this leaves
 ----------------
 
-- The drop analysis models each drawn rectangle on its own: on B the same
-  metal drawn with more rectangles read the same drop, and one rectangle
-  across a gap changed it by half. Physically a 12.8 um neck of TopMetal2 past
-  a tap is worth about 0.03 ohm. The release grid, whose stacked buses the
-  analysis handles with vias all along, was kept, and its figures are the
-  sign-off figures.
+- In a 40 um margin, one net's bus is whole on both layers and the other's is
+  cut wherever the first net's straps or taps reach their own bus. Every
+  layout that cut a bus on TopMetal2 alone, or joined pieces of one net's
+  TopMetal2 side by side, read far more drop than the metal suggests: on B the
+  same metal drawn with more rectangles read the same drop, one rectangle
+  across a gap changed it by half, and on D and E the taps whose TopMetal2
+  overlapped other shapes of their net carried next to nothing. Physically a
+  12.8 um neck of TopMetal2 past a tap is worth about 0.03 ohm. Sign-off
+  judges each layout by these figures all the same. The release grid, whose
+  stacked buses the analysis handles with vias all along, was kept.
 - TopMetal2 density at the top stays at 83.4% against 70%, listed open in the
-  README. A way not tried: VDD and VSS taps of a pair in the other order at
-  one end of each margin cannot help (one bus segment always lacks a tap),
-  but a TopMetal1 bridge of VDD under each VSS tap, with the VSS tap joined
-  to its bus through the neighbouring VSS strap, would give the cut segments
-  a via-joined path like the release's inner bus.
+  README. Putting the taps of a pair in the other order cannot help, since one
+  bus segment of the TopMetal2 net always lacks a tap. F's VDD side with the
+  release's VSS side would need VDD's TopMetal1 strip where the release's
+  outer VSS bus has its TopMetal1. Wider margins would allow both, but the die
+  outline and the lane positions are fixed.
