@@ -9,8 +9,8 @@ at the peak load. Six layouts were tried and none kept both nets within it; the 
 item stays open.
 
 All layouts below are the release netlist with only the top's grid changed
-(``flow/rgc_top/pdn.tcl``); the band's placement and timing came out the same
-as the release's. Each was judged by sign-off's own drop analysis, ``signoff
+(``flow/rgc_top/pdn.tcl``); their routed timing stayed within 20 ps of the
+release's, and the power within 1 mW. Each was judged by sign-off's own drop analysis, ``signoff
 run signoff/rgc_top.toml --only ir`` in an ``--out`` folder of its own, at the
 stress stimulus's full-traffic window (391 mW).
 
