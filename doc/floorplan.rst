@@ -97,7 +97,11 @@ The top lays a 33 um TopMetal2 strap over every lane strap, from the north
 margin to the south margin, and joins the two layers along the lane. The
 straps of the two nets alternate every 39 um, so 6 um lie between them. At the
 peak load each lane draws 68 mW through these straps, and 33 um is what keeps
-the top's drop to the lanes within its 0.9% share. Buses on TopMetal1 and
+the top's drop to the lanes within its 0.9% share. The straps cover 83.4% of
+the die, over the kit's global maximum of 70% for TopMetal2, which the chip
+must make up outside the block (integration notes). Six grids with 26 um
+straps and other margin buses each left one net over the share (run
+grid-r1). Buses on TopMetal1 and
 TopMetal2 in the two margins join the straps to the taps. In the band the top
 adds TopMetal1 straps of its own under the TopMetal2 straps, feed straps of
 2.4 um between them (every 20 um of each net across the hub, every 40 um

@@ -121,9 +121,9 @@ whose rows are full of filler cells, so the chip's fill has to make it up in
 any case. Fill is therefore done once, at chip level, after the block is
 placed.
 
-The kit's density deck on the unfilled layouts (run decks-r1, on the layouts
-of signoff-r1) gives these global densities, against the kit's minimum and
-maximum:
+The kit's density deck on the unfilled release layouts (run decks-r1, section
+on the release layouts) gives these global densities, against the kit's
+minimum and maximum:
 
 .. list-table::
    :header-rows: 1
@@ -134,50 +134,56 @@ maximum:
      - rgc_top (%)
    * - Activ
      - 35 to 55
-     - 31.1
-     - 29.4
+     - 31.3
+     - 29.6
    * - GatPoly
      - 15 min
      - 19.1
      - 17.9
    * - Metal1
      - 35 to 60
-     - 25.7
-     - 24.3
+     - 25.9
+     - 24.6
    * - Metal2
      - 35 to 60
      - 15.8
-     - 14.6
+     - 14.7
    * - Metal3
      - 35 to 60
-     - 18.8
-     - 18.0
+     - 18.6
+     - 18.3
    * - Metal4
      - 35 to 60
-     - 17.3
-     - 16.4
+     - 17.7
+     - 16.8
    * - Metal5
      - 35 to 60
-     - 17.9
-     - 16.2
+     - 18.3
+     - 17.3
    * - TopMetal1
      - 25 to 70
-     - 15.0
-     - 17.0
+     - 14.5
+     - 19.0
    * - TopMetal2
      - 25 to 70
      -
-     - 52.3
+     - 83.4
 
 Unfilled, Metal1 to Metal5 also miss the 25% window rule in some 800 um
-windows (down to 7.1% on Metal2 at the top). The integrator's fill should:
+windows (down to 7.1% on Metal2 at the top on the layout of signoff-r1). The
+integrator's fill should:
 
 - fill Metal1 to Metal5 and TopMetal1 inside the block as well as around it,
   keeping 0.6 um (Metal1) and 0.8 um (Metal2 to Metal5) from every drawn
   shape and 3 um on TopMetal1, and no fill over the SRAMs, on any layer that
   they draw on;
-- leave TopMetal2 over the block unfilled, since the supply straps already
-  take it to 52.3% and filling it took it over TM2.d's 70% in a trial;
+- leave TopMetal2 over the block unfilled. The supply straps already take it
+  to 83.4% of the block, over TM2.d's 70%, and since that rule is global the
+  chip's TopMetal2 outside the block must bring the die's total to 70% or
+  less (for example at most 56.6% over an area of the die equal to the
+  block's).
+  Narrower straps did not keep the top's drop within its share (run
+  grid-r1);
 - make up Activ's global density outside the block.
 
 ``scripts/metal_fill.py`` (``make fill``) is a tile fill with exactly these
