@@ -100,7 +100,7 @@ peak load each lane draws 68 mW through these straps, and 33 um is what keeps
 the top's drop to the lanes within its 0.9% share. The straps cover 83.4% of
 the die, over the kit's global maximum of 70% for TopMetal2, which the chip
 must make up outside the block (integration notes). Six grids with 26 um
-straps and other margin buses each left one net over the share (run
+straps and other margin buses each left at least one net over the share (run
 grid-r1). Buses on TopMetal1 and
 TopMetal2 in the two margins join the straps to the taps. In the band the top
 adds TopMetal1 straps of its own under the TopMetal2 straps, feed straps of
