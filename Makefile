@@ -42,6 +42,7 @@ include flow/power_checks.mk
 include flow/checks.mk
 include flow/signoff.mk
 include flow/atpg.mk
+-include flow/atpg_sim.mk
 include flow/handoff_check.mk
 include flow/decks.mk
 include flow/workload.mk
