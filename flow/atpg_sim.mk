@@ -5,6 +5,7 @@ include tools/atpg_sim.mk
 ATPG_SIM_BUILD = build/atpg_sim
 ATPG_SIM_PATTERNS ?= build/atpg
 ATPG_SIM_CPUS ?= 11-14
+ATPG_SIM_PLUSARGS ?=
 ATPG_SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 ATPG_SIM_CELLS = $(ATPG_SIM_KIT)/sg13g2_udp.v $(ATPG_SIM_KIT)/sg13g2_stdcell.v
 
@@ -42,7 +43,7 @@ atpg_sim_passed = { test "$$(cat $(1)/status)" = 0 && grep -q '^ATPG SIM PASS' $
 
 atpg-sim-lane:
 	$(call atpg_sim_inputs,lane,rgc_lane,$(ATPG_SIM_BUILD)/lane)
-	$(call atpg_sim_run,$(ATPG_SIM_BUILD)/lane,$(ATPG_SIM_BUILD)/lane/stimulus,$(ATPG_SIM_BUILD)/lane/input/rgc_lane.v,)
+	$(call atpg_sim_run,$(ATPG_SIM_BUILD)/lane,$(ATPG_SIM_BUILD)/lane/stimulus,$(ATPG_SIM_BUILD)/lane/input/rgc_lane.v,$(ATPG_SIM_PLUSARGS))
 	@$(call atpg_sim_passed,$(ATPG_SIM_BUILD)/lane)
 
 # The top's lanes are the lane netlist that the top's patterns were made with
@@ -50,7 +51,7 @@ atpg-sim-top:
 	$(call atpg_sim_inputs,top,rgc_top,$(ATPG_SIM_BUILD)/top)
 	@test -s $(ATPG_SIM_BUILD)/top/input/black_box.v || { echo "FAIL the top's lane netlist is missing"; exit 1; }
 	$(call atpg_sim_run,$(ATPG_SIM_BUILD)/top,$(ATPG_SIM_BUILD)/top/stimulus,\
-	  $(ATPG_SIM_BUILD)/top/input/black_box.v $(ATPG_SIM_BUILD)/top/input/rgc_top.v,)
+	  $(ATPG_SIM_BUILD)/top/input/black_box.v $(ATPG_SIM_BUILD)/top/input/rgc_top.v,$(ATPG_SIM_PLUSARGS))
 	@$(call atpg_sim_passed,$(ATPG_SIM_BUILD)/top)
 
 # Two bad cases on the lane, each of which must fail at a known pattern. The first builds a stuck-at

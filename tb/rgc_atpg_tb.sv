@@ -167,7 +167,9 @@ module rgc_atpg_tb;
 endmodule
 
 // Table SRAM stand-in. The patterns take the SRAMs' outputs as unknown, so each capture draws a
-// fresh random word for both read ports, and no expected value may depend on it.
+// fresh random word for both read ports, and no expected value may depend on it. With
+// +sram_unknown the outputs are X instead, which shows whether the cell models spread X further
+// than the pattern generator's own three-valued logic.
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -205,14 +207,20 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  logic [31:0] B_BIST_BM
 );
 
+  bit unknown;
+
+  function automatic void draw();
+    A_DOUT = unknown ? 'x : $urandom;
+    B_DOUT = unknown ? 'x : $urandom;
+  endfunction
+
   initial begin
-    A_DOUT = $urandom;
-    B_DOUT = $urandom;
+    unknown = $test$plusargs("sram_unknown");
+    draw();
   end
 
   always @(rgc_atpg_sram::serial) begin
-    A_DOUT = $urandom;
-    B_DOUT = $urandom;
+    draw();
   end
 
 endmodule
