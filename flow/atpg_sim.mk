@@ -9,7 +9,7 @@ ATPG_SIM_PLUSARGS ?=
 ATPG_SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 ATPG_SIM_CELLS = $(ATPG_SIM_KIT)/sg13g2_udp.v $(ATPG_SIM_KIT)/sg13g2_stdcell.v
 
-# Bad cases: a pattern whose expected unload gets one bit inverted, as PATTERN:CHAIN
+# Bad case: the pattern and chain (PATTERN:CHAIN) whose first known expected unload bit is inverted
 ATPG_SIM_FLIP ?= 456:1
 
 .PHONY: atpg-sim atpg-sim-lane atpg-sim-top atpg-sim-bad

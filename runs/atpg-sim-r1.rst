@@ -167,15 +167,36 @@ flop (153 s)::
   fault built in: _14618_/A1 stuck at 0, first detected by pattern 1704 at u_tables.g_table[3].u_table.captured[0]$_DFF_P_
   ATPG SIM FAIL: 11 mismatches in 1 patterns of rgc_top, first at pattern 1704
 
+The top's current netlist
+-------------------------
+
+The top's patterns above were made for an earlier build of the top. We
+therefore copied the top's final netlist of 13:09 (``d74945db``) and the
+release lane netlist into ``build/atpg_sim/current``, made its patterns there
+with the project's generator (``scripts/atpg/atpg.py`` at 702cb25, four
+threads, the same options as ``make atpg-top``, 152 s), and simulated them
+with ``make atpg-sim-top ATPG_SIM_PATTERNS=build/atpg_sim/current
+ATPG_SIM_BUILD=build/atpg_sim/current_sim`` (116 s)::
+
+  rgc_top stuck-at faults on cell pins: 173388
+  test coverage 97.65% (detected 152187 of 155854 testable)
+  patterns 1695, chain test 1380 cycles, run time 152.5 s
+  rgc_top: 1695 patterns, 12 chains of 999/1000/999/1000/999/1000/999/1000/1370/1370/1371/82 cells, 248 inputs, 158 outputs, 6786470 expected bits, netlist sha256 d74945db94a057ab
+  chain test: 1380 cycles, 0 mismatches
+  ATPG SIM PASS: 1695 patterns and the chain test on 12 chains of rgc_top, 6787797 bits compared
+
+These patterns were not written into ``build/atpg``, so ``make atpg-sim-top``
+still reads the older ones until ``make atpg-top`` runs again.
+
 Not checked
 -----------
 
-- The top's patterns were made for the top's final netlist of 07:33
-  (``603e594e``). This is neither release 1.0's top netlist nor the one that
-  ``build/top`` holds now (``d74945db``, rebuilt at 13:09). The top result
-  holds for that netlist only, and the top's patterns must be made again,
-  and simulated again, for the current one. The lane's netlist is release
-  1.0's, which ``build/lane/views`` still holds.
+- The top's patterns in ``build/atpg`` were made for the top's final
+  netlist of 07:33 (``603e594e``). This is neither release 1.0's top netlist
+  nor the one that ``build/top`` holds now (``d74945db``, rebuilt at 13:09),
+  which passed with patterns of its own (above). The netlist of release 1.0's
+  top was not simulated. The lane's netlist is release 1.0's, which
+  ``build/lane/views`` still holds.
 - The SRAMs are a stand-in, not the kit's SRAM model. Their arrays and the
   logic in their shadow are untested here, as in the coverage figures.
 - The runs have no delays, so they check the logic of shift and capture but
