@@ -38,3 +38,9 @@ signoff-r5,rgc_top,sign-off,0.370,0,0.120,,0,493154,25994,make signoff --record;
 top-r20,rgc_top,sign-off,0.568,0,0.122,,0,,,TopMetal2 straps 33 um; drop 0.881% VDD; worst Metal1 rail 93.3% and cell-pin segment 104.1% of the derated limit at 1.25 x peak
 release-1.0,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 31238b0; signoff --release PASS; extra DRC rules PASS on the same layout
 release-1.0,rgc_top,sign-off,0.568,0,0.122,,0,502055,27134,clean checkout of 31238b0; signoff --release PASS; power grid check open (cell-pin segment 104.1%); TopMetal2 density 83.4% over 70%
+grid-r1A,rgc_top,ir,,,,,,,,26 um TopMetal2 straps; one bus per layer in the margins; drop 0.940% VDD and 1.073% VSS
+grid-r1B,rgc_top,ir,,,,,,,,as A with four rows of TopVia2 at the VSS straps; drop 0.971% VDD and 0.837% VSS
+grid-r1C,rgc_top,ir,,,,,,,,unbroken 6 um VDD strip; drop 0.968% VDD and 1.009% VSS
+grid-r1D,rgc_top,ir,,,,,,,,TopMetal1 strip under each bus and VSS columns at the taps; drop 0.610% VDD and 1.326% VSS
+grid-r1E,rgc_top,ir,,,,,,,,VSS taps as pads over the VSS strip; drop 0.704% VDD and 1.991% VSS (two taps without current)
+grid-r1F,rgc_top,ir,,,,,,,,as E with the VSS straps beside the taps stopped; drop 0.698% VDD and 1.415% VSS
