@@ -3,7 +3,7 @@ atpg-sim-r1: stuck-at patterns shifted through the chains in the simulator
 
 Until this run the stuck-at patterns had been checked only by the fault
 simulator that made them (``scripts/atpg/check.py``), which evaluates the
-cells from their Liberty functions. Here we loaded every pattern through the
+cells from their Liberty functions. Here every pattern was loaded through the
 scan chains of the final netlist in the simulator, with the kit's own Verilog
 cell models, captured, and compared the outputs and the unloaded chains with
 the pattern file. Both levels passed with no mismatch, and both bad cases
@@ -83,11 +83,11 @@ and an unknown or floating value where 0 or 1 is expected is a mismatch.
 
 Three points are not stated by the pattern file and were read from the
 generator. The generator evaluates the capture frame with every clock held at
-1, so ``po`` is sampled before the capture edge. We sample it with the
+1, so ``po`` is sampled before the capture edge. The bench samples it with the
 clock low, which differs only for an output that depends on the clock
-itself, and no ``po`` mismatch showed. The file says nothing of the free inputs during shift, and we hold them
-at 0 as the generator's chain test does. The padding of shorter chains is
-ours.
+itself, and no ``po`` mismatch showed. The file says nothing of the free inputs during shift, and the bench holds them
+at 0 as the generator's chain test does. Shorter chains take their padding
+first in each load, which the file leaves open.
 
 Results
 -------
@@ -160,7 +160,7 @@ chain 1 (``ATPG_SIM_FLIP``), and must fail there alone::
   ATPG SIM FAIL: 1 mismatches in 1 patterns of rgc_lane, first at pattern 456
   the simulation failed on the inverted bit at pattern 456, chain 1, sample_e6[10]$_DFF_P_, as it must
 
-We also built the same kind of fault into a copy of the top's netlist once,
+The same kind of fault was also built into a copy of the top's netlist once,
 by hand and outside make. It failed first at the fault simulator's pattern and
 flop (153 s)::
 
@@ -170,12 +170,12 @@ flop (153 s)::
 The top's current netlist
 -------------------------
 
-The top's patterns above were made for an earlier build of the top. We
-therefore copied the top's final netlist of 13:09 (``d74945db``) and the
-release lane netlist into ``build/atpg_sim/current``, made its patterns there
-with the project's generator (``scripts/atpg/atpg.py`` at 702cb25, four
-threads, the same options as ``make atpg-top``, 152 s), and simulated them
-with ``make atpg-sim-top ATPG_SIM_PATTERNS=build/atpg_sim/current
+The top's patterns above were made for an earlier build of the top. The top's
+final netlist of 13:09 (``d74945db``, a trial grid of run grid-r1) and the
+release lane netlist were therefore copied into ``build/atpg_sim/current``,
+their patterns made there with the project's generator
+(``scripts/atpg/atpg.py`` at 702cb25, four threads, the same options as
+``make atpg-top``, 152 s), and simulated with ``make atpg-sim-top ATPG_SIM_PATTERNS=build/atpg_sim/current
 ATPG_SIM_BUILD=build/atpg_sim/current_sim`` (116 s)::
 
   rgc_top stuck-at faults on cell pins: 173388
