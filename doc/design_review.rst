@@ -201,3 +201,26 @@ it.
      - medium
      - A second repair after global routing aims 30% under the ratio.
      - sign-off ``antenna`` and the strict antenna deck
+   * - C10
+     - The top's GDS drew 15 via cells twice, since the top's stream and the
+       lane's merge copy both define them under the same names.
+     - low
+     - The merge copy gives the lane's own cells the lane's name as a
+       prefix.
+     - ``make handoff-check`` on release 1.1 (runs/release-1.1.rst)
+   * - C11
+     - The 33 um TopMetal2 straps cover 83.4% of the top's die, over the
+       kit's global maximum of 70%.
+     - medium
+     - Open. Six grids with 26 um straps each left a net over the top's
+       drop share; the integration notes give what the chip's own
+       TopMetal2 must then allow.
+     - density rules (runs/decks-r1.rst), sign-off ``ir`` of each trial
+       (runs/grid-r1.rst)
+   * - C12
+     - The stuck-at patterns had been checked only by the fault simulator
+       that made them.
+     - low
+     - Every pattern is loaded, captured and unloaded through the chains
+       of the final netlists in the simulator with the kit's cell models.
+     - ``make atpg-sim`` (runs/atpg-sim-r1.rst)
