@@ -188,15 +188,26 @@ ATPG_SIM_BUILD=build/atpg_sim/current_sim`` (116 s)::
 These patterns were not written into ``build/atpg``, so ``make atpg-sim-top``
 still reads the older ones until ``make atpg-top`` runs again.
 
+The release netlists
+--------------------
+
+Release 1.1's netlists are release 1.0's (the same sha256), and the patterns
+of run atpg-r2 were made for them in the release build. Both levels passed
+with ``make atpg-sim ATPG_SIM_PATTERNS=<release build>/atpg
+ATPG_SIM_BUILD=build/atpg_sim_rel`` at commit 56bf2ec::
+
+  rgc_lane: 913 patterns, netlist sha256 2d9db892e28c608e
+  ATPG SIM PASS: 913 patterns and the chain test on 2 chains of rgc_lane, 1679619 bits compared
+  rgc_top: 1694 patterns, netlist sha256 79ea7bcaa13bfa69
+  ATPG SIM PASS: 1694 patterns and the chain test on 12 chains of rgc_top, 6780854 bits compared
+
+The lane took 26 s and the top 138 s, under a machine load of about nine.
+
 Not checked
 -----------
 
-- The top's patterns in ``build/atpg`` were made for the top's final
-  netlist of 07:33 (``603e594e``). This is neither release 1.0's top netlist
-  nor the one that ``build/top`` holds now (``d74945db``, rebuilt at 13:09),
-  which passed with patterns of its own (above). The netlist of release 1.0's
-  top was not simulated. The lane's netlist is release 1.0's, which
-  ``build/lane/views`` still holds.
+- ``make atpg-sim`` reads whatever patterns ``build/atpg`` holds, and those
+  follow the last ``make atpg``, not the layout.
 - The SRAMs are a stand-in, not the kit's SRAM model. Their arrays and the
   logic in their shadow are untested here, as in the coverage figures.
 - The runs have no delays, so they check the logic of shift and capture but
