@@ -201,7 +201,7 @@ ATPG_SIM_BUILD=build/atpg_sim_rel`` at commit 56bf2ec::
   rgc_top: 1694 patterns, netlist sha256 79ea7bcaa13bfa69
   ATPG SIM PASS: 1694 patterns and the chain test on 12 chains of rgc_top, 6780854 bits compared
 
-The lane took 26 s and the top 138 s, under a machine load of about nine.
+The lane took 26 s and the top 138 s, beside the release sign-off runs.
 
 Not checked
 -----------
