@@ -31,10 +31,15 @@ cannot read an input or finds no result fails.
      - ``scripts/scan_shift.tcl``, ``scripts/scan_shift.sv``
      - every scan flop on exactly one chain, and each chain's pattern out
        after exactly its length
+   * - ``atpg-sim``
+     - ``scripts/atpg_apply.py``, ``tb/rgc_atpg_tb.sv``
+     - every known output and unload bit of every stuck-at pattern as the
+       pattern file gives it
 
-``make checks`` runs all four. Each target has a twin ending in ``-bad``
-that runs the check on a bad input and passes only if the check fails there
-for the expected reason. ``make checks-bad`` runs all four twins. Results
+``make checks`` runs the first four, and ``make atpg-sim`` the last. Each
+target has a twin ending in ``-bad`` that runs the check on a bad input and
+passes only if the check fails there for the expected reason. ``make
+checks-bad`` runs the first four twins. Results
 and logs are written to ``build/checks``.
 
 Inputs
@@ -186,3 +191,27 @@ The cell models take an unknown reset pin as released, so a broken reset
 bypass in test mode does not show here. Both clocks come from one tester
 clock, so a chain that mixed the two domains would still shift. Neither
 the capture cycle nor the chains' balance is checked.
+
+Stuck-at patterns in simulation
+-------------------------------
+
+The scan shift check shows that the chains shift. This check applies the
+stuck-at patterns of ``make atpg`` through them, so that the pattern
+generator's reading of the Liberty is checked against the kit's Verilog
+models. ``scripts/atpg_apply.py`` turns a level's pattern file into
+``$readmemb`` files and two headers, after checking the netlist's sha256
+against the file and every port bit of the design against its lists.
+``tb/rgc_atpg_tb.sv`` runs the chain test from unknown flops, then loads
+each pattern through all chains in parallel with ``scan_en`` high, applies
+its inputs with ``scan_en`` low, compares the outputs, pulses one capture
+clock on ``clk`` and ``reg_clk`` together and compares the unload, which
+overlaps the next load. An X in the file is not compared, and an unknown
+value where 0 or 1 is expected fails. The simulation is four-state, with
+the kit's cell models and no delays. The SRAMs are a stand-in that draws a
+random word at every capture, since the patterns take their outputs as
+unknown; ``+sram_unknown`` (``ATPG_SIM_PLUSARGS``) makes them X instead.
+
+``make atpg-sim-bad`` builds the last capture-detected input-pin fault of
+the lane into a copy of its netlist, which must fail first at the pattern
+and flop that the fault simulator gave, and inverts one expected bit of
+pattern 456, which must fail there alone. Both did (runs/atpg-sim-r1.rst).
