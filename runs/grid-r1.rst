@@ -5,7 +5,7 @@ The release layout's TopMetal2 covers 83.4% of the top's die, over the kit's
 global maximum of 70% (TM2.d), because the straps over the lanes are 33 um
 wide at a 39 um pitch (runs/decks-r1.rst). These runs looked for a grid with
 narrower straps that keeps the top's drop to the lanes within its 0.9% share
-at the peak load. Six layouts were tried and none kept both nets within it; the release grid stays, and the density
+at the peak load. Seven layouts were tried and none kept both nets within it; the release grid stays, and the density
 item stays open.
 
 All layouts below are the release netlist with only the top's grid changed
@@ -97,7 +97,7 @@ Layouts with a TopMetal1 strip under each bus
 
 The analysis carried current well through TopVia2 and through whole
 rectangles, so the next layouts gave each net a TopMetal1 strip that runs
-unbroken along the margin: VDD's along the die edge (1 to 13 um), under its
+unbroken along the margin (G is the last of them, with straps of 30 um): VDD's along the die edge (1 to 13 um), under its
 TopMetal2, and VSS's on the core side (18 to 38 um), with the VSS straps
 reaching over it and joined by TopVia2.
 
@@ -105,7 +105,7 @@ reaching over it and joined by TopVia2.
    :header-rows: 1
 
    * - layout
-     - VSS taps
+     - margins
      - VDD drop
      - VSS drop
    * - D
@@ -121,14 +121,21 @@ reaching over it and joined by TopVia2.
      - 0.698%
      - 1.415%
 
-VDD met its share on all three, with the TopMetal1 strip carrying it past the
+   * - G
+     - 30 um straps; VDD's bus along the die edge on both layers (1 to 13 um), VSS's TopMetal1 strip with TopMetal2 over it between the VDD straps that cross it (18 to 38 um); VSS taps as in F
+     - 0.657%
+     - 1.061%
+
+VDD met its share on all four, with the TopMetal1 strip carrying it past the
 VSS taps. VSS did not. On D the north-east tap, joined to its column through
 a foot that overlaps both, delivered about 2 mA, and on E two taps delivered
 about 2 mA each, those whose pads a VSS strap end overlapped: the analysis
 found no path from the pad (and, under one, no TopVia2). On F every tap delivered its share (60
 to 140 mA in its stretch of the margin), and VSS still read 1.415%: 20 um of
 TopMetal1 along the margin carries too little, where the release's outer bus
-has 16 um each of TopMetal1 and TopMetal2 stacked.
+has 16 um each of TopMetal1 and TopMetal2 stacked. G gave VSS TopMetal2 over
+its strip between the VDD straps, as the release does for VDD, and read
+1.061% even with 30 um straps.
 
 What this leaves
 ----------------
@@ -143,6 +150,13 @@ What this leaves
   12.8 um neck of TopMetal2 past a tap is worth about 0.03 ohm. Sign-off
   judges each layout by these figures all the same. The release grid, whose
   stacked buses the analysis handles with vias all along, was kept.
+- The kit's extra rules on the release top (run decks-r2) found a second
+  fault of the 33 um straps: the kit allows TopMetal2 up to 30 um wide
+  without slits (Slt.c.TM2), and all 78 lane straps are wider. G has 30 um
+  straps and met that rule by construction, but not the drop share. Slits
+  (TopMetal2 slit shapes, at most 20 um long, 1 um inside the metal and 1 um
+  from TopVia2) would meet it and take some metal off the density, but they
+  also take metal out of the straps, whose drop is already at its share.
 - TopMetal2 density at the top stays at 83.4% against 70%, listed open in the
   README. Putting the taps of a pair in the other order cannot help, since one
   bus segment of the TopMetal2 net always lacks a tap. F's VDD side with the
