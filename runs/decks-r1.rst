@@ -295,7 +295,7 @@ checks were therefore run again on copies of those layouts:
      - rgc_top (top-r20)
    * - extra DRC rules (``make decks-lane``, ``decks-top``)
      - PASS, 0 markers, 4,156 s
-     - not finished: started on one core 58 minutes before this record was written, where the run on the layout of signoff-r1 took 9,785 s
+     - FAIL, 78 markers of Slt.c.TM2 on the 33 um straps, 10,994 s (finished after this record, see runs/decks-r2.rst); the run on the layout of signoff-r1 took 9,785 s
    * - strict antenna deck (``make antenna-strict-lane``, ``-top``)
      - PASS, no ratio over 200
      - PASS, no ratio over 200

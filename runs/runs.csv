@@ -44,3 +44,6 @@ grid-r1C,rgc_top,ir,,,,,,,,unbroken 6 um VDD strip; drop 0.968% VDD and 1.009% V
 grid-r1D,rgc_top,ir,,,,,,,,TopMetal1 strip under each bus and VSS columns at the taps; drop 0.610% VDD and 1.326% VSS
 grid-r1E,rgc_top,ir,,,,,,,,VSS taps as pads over the VSS strip; drop 0.704% VDD and 1.991% VSS (two taps without current)
 grid-r1F,rgc_top,ir,,,,,,,,as E with the VSS straps beside the taps stopped; drop 0.698% VDD and 1.415% VSS
+decks-r2,rgc_top,extra DRC rules,,,,,78,,,release top (1.0 and 1.1 share the layout); Slt.c.TM2 on the 78 lane straps of 33 um (30 um allowed without slits); 10994 s on one core
+release-1.1,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 1b4094e; signoff --release PASS; layout of release-1.0
+release-1.1,rgc_top,sign-off,0.568,0,0.122,,0,502055,27134,clean checkout of 1b4094e; signoff --release PASS; handoff-check 226 of 226; power grid check open (cell-pin segment 104.1%); Slt.c.TM2 and TopMetal2 density open

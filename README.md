@@ -17,16 +17,19 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst), and the integrator's notes
 and the list of hand-off files are in [doc/integration.rst](doc/integration.rst).
 
-## Status: release 1.0
+## Status: release 1.1
 
-This is release 1.0. It was built from a clean checkout of commit 31238b0
+This is release 1.1. It was built from a clean checkout of commit 1b4094e
 with `make signoff SIGNOFF_ARGS=--record`, and `signoff run --release` then
-gave SIGNOFF PASS for `rgc_lane` and then for `rgc_top` (run release-1.0,
-[runs/release-1.0.rst](runs/release-1.0.rst)). Every one of the project's own
-checks passed but the power grid check, which stands open in
-signoff/pending for one cell-pin segment (below), so `make signoff` reports
-the design as not signed off on that item. The hand-off's checksum list
-is [runs/release-1.0.sha256](runs/release-1.0.sha256).
+gave SIGNOFF PASS for `rgc_lane` and then for `rgc_top` (run release-1.1,
+[runs/release-1.1.rst](runs/release-1.1.rst)). Its layouts are release 1.0's
+(the same DEFs), so every figure below holds for both. Release 1.1 mends the
+top's GDS, which drew 15 via cells twice, and the make steps that redid the
+ECO stage and the top's layout on every call. Every one of the project's own
+checks passed but the power grid check, which stands open in signoff/pending
+for one cell-pin segment (below), so `make signoff` reports the design as not
+signed off on that item. The hand-off's checksum list is
+[runs/release-1.1.sha256](runs/release-1.1.sha256).
 
 Closed:
 
@@ -42,13 +45,25 @@ Closed:
   scan shift through all 12 chains, IR drop at 1.25 times peak, TopMetal2
   spacing, latency and update rate on the final netlists.
 - The stricter antenna deck on both levels, the kit's extra DRC rules on the
-  lane, the density rules run and recorded (runs/decks-r1.rst), stuck-at scan coverage
-  (runs/atpg-r1.rst, run atpg-r2 on the release netlists), and the standalone
-  hand-off constraints with a check of the hand-off as the integrator reads it
-  (`make handoff-check`, one item open below).
+  lane, the density rules run and recorded (runs/decks-r1.rst), stuck-at scan
+  coverage (runs/atpg-r1.rst, run atpg-r2 on the release netlists) and the
+  patterns shifted through the chains in the simulator with the kit's cell
+  models (runs/atpg-sim-r1.rst), and the standalone hand-off constraints with
+  a check of the hand-off as the integrator reads it (`make handoff-check`,
+  all 226 items on the release's hand-off).
 
 Open, each with its reason:
 
+- The kit's extra DRC rules fail on the top: its 78 TopMetal2 straps over the
+  lanes are 33 um wide, where the kit allows 30 um without slits (Slt.c.TM2,
+  run decks-r2). The same straps take TopMetal2's global density at the top
+  to 83.4%, over the kit's 70% maximum; the integration notes give what the
+  chip's own TopMetal2 must then allow. The straps are that wide to keep the
+  top's drop to the lanes within its 0.9% share at the peak load. Seven grids
+  with straps of 26 or 30 um and other margin buses each left VDD or VSS over
+  that share in sign-off's drop analysis (run grid-r1), so the release keeps
+  the 33 um straps. Sign-off's release run leaves both rules out, so its
+  verdict does not show them.
 - The project's power grid check at 1.25 times the peak load: one 0.26 um
   Metal1 cell-pin segment in the hub reads 104.1% of the derated current
   limit on VDD, and the worst rail 93.3%. The drop analysis's network runs a
@@ -66,35 +81,16 @@ Open, each with its reason:
   integrator's (doc/integration.rst). A tested reference fill
   (`make fill`) leaves Activ's global 35% unmet, since the rows are full of
   filler cells.
-- TopMetal2's global density at the top is 83.4%, over the kit's 70%
-  maximum: the 33 um supply straps over the lanes, which the top's drop share
-  at the peak load needs, cover that much of the die. Sign-off's decks do not
-  run the density rules, so its verdict does not show it (runs/decks-r1.rst).
-- The kit's extra DRC rules on the release top: the run on the release layout
-  had not finished when this release was recorded. On the layout of
-  signoff-r1 the top passed them with no marker, and the release lane passed
-  them (runs/decks-r1.rst).
-- Each `make` call that passes through the ECO stage repeats the top's
-  repair, because sign-off's extraction is run again on a base layout whose
-  date the flow renews. The layout comes out the same (the same DEF), and the
-  GDS differs only in its time stamps.
 - Mutant survivors within the bars: three at the top and five in the lane after
   the new tests, each with its reason in runs/bench-r2.rst.
-- The scan patterns are checked by the project's own fault simulator only;
-  they were not shifted through the chains in the simulator with the kit's
-  cell models.
-- The hand-off check fails on the release's views on one item: 15 via cells
-  of the top's GDS (`VIA_TopVia1EWNS`, `VIA_Via1_XY` and others) hold each
-  shape twice, since the top's stream writes them from its DEF and the lane's
-  merge copy brings its own, with the same shapes. The other 225 checks pass,
-  and sign-off's DRC and LVS pass on that GDS. The merge copy should leave
-  those via cells empty as well; not done.
+- The stuck-at patterns are simulated without delays and with a stand-in for
+  the SRAMs (runs/atpg-sim-r1.rst).
 - The SRAMs, and at the top the lanes, are black boxes in DRC and LVS.
 
 ## Targets and results
 
-Figures are from run release-1.0 (sign-off and the own checks, commit
-31238b0) unless a row names another run. The peak load is the workload
+Figures are from run release-1.1 (sign-off and the own checks, commit
+1b4094e), which equal release-1.0's, unless a row names another run. The peak load is the workload
 run's stress stimulus over its full-traffic window (the specification's
 section on it).
 
@@ -123,7 +119,8 @@ section on it).
 | stuck-at test coverage (run atpg-r2) | aim 95% | 98.11%, 913 patterns | 97.71%, 1,694 patterns |
 | memory BIST | all 20 SRAMs | passes and detects injected faults on each memory and port, on RTL and final netlists | same, master copy |
 | DRC, LVS | clean | 0, clean | 0, clean |
-| extra DRC rules, strict antenna deck | clean | 0 markers; no ratio over 200 | not finished (0 markers on signoff-r1's layout); no ratio over 200 |
+| extra DRC rules, strict antenna deck | clean | 0 markers; no ratio over 200 | 78 markers of Slt.c.TM2 on the 33 um straps (run decks-r2); no ratio over 200 |
+| TopMetal2 global density (run decks-r1) | <= 70% | | 83.4% |
 
 The taps, at the die edge on TopMetal2, are VDD at x = 506.67, 1,560 and
 2,613.33 um on the north edge and 770 and 2,350 um on the south edge, with
@@ -154,6 +151,7 @@ Test command (what CI runs):
 | `make checks`, `make check-power` | flat timing, clock insertion and skew, trunk widths, scan shift, IR and current density at 1.25 times peak, TopMetal2 spacing, latency and update rate on the final netlist |
 | `make handoff-check` | reads the hand-off with the kit alone in OpenSTA, OpenROAD and KLayout (`handoff-check-bad` shows it failing on two damaged copies) |
 | `make atpg` | stuck-at patterns and coverage of both levels in scan mode, with the pattern check (`atpg-bad` shows the check failing) |
+| `make atpg-sim` | the stuck-at patterns of both levels loaded, captured and unloaded through the chains in the simulator with the kit's cell models (`atpg-sim-bad` shows it failing on a built-in fault and on an inverted expected bit) |
 | `make decks`, `make antenna-strict`, `make density`, `make fill` | the kit's extra DRC rules, the strict antenna deck, the density rules, and the reference fill |
 | `make workload-compare` | sign-off's power under each stimulus of the workload run |
 | `make paths-record PATHS_RUN=NAME` | the worst-path excerpts of the last sign-off runs and the flat check |
