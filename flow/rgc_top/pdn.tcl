@@ -29,13 +29,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Every TopMetal1 supply strap of every lane, as {net x1 x2 overhang} in die coordinates, where
 # overhang is how far the TopMetal2 strap above it reaches past it on each side. Lanes above and
 # below the band share their x positions, so each strap runs the whole height of the die. The
-# TopMetal2 straps over the lanes are 33 um wide, since each lane's whole current reaches it along
-# the straps from both margins. At 10 um the drop to the southern lanes was 1.15% of the supply,
-# and at 20 um 0.80% of the average power but 1.02% at the peak load's power, over the top's 0.9%;
-# at 30 um the drop in the hub next to the lanes read 0.89 to 0.92%. At 33 um the gap between
-# straps is 6 um, over the 5 um that TM2.bR asks beside wide lines.
-set lane_overhang 14.5
-set gap_overhang 3.0
+# TopMetal2 straps over the lanes are 30 um wide, the widest that the kit allows without slits
+# (Slt.c.TM2), 9 um apart. Each lane's whole current reaches it along the straps from both margins.
+# At 10 um the drop to the southern lanes was 1.15% of the supply, at 20 um 1.02% at the peak load,
+# and at 33 um 0.881%, where the kit's extra rules flagged every strap (run decks-r2). At 30 um VDD
+# dropped 0.936% while it was the inner bus in both margins, and 0.850% with the margins' net order
+# below (run grid-r1). The pair in the channel between lanes is 15 um wide, about the most that its
+# 40 um allows, since it reaches the middle of the hub; those in the west and east margins are 10 um.
+set lane_overhang 13.0
+set gap_overhang 5.5
 set lane_straps {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rgc_lane"} continue
@@ -72,8 +74,13 @@ foreach span [concat $covered [list [list [um [$die xMax]] [um [$die xMax]]]]] {
     lassign $span x1 x2
     if {$x1 - $gap_start >= 30.0} {
         set centre [expr {($gap_start + $x1) / 2}]
-        lappend lane_straps [list VDD [expr {$centre - 10.0}] [expr {$centre - 6.0}] $gap_overhang]
-        lappend lane_straps [list VSS [expr {$centre + 6.0}] [expr {$centre + 10.0}] $gap_overhang]
+        if {$gap_start > [um [$die xMin]] && $x1 < [um [$die xMax]]} {
+            lappend lane_straps [list VDD [expr {$centre - 12.5}] [expr {$centre - 8.5}] $gap_overhang]
+            lappend lane_straps [list VSS [expr {$centre + 8.5}] [expr {$centre + 12.5}] $gap_overhang]
+        } else {
+            lappend lane_straps [list VDD [expr {$centre - 10.0}] [expr {$centre - 6.0}] 3.0]
+            lappend lane_straps [list VSS [expr {$centre + 6.0}] [expr {$centre + 10.0}] 3.0]
+        }
     }
     set gap_start [expr {max($gap_start, $x2)}]
 }
@@ -255,8 +262,8 @@ foreach {name orients flipped} {sram_pins_down {R0 MY} 0 sram_pins_up {MX R180} 
 # Each margin holds two buses, TopMetal1 and TopMetal2 stacked: the outer one along the die edge and
 # the inner one next to the lanes. A strap of the outer net crosses the inner bus through a gap in its
 # TopMetal2, and a tap of the inner net crosses the outer bus the same way, while the TopMetal1 below
-# runs on. The net order of each margin is chosen so that the fewest crossing straps meet a crossing
-# tap. Such a strap stops at the core edge and is fed from the other margin and through the lanes.
+# runs on. A crossing strap that would meet a crossing tap stops at the core edge and is fed from the
+# other margin and through the lanes.
 set bus_width 16.0
 set bus_space 5.0
 set edge_space 1.0
@@ -344,17 +351,11 @@ foreach {margin centers} [list south $south_taps north $north_taps] {
         set inward -1.0
         set core_edge [um [$core yMax]]
     }
-    set order {}
-    set blocked {}
-    foreach candidate {{VDD VSS} {VSS VDD}} {
-        lassign $candidate inner outer
-        set found [clashing [strap_spans $lane_straps $outer] [tap_spans $centers $inner] $bus_space]
-        if {![llength $order] || [llength $found] < [llength $blocked]} {
-            set order $candidate
-            set blocked $found
-        }
-    }
-    lassign $order inner outer
+    # The inner bus's TopMetal2 is cut at every strap of the outer net, so each net is the inner one
+    # in one margin: VSS in the south, VDD in the north.
+    set inner [expr {$margin eq "south" ? "VSS" : "VDD"}]
+    set outer [expr {$inner eq "VDD" ? "VSS" : "VDD"}]
+    set blocked [clashing [strap_spans $lane_straps $outer] [tap_spans $centers $inner] $bus_space]
     set outer_near [expr {$edge + $inward * $edge_space}]
     set outer_far [expr {$outer_near + $inward * $bus_width}]
     set inner_near [expr {$outer_far + $inward * $bus_space}]
@@ -370,6 +371,8 @@ foreach {margin centers} [list south $south_taps north $north_taps] {
     }
     set crossing [lmap span [strap_spans $lane_straps $outer] { if {$span in $blocked} continue; set span }]
     foreach piece [span_minus 0 $die_width $crossing $bus_space] {
+        # a sliver between two crossings takes no via
+        if {[lindex $piece 1] - [lindex $piece 0] < 10.0} continue
         add_rect $inner TopMetal2 [lindex $piece 0] $inner_near [lindex $piece 1] $inner_far
     }
 
