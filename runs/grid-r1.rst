@@ -5,13 +5,17 @@ The release layout's TopMetal2 covers 83.4% of the top's die, over the kit's
 global maximum of 70% (TM2.d), because the straps over the lanes are 33 um
 wide at a 39 um pitch (runs/decks-r1.rst). These runs looked for a grid with
 narrower straps that keeps the top's drop to the lanes within its 0.9% share
-at the peak load. Seven layouts were tried and none kept both nets within it; the release grid stays, and the density
-item stays open.
+at the peak load. Seven layouts (A to G) with straps of 26 or 30 um and new
+margin buses each left one net or both over the share. Then the kit's extra
+rules found the 33 um straps over the 30 um allowed without slits (run
+decks-r2), and two layouts (H and I) kept the release's buses with 30 um
+straps. I kept both nets within the share and is the top's grid since commit
+b3ae57f; its TopMetal2 density, though lower, is still over 70%.
 
 All layouts below are the release netlist with only the top's grid changed
-(``flow/rgc_top/pdn.tcl``); their routed timing stayed within 20 ps of the
-release's, and the power within 1 mW. Each was judged by sign-off's own drop analysis, ``signoff
-run signoff/rgc_top.toml --only ir`` in an ``--out`` folder of its own, at the
+(``flow/rgc_top/pdn.tcl``), and their power stayed within 1 mW of the
+release's. Each was judged by sign-off's own drop analysis, ``signoff run
+signoff/rgc_top.toml --only ir`` in an ``--out`` folder of its own, at the
 stress stimulus's full-traffic window (391 mW).
 
 Where the drop comes from
@@ -137,6 +141,35 @@ has 16 um each of TopMetal1 and TopMetal2 stacked. G gave VSS TopMetal2 over
 its strip between the VDD straps, as the release does for VDD, and read
 1.061% even with 30 um straps.
 
+Straps of 30 um with the release's buses
+-----------------------------------------
+
+The kit's extra rules then found the release's 33 um straps over the 30 um
+that TopMetal2 may have without slits (run decks-r2), so the last two layouts
+kept the release's stacked buses and took the straps to 30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - margins
+     - VDD drop
+     - VSS drop
+   * - H
+     - as the release (VDD the inner bus in both margins), with the channel's pair widened from 10 to 15 um
+     - 0.936%
+     - 0.561%
+   * - I
+     - as H, with VSS the inner bus in the south margin and VDD in the north
+     - 0.850%
+     - 0.593%
+
+The inner bus's TopMetal2 is cut at every strap of the other net, so on H
+VDD carried that handicap in both margins and VSS in neither. On I each net
+carries it in one margin, and both stay within the share with 30 um straps.
+Layout I is the new grid (commit b3ae57f). Its TopMetal2 still covers more
+than 70% of the die.
+
 What this leaves
 ----------------
 
@@ -149,16 +182,17 @@ What this leaves
   overlapped other shapes of their net carried next to nothing. Physically a
   12.8 um neck of TopMetal2 past a tap is worth about 0.03 ohm. Sign-off
   judges each layout by these figures all the same. The release grid, whose
-  stacked buses the analysis handles with vias all along, was kept.
+  stacked buses the analysis handles with vias all along, was kept, and
+  layout I keeps it with 30 um straps.
 - The kit's extra rules on the release top (run decks-r2) found a second
   fault of the 33 um straps: the kit allows TopMetal2 up to 30 um wide
-  without slits (Slt.c.TM2), and all 78 lane straps are wider. G has 30 um
-  straps and met that rule by construction, but not the drop share. Slits
-  (TopMetal2 slit shapes, at most 20 um long, 1 um inside the metal and 1 um
-  from TopVia2) would meet it and take some metal off the density, but they
-  also take metal out of the straps, whose drop is already at its share.
-- TopMetal2 density at the top stays at 83.4% against 70%, listed open in the
-  README. Putting the taps of a pair in the other order cannot help, since one
+  without slits (Slt.c.TM2), and all 78 lane straps are wider. G, H and I
+  have 30 um straps and meet that rule by construction; I also meets the
+  drop share. Slits (TopMetal2 slit shapes, at most 20 um long, 1 um inside
+  the metal and 1 um from TopVia2) would take metal off the density, but also
+  out of the straps, whose drop is near its share.
+- TopMetal2 density at the top stays over 70% (83.4% on the release layout),
+  listed open in the README. Putting the taps of a pair in the other order cannot help, since one
   bus segment of the TopMetal2 net always lacks a tap. F's VDD side with the
   release's VSS side would need VDD's TopMetal1 strip where the release's
   outer VSS bus has its TopMetal1. Wider margins would allow both, but the die
