@@ -93,22 +93,26 @@ from the lane's west edge and VSS straps 39 um after each. The pattern is its
 own mirror image, because 1,520 - 19 = 19 + 19 x 78. The TopMetal1 straps are
 the lane's supply pins.
 
-The top lays a 33 um TopMetal2 strap over every lane strap, from the north
+The top lays a 30 um TopMetal2 strap over every lane strap, from the north
 margin to the south margin, and joins the two layers along the lane. The
-straps of the two nets alternate every 39 um, so 6 um lie between them. At the
-peak load each lane draws 68 mW through these straps, and 33 um is what keeps
-the top's drop to the lanes within its 0.9% share. The straps cover 83.4% of
-the die, over the kit's global maximum of 70% for TopMetal2, which the chip
-must make up outside the block (integration notes). Six grids with 26 um
-straps and other margin buses each left at least one net over the share (run
-grid-r1). Buses on TopMetal1 and
-TopMetal2 in the two margins join the straps to the taps. In the band the top
-adds TopMetal1 straps of its own under the TopMetal2 straps, feed straps of
-2.4 um between them (every 20 um of each net across the hub, every 40 um
-elsewhere), seven rows of Metal5 ties over rails of their own net that join
-the feeds to the TopMetal2-fed straps, and Metal5 straps over the master
-SRAMs. Signals stop at TopMetal1, so TopMetal2 carries only supply and keeps
-5 um from every wide line (TM2.bR).
+straps of the two nets alternate every 39 um, so 9 um lie between them, and 30
+um is the widest TopMetal2 that the kit allows without slits. The 40 um
+channel between the west and east lanes has a pair of 15 um straps of its own,
+and the west and east margins a pair of 10 um. At the peak load each lane
+draws 68 mW through these straps. Each margin holds two buses, TopMetal1 and
+TopMetal2 stacked, 16 um wide: an outer one along the die edge and an inner
+one next to the lanes, whose TopMetal2 is cut wherever a strap of the outer
+net crosses it. VSS is the inner bus in the south margin and VDD in the north,
+so that each net carries that cut in one margin only, and both stay within the
+top's 0.9% share of drop (run grid-r1). The straps still cover more than the
+kit's global maximum of 70% of the die for TopMetal2, which the chip must make
+up outside the block (integration notes). In the band the top adds TopMetal1
+straps of its own under the TopMetal2 straps, feed straps of 2.4 um between
+them (every 20 um of each net across the hub, every 40 um elsewhere), seven
+rows of Metal5 ties over rails of their own net that join the feeds to the
+TopMetal2-fed straps, and Metal5 straps over the master SRAMs. Signals stop at
+TopMetal1, so TopMetal2 carries only supply and keeps 5 um from every wide
+line (TM2.bR).
 
 Each rail has five TopMetal2 taps, 12 um wide:
 

@@ -47,3 +47,5 @@ grid-r1F,rgc_top,ir,,,,,,,,as E with the VSS straps beside the taps stopped; dro
 decks-r2,rgc_top,extra DRC rules,,,,,78,,,release top (1.0 and 1.1 share the layout); Slt.c.TM2 on the 78 lane straps of 33 um (30 um allowed without slits); 10994 s on one core
 release-1.1,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 1b4094e; signoff --release PASS; layout of release-1.0
 release-1.1,rgc_top,sign-off,0.568,0,0.122,,0,502055,27134,clean checkout of 1b4094e; signoff --release PASS; handoff-check 226 of 226; power grid check open (cell-pin segment 104.1%); Slt.c.TM2 and TopMetal2 density open
+grid-r1H,rgc_top,ir,,,,,,,,30 um straps on the release's buses (VDD inner in both margins); drop 0.936% VDD and 0.561% VSS
+grid-r1I,rgc_top,ir,,,,,,,,30 um straps; VSS inner bus in the south and VDD in the north; drop 0.850% VDD and 0.593% VSS; the new grid (b3ae57f)
