@@ -209,14 +209,15 @@ it.
        prefix.
      - ``make handoff-check`` on release 1.1 (runs/release-1.1.rst)
    * - C11
-     - The 33 um TopMetal2 straps cover 83.4% of the top's die, over the
+     - The 33 um TopMetal2 straps covered 83.4% of the top's die, over the
        kit's global maximum of 70%.
      - medium
-     - Open. Six grids with 26 um straps each left a net over the top's
-       drop share; the integration notes give what the chip's own
-       TopMetal2 must then allow.
-     - density rules (runs/decks-r1.rst), sign-off ``ir`` of each trial
-       (runs/grid-r1.rst)
+     - Open. The 30 um straps of C13 take it to 76.5%; seven grids with
+       narrower straps or other buses each left a net over the top's drop
+       share. The integration notes give what the chip's own TopMetal2 must
+       then allow.
+     - density rules (runs/decks-r1.rst, runs/release-1.2.rst), sign-off
+       ``ir`` of each trial (runs/grid-r1.rst)
    * - C12
      - The stuck-at patterns had been checked only by the fault simulator
        that made them.
@@ -224,3 +225,12 @@ it.
      - Every pattern is loaded, captured and unloaded through the chains
        of the final netlists in the simulator with the kit's cell models.
      - ``make atpg-sim`` (runs/atpg-sim-r1.rst)
+   * - C13
+     - The top's 33 um TopMetal2 straps broke the kit's rule that TopMetal2
+       wider than 30 um needs slits (Slt.c.TM2, 78 markers), which sign-off's
+       release run leaves out at this size.
+     - high
+     - Straps of 30 um, with VSS the inner margin bus in the south and VDD in
+       the north, so that each net's drop stays within the top's share.
+     - the kit's extra rules (runs/decks-r2.rst), sign-off ``ir``
+       (runs/release-1.2.rst)

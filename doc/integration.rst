@@ -121,9 +121,9 @@ whose rows are full of filler cells, so the chip's fill has to make it up in
 any case. Fill is therefore done once, at chip level, after the block is
 placed.
 
-The kit's density deck on the unfilled release layouts (run decks-r1, section
-on the release layouts) gives these global densities, against the kit's
-minimum and maximum:
+The kit's density deck on the unfilled layouts of release 1.2 (the lane in
+run decks-r1, the top in run release-1.2) gives these global densities,
+against the kit's minimum and maximum:
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ minimum and maximum:
    * - Metal1
      - 35 to 60
      - 25.9
-     - 24.6
+     - 24.5
    * - Metal2
      - 35 to 60
      - 15.8
@@ -151,7 +151,7 @@ minimum and maximum:
    * - Metal3
      - 35 to 60
      - 18.6
-     - 18.3
+     - 18.4
    * - Metal4
      - 35 to 60
      - 17.7
@@ -159,7 +159,7 @@ minimum and maximum:
    * - Metal5
      - 35 to 60
      - 18.3
-     - 17.3
+     - 17.2
    * - TopMetal1
      - 25 to 70
      - 14.5
@@ -167,7 +167,7 @@ minimum and maximum:
    * - TopMetal2
      - 25 to 70
      -
-     - 83.4
+     - 76.5
 
 Unfilled, Metal1 to Metal5 also miss the 25% window rule in some 800 um
 windows (down to 7.1% on Metal2 at the top on the layout of signoff-r1). The
@@ -178,12 +178,11 @@ integrator's fill should:
   shape and 3 um on TopMetal1, and no fill over the SRAMs, on any layer that
   they draw on;
 - leave TopMetal2 over the block unfilled. The supply straps already take it
-  to 83.4% of the block, over TM2.d's 70%, and since that rule is global the
+  to 76.5% of the block, over TM2.d's 70%, and since that rule is global the
   chip's TopMetal2 outside the block must bring the die's total to 70% or
-  less (for example at most 56.6% over an area of the die equal to the
-  block's).
-  Narrower straps did not keep the top's drop within its share (run
-  grid-r1);
+  less (for example at most 63.5% over an area of the die equal to the
+  block's). Narrower straps did not keep the top's drop within its share
+  (run grid-r1);
 - make up Activ's global density outside the block.
 
 ``scripts/metal_fill.py`` (``make fill``) is a tile fill with exactly these
@@ -212,17 +211,17 @@ south edge, at the points that the chip plan fixes:
      - 810, 2,390
 
 The chip's grid up to all ten taps is the integrator's. The block's own drop
-from these taps to its furthest cell at 1.25 times peak power is 1.190% on
-``VDD`` and 0.864% on ``VSS`` (run release-1.0, at a peak of 391 mW), against 2% for the two levels
+from these taps to its furthest cell at 1.25 times peak power is 1.151% on
+``VDD`` and 0.891% on ``VSS`` (run release-1.2, at a peak of 390 mW), against 2% for the two levels
 together, and the chip's grid up to the taps comes on top.
 
 Clock and timing
 ----------------
 
 ``clk`` (7.324 ns) enters at the south-west corner, and the integrator drives
-it from the converter clock. The flat check of run release-1.0 measured
-2.877 ns of insertion from the ``clk`` pin to the furthest register at the
-slow corner, and 0.474 ns of skew over 12,107 register pins, against the
+it from the converter clock. The flat check of run release-1.2 measured
+2.592 ns of insertion from the ``clk`` pin to the furthest register at the
+slow corner, and 0.399 ns of skew over 12,107 register pins, against the
 specification's limits of 5.1 ns and 0.7 ns. The port budgets (2.9 ns into
 ``us_``, 3.3 ns into ``ds_``, 3.7 ns out of ``res_``, 9 ns on the register
 port) count from the mean register arrival, which the hand-off SDCs give as

@@ -169,9 +169,9 @@ that the gates are simulated.
 Results
 -------
 
-The figures are from run release-1.0 (the recorded ``make signoff`` of the
-release's clean checkout, commit 31238b0), at the peak load: 68.1 mW a lane
-and 391.0 mW for the top with its four lanes.
+The figures are from run release-1.2 (the recorded ``make signoff`` of the
+release's clean checkout, commit b3ae57f), at the peak load: 68.1 mW a lane
+and 390.4 mW for the top with its four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -197,24 +197,24 @@ and 391.0 mW for the top with its four lanes.
      - 100%
      - pass
    * - top drop, VDD
-     - 0.881% at peak, 1.101% at 1.25 times
+     - 0.850% at peak, 1.062% at 1.25 times
      - 0.9% at peak
      - pass
    * - top drop, VSS
-     - 0.572% at peak, 0.715% at 1.25 times
+     - 0.593% at peak, 0.742% at 1.25 times
      - 0.9% at peak
      - pass
    * - top current, VDD
-     - 104.1% in a 0.26 um Metal1 cell pin in the hub, 93.3% in a rail, 79.7%
+     - 87.9% in a 0.26 um Metal1 cell pin in the hub, 73.3% in a rail, 82.4%
        in the TopMetal2 of the east north tap
      - 100%
-     - fail, listed as open
-   * - top current, VSS
-     - 89.9% in a Metal1 cell pin, 64.9% in a rail
-     - 100%
      - pass
+   * - top current, VSS
+     - 101.4% in a 0.26 um Metal1 cell pin in the hub, 78.4% in a rail
+     - 100%
+     - fail, listed as open
    * - both levels' drops at 1.25 times
-     - VDD 1.190%, VSS 0.864%
+     - VDD 1.151%, VSS 0.891%
      - 2%
      - pass
    * - TopMetal2 spacing, top
@@ -230,7 +230,7 @@ and 391.0 mW for the top with its four lanes.
      - at most 16, at least 1.0
      - pass
 
-The top's VDD current fails only on segments in cells' own pins, where the
+The top's VSS current fails only on segments in cells' own pins, where the
 solver's network runs the rail's current (see below and run top-r10). It
 stands in signoff/pending.
 

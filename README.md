@@ -17,19 +17,23 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst), and the integrator's notes
 and the list of hand-off files are in [doc/integration.rst](doc/integration.rst).
 
-## Status: release 1.1
+## Status: release 1.2
 
-This is release 1.1. It was built from a clean checkout of commit 1b4094e
+This is release 1.2. It was built from a clean checkout of commit b3ae57f
 with `make signoff SIGNOFF_ARGS=--record`, and `signoff run --release` then
-gave SIGNOFF PASS for `rgc_lane` and then for `rgc_top` (run release-1.1,
-[runs/release-1.1.rst](runs/release-1.1.rst)). Its layouts are release 1.0's
-(the same DEFs), so every figure below holds for both. Release 1.1 mends the
-top's GDS, which drew 15 via cells twice, and the make steps that redid the
-ECO stage and the top's layout on every call. Every one of the project's own
-checks passed but the power grid check, which stands open in signoff/pending
-for one cell-pin segment (below), so `make signoff` reports the design as not
-signed off on that item. The hand-off's checksum list is
-[runs/release-1.1.sha256](runs/release-1.1.sha256).
+gave SIGNOFF PASS for `rgc_lane` and then for `rgc_top` (run release-1.2,
+[runs/release-1.2.rst](runs/release-1.2.rst)). Its lane is that of releases
+1.0 and 1.1. Its top has a new supply grid: the kit's extra DRC rules found
+release 1.0's 33 um TopMetal2 straps over the 30 um allowed without slits
+(run decks-r2), so the straps are now 30 um, and each net is the inner
+margin bus in one margin to keep the drop within the top's share (run
+grid-r1). Release 1.1 (runs/release-1.1.rst) mended the top's GDS, which drew
+15 via cells twice, and the make steps that redid the ECO stage and the top's
+layout on every call. Every one of the project's own checks passed but the
+power grid check, which stands open in signoff/pending for one cell-pin
+segment (below), so `make signoff` reports the design as not signed off on
+that item. The hand-off's checksum list is
+[runs/release-1.2.sha256](runs/release-1.2.sha256).
 
 Closed:
 
@@ -54,28 +58,31 @@ Closed:
 
 Open, each with its reason:
 
-- The kit's extra DRC rules fail on the top: its 78 TopMetal2 straps over the
-  lanes are 33 um wide, where the kit allows 30 um without slits (Slt.c.TM2,
-  run decks-r2). The same straps take TopMetal2's global density at the top
-  to 83.4%, over the kit's 70% maximum; the integration notes give what the
-  chip's own TopMetal2 must then allow. The straps are that wide to keep the
-  top's drop to the lanes within its 0.9% share at the peak load. Seven grids
-  with straps of 26 or 30 um and other margin buses each left VDD or VSS over
-  that share in sign-off's drop analysis (run grid-r1), so the release keeps
-  the 33 um straps. Sign-off's release run leaves both rules out, so its
-  verdict does not show them.
+- TopMetal2's global density at the top is 76.5%, over the kit's 70%
+  maximum; the integration notes give what the chip's own TopMetal2 must
+  then allow. The straps over the lanes are 30 um wide to keep the top's drop
+  to the lanes within its 0.9% share at the peak load: seven grids with
+  narrower straps or other margin buses each left VDD or VSS over that share
+  in sign-off's drop analysis (run grid-r1). Sign-off's release run leaves
+  the density rules out, so its verdict does not show them.
+- The kit's extra DRC rules on release 1.2's top were still running when the
+  release was recorded. The rule that failed on release 1.0's top
+  (Slt.c.TM2, 33 um straps) is met by the 30 um straps by their width.
 - The project's power grid check at 1.25 times the peak load: one 0.26 um
-  Metal1 cell-pin segment in the hub reads 104.1% of the derated current
-  limit on VDD, and the worst rail 93.3%. The drop analysis's network runs a
+  Metal1 cell-pin segment in the hub reads 101.4% of the derated current
+  limit on VSS, and the worst rail 78.4%. The drop analysis's network runs a
   rail's current through nodes on cells' pins and joins many cells' current
   there, and a case worked by hand shows the rail carrying about a ninth of
   the solver's figure (runs/top-r10.rst), but the check judges the segment as
   the solver gives it. It stands in signoff/pending, so `make signoff` reports
   it as open. The aim of 70% on the worst Metal1 share is not met at this
   peak load: it was set when the peak was the whole run's average (305 mW);
-  the full-traffic window of the stress stimulus draws 391 mW.
-- The top's drop to the lanes at the peak load is 0.881% against its 0.9%
-  share, which leaves little margin.
+  the full-traffic window of the stress stimulus draws 390 mW.
+- The top's drop to the lanes at the peak load is 0.850% against its 0.9%
+  share.
+- Sign-off's equivalence check of the top passes with a note that 145 of its
+  15,073 compare points (bits of the magnitude squarers) rest on random
+  cycles rather than a proof.
 - Density: both levels are delivered unfilled, and their metal layers are
   under the kit's minimum density until the chip's fill, which is the
   integrator's (doc/integration.rst). A tested reference fill
@@ -89,38 +96,38 @@ Open, each with its reason:
 
 ## Targets and results
 
-Figures are from run release-1.1 (sign-off and the own checks, commit
-1b4094e), which equal release-1.0's, unless a row names another run. The peak load is the workload
+Figures are from run release-1.2 (sign-off and the own checks, commit
+b3ae57f) unless a row names another run. The peak load is the workload
 run's stress stimulus over its full-traffic window (the specification's
 section on it).
 
 | target | limit | rgc_lane | rgc_top |
 |---|---|---|---|
 | clock | 136.53 MHz (7.324 ns) | met | met |
-| setup, slow corner, 5% OCV, 0.22 ns uncertainty | >= 0 | +0.834 ns | +0.568 ns (flat +0.577 ns) |
-| hold, fast corner, 0.05 ns uncertainty | >= 0 (ECO aim +0.03) | +0.118 ns | +0.122 ns (flat +0.054 ns) |
-| shift-mode setup of the reset bypass into the lanes, flat | >= 0 (aim +0.5) | | +0.975 ns (was +0.233 ns) |
+| setup, slow corner, 5% OCV, 0.22 ns uncertainty | >= 0 | +0.834 ns | +0.617 ns (flat +0.605 ns) |
+| hold, fast corner, 0.05 ns uncertainty | >= 0 (ECO aim +0.03) | +0.118 ns | +0.109 ns (flat +0.057 ns) |
+| shift-mode setup of the reset bypass into the lanes, flat | >= 0 (aim +0.5) | | +1.013 ns or more (the worst shift-mode path is +1.013 ns; was +0.233 ns) |
 | port budgets (us 2.9, ds 3.3, res 3.7, reg 9 ns) | met | met | met |
-| clock insertion, flat | <= 5.1 ns | | 2.877 ns |
-| clock skew, flat over 12,107 registers | <= 0.7 ns | | 0.474 ns |
+| clock insertion, flat | <= 5.1 ns | | 2.592 ns |
+| clock skew, flat over 12,107 registers | <= 0.7 ns | | 0.399 ns |
 | clock trunks | >= 2x minimum width | | 8 nets, none narrower |
 | latency, downstream sample to residual | <= 16 cycles | | 16 (RTL and final netlist) |
 | throughput | 4 samples a clock | | 4.000 residuals a clock |
 | table update rate | 1 a clock | | 1.000 (from the UPDATES register) |
-| power at the peak load (stress stimulus, full-traffic window) | | 68.1 mW | 391.0 mW with the four lanes |
-| static IR drop at peak | lane 0.6%, top 0.9% | 0.071% (VDD), 0.119% (VSS) | 0.881% (VDD), 0.572% (VSS) |
-| IR drop at 1.25 x peak, both levels | <= 2% | | 1.190% (VDD), 0.864% (VSS) |
-| current density, supply wires and vias, 1.25 x peak | <= 60% of LEF DC limit | 46.6% of it | 104.1% on one cell-pin segment (open, see above); rails 93.3% |
+| power at the peak load (stress stimulus, full-traffic window) | | 68.1 mW | 390.4 mW with the four lanes |
+| static IR drop at peak | lane 0.6%, top 0.9% | 0.071% (VDD), 0.119% (VSS) | 0.850% (VDD), 0.593% (VSS) |
+| IR drop at 1.25 x peak, both levels | <= 2% | | 1.151% (VDD), 0.891% (VSS) |
+| current density, supply wires and vias, 1.25 x peak | <= 60% of LEF DC limit | 46.6% of it | 101.4% on one cell-pin segment (open, see above); rails 78.4% |
 | start utilization | 52% | 52.0% | 52.0% (band) |
 | outline | fixed at RTL freeze | 1,520 x 824.04 um | die 3,160 x 2,230.2 um, band 502.12 um |
-| cells, placed | about 17,000 a lane, 16,000 top, 84,000 | 16,631 | 27,134; 93,658 in all |
+| cells, placed | about 17,000 a lane, 16,000 top, 84,000 | 16,631 | 26,486; 93,010 in all |
 | SRAMs | 20 | 4 | 4 master; 20 in all |
 | scan | full scan, 12 chains | 2 chains of 993/994 | 3 x 1,366-1,367 on clk, 82 on reg_clk; all shift |
-| stuck-at test coverage (run atpg-r2) | aim 95% | 98.11%, 913 patterns | 97.71%, 1,694 patterns |
+| stuck-at test coverage (lane run atpg-r2, top release-1.2) | aim 95% | 98.11%, 913 patterns | 97.68%, 1,662 patterns |
 | memory BIST | all 20 SRAMs | passes and detects injected faults on each memory and port, on RTL and final netlists | same, master copy |
 | DRC, LVS | clean | 0, clean | 0, clean |
-| extra DRC rules, strict antenna deck | clean | 0 markers; no ratio over 200 | 78 markers of Slt.c.TM2 on the 33 um straps (run decks-r2); no ratio over 200 |
-| TopMetal2 global density (run decks-r1) | <= 70% | | 83.4% |
+| extra DRC rules, strict antenna deck | clean | 0 markers; no ratio over 200 | release 1.0's top: 78 markers of Slt.c.TM2 on its 33 um straps (run decks-r2), mended by the 30 um straps; release 1.2's top still running; no ratio over 200 on release 1.0's top |
+| TopMetal2 global density | <= 70% | | 76.5% (83.4% on release 1.0) |
 
 The taps, at the die edge on TopMetal2, are VDD at x = 506.67, 1,560 and
 2,613.33 um on the north edge and 770 and 2,350 um on the south edge, with
