@@ -49,3 +49,5 @@ release-1.1,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 1b
 release-1.1,rgc_top,sign-off,0.568,0,0.122,,0,502055,27134,clean checkout of 1b4094e; signoff --release PASS; handoff-check 226 of 226; power grid check open (cell-pin segment 104.1%); Slt.c.TM2 and TopMetal2 density open
 grid-r1H,rgc_top,ir,,,,,,,,30 um straps on the release's buses (VDD inner in both margins); drop 0.936% VDD and 0.561% VSS
 grid-r1I,rgc_top,ir,,,,,,,,30 um straps; VSS inner bus in the south and VDD in the north; drop 0.850% VDD and 0.593% VSS; the new grid (b3ae57f)
+release-1.2,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of b3ae57f; signoff --release PASS; lane of release-1.0
+release-1.2,rgc_top,sign-off,0.617,0,0.109,,0,498479,26486,clean checkout of b3ae57f; 30 um TopMetal2 straps; signoff --release PASS; drop 0.850% VDD; handoff-check 226 of 226; power grid check open (cell-pin 101.4%); TopMetal2 density 76.5%
