@@ -100,6 +100,9 @@ The grid check's worst shares at 1.25 times peak on the top::
     Metal1               78.4%  0.207 mA in 0.44 um of wire from (1551.86, 1262.52) to (1552.12, 1262.52)
     Metal1 cell pins    101.4%  0.158 mA in 0.26 um of cell pin from (1511.62, 1247.03) to (1511.83, 1247.4)
 
+The worst paths of both levels and of the flat check, in each mode, are in
+runs/paths-release-1.2.rst (``make paths-record``).
+
 The densest TopMetal2 is 82.4% of its derated limit in the north VDD tap at
 2,613.33 um, which carries 95 mA at 1.25 times peak.
 
