@@ -121,6 +121,12 @@ cell models (``make atpg-sim-top``)::
 
 The lane's netlist and patterns are those of run atpg-r2.
 
+The strict antenna deck (``make antenna-strict-top``) ran on the release's
+top GDS after the sign-off, in 998 s::
+
+  antenna strict rgc_top: 0 gates over the deck's limits, 0 listed, 0 not allowed
+  antenna strict rgc_top: PASS
+
 Density
 -------
 

@@ -48,8 +48,9 @@ Closed:
   DRC and LVS at both levels; trunk widths, flat clock insertion and skew,
   scan shift through all 12 chains, IR drop at 1.25 times peak, TopMetal2
   spacing, latency and update rate on the final netlists.
-- The stricter antenna deck on both levels, the kit's extra DRC rules on the
-  lane, the density rules run and recorded (runs/decks-r1.rst), stuck-at scan
+- The stricter antenna deck on both levels (release 1.2's top: no gate over
+  the limits, run release-1.2), the kit's extra DRC rules on the lane, the
+  density rules run and recorded (runs/decks-r1.rst), stuck-at scan
   coverage (runs/atpg-r1.rst, run atpg-r2 on the release netlists) and the
   patterns shifted through the chains in the simulator with the kit's cell
   models (runs/atpg-sim-r1.rst), and the standalone hand-off constraints with
@@ -126,7 +127,7 @@ section on it).
 | stuck-at test coverage (lane run atpg-r2, top release-1.2) | aim 95% | 98.11%, 913 patterns | 97.68%, 1,662 patterns |
 | memory BIST | all 20 SRAMs | passes and detects injected faults on each memory and port, on RTL and final netlists | same, master copy |
 | DRC, LVS | clean | 0, clean | 0, clean |
-| extra DRC rules, strict antenna deck | clean | 0 markers; no ratio over 200 | release 1.0's top: 78 markers of Slt.c.TM2 on its 33 um straps (run decks-r2), mended by the 30 um straps; release 1.2's top still running; no ratio over 200 on release 1.0's top |
+| extra DRC rules, strict antenna deck | clean | 0 markers; no ratio over 200 | release 1.0's top: 78 markers of Slt.c.TM2 on its 33 um straps (run decks-r2), mended by the 30 um straps; release 1.2's top still running; strict antenna deck: no gate over its limits |
 | TopMetal2 global density | <= 70% | | 76.5% (83.4% on release 1.0) |
 
 The taps, at the die edge on TopMetal2, are VDD at x = 506.67, 1,560 and
