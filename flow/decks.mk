@@ -24,12 +24,14 @@ DECKS_TOP_VARS = -D lane_views=$(DECKS_LANE_VIEWS) -D lane_gds=$(DECKS_LANE_RESU
         fill fill-lane fill-top fill-check fill-check-lane fill-check-top
 
 # Extra DRC rules
-# The kit's extra deck runs on one core: 71 minutes for the lane on a loaded machine, and over two
-# hours for the top. A run with --only ends PARTIAL when its checks pass, so the target reads the
-# drc line itself.
+# On one core the kit's extra deck took 71 minutes for the lane on a loaded machine and about three
+# hours for the top; with more jobs sign-off splits the deck into parts that run side by side. A run
+# with --only ends PARTIAL when its checks pass, so the target reads the drc line itself.
+DECKS_JOBS ?= 8
+
 define decks_drc
 	@mkdir -p $(DECKS_BUILD)
-	nice -n 5 signoff run $(1) -j 1 --only drc --out $(2) $(3) > $(2).log 2>&1 || true
+	nice -n 5 signoff run $(1) -j $(DECKS_JOBS) --only drc --out $(2) $(3) > $(2).log 2>&1 || true
 	@grep -E '^(PASS|FAIL|ERROR) +drc|^  +note: the kit|^SIGNOFF' $(2).log
 	@grep -q '^PASS  *drc' $(2).log || { echo "decks: FAIL, drc with the extra rules, markers in $(2)/drc"; exit 1; }
 endef
