@@ -93,8 +93,9 @@ set band_strap_width 4.0
 # In the band the Metal1 rails are fed only where a TopMetal1 strap crosses them. With one strap
 # of each net every 78 um a rail segment carried the current of up to 42 um of the densest logic
 # in the hub (81.5% of the derated limit), and feeds at half that pitch still left 77 to 100% near
-# the die centre. So feed straps go between the lane straps, every 20 um of each net across the
-# hub and every 40 um elsewhere in the band. They are 2.4 um wide, so that their via stacks close
+# the die centre. So feed straps go between the lane straps: every 16 um of each net over the span
+# of the lanes' port groups, where the hub's logic is densest, every 20 um elsewhere in the hub and
+# every 40 um elsewhere in the band. They are 2.4 um wide, so that their via stacks close
 # fewer Metal2 to Metal4 tracks at each rail, while their TopVia1 still takes the two cuts that a
 # Metal5 tie over 1.4 um wide needs (the LEF's MINIMUMCUT). They keep 4 um from the edge of every
 # other strap: closer than about 3.5 um the grid generator leaves a strap out without a message.
@@ -121,6 +122,25 @@ if {[llength $srams] != 4} {
     utl::error FLW 914 "found [llength $srams] master SRAMs, not 4"
 }
 
+# The lanes' port groups face each other across the band next to the die centre, and the hub's
+# densest logic lies between them.
+set ports_low [um [$die xMax]]
+set ports_high [um [$die xMin]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rgc_lane"} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach shape [$iterm getGeometries] {
+            set rect [lindex $shape 1]
+            set ports_low [expr {min($ports_low, [um [$rect xMin]])}]
+            set ports_high [expr {max($ports_high, [um [$rect xMax]])}]
+        }
+    }
+}
+if {$ports_low >= $ports_high} {
+    utl::error FLW 915 "no signal pins found on the lanes"
+}
+
 # The hub lies between the two SRAM pairs.
 set hub_low [tcl::mathfunc::min {*}[lmap sram $srams { lindex $sram 2 }]]
 set hub_high [tcl::mathfunc::max {*}[lmap sram $srams { lindex $sram 0 }]]
@@ -133,7 +153,13 @@ foreach net {VDD VSS} {
     set own [lsort -real [lmap strap $lane_straps { if {[lindex $strap 0] ne $net} continue; expr {([lindex $strap 1] + [lindex $strap 2]) / 2} }]]
     foreach left [lrange $own 0 end-1] right [lrange $own 1 end] {
         set middle [expr {($left + $right) / 2}]
-        set target [expr {$middle > $hub_low && $middle < $hub_high ? 20.0 : 40.0}]
+        if {$middle > $ports_low && $middle < $ports_high} {
+            set target 16.0
+        } elseif {$middle > $hub_low && $middle < $hub_high} {
+            set target 20.0
+        } else {
+            set target 40.0
+        }
         set count [expr {int(ceil(($right - $left) / $target)) - 1}]
         for {set index 1} {$index <= $count} {incr index} {
             # tried outward from the ideal place, on a 0.5 um grid that keeps the edges on the
@@ -158,29 +184,49 @@ foreach net {VDD VSS} {
         }
     }
 }
-puts "Power grid: [llength $feeds] band feed straps, hub from [format {%.2f to %.2f} $hub_low $hub_high] um"
+puts "Power grid: [llength $feeds] band feed straps, hub from [format {%.2f to %.2f} $hub_low $hub_high] um,\
+    port groups from [format {%.2f to %.2f} $ports_low $ports_high] um"
 
 # Ties
 # Each tie is a 2 um Metal5 strip laid over a rail of its own net, so it takes in the Metal5 pad of
 # that rail's via stack at every strap of the net that it crosses, and the stacks' TopVia1 cuts
 # join it to those straps. The other net's stacks lie on the rails 3.78 um away. A VDD and a VSS
-# tie go on neighbouring rails, a pair about every 70 um of the band, and only where no master SRAM
-# lies, whose Metal5 carries its own grid and the signals across each pair. taps.tcl draws them
-# once the grid is built, since the generator would take them for obstructions.
+# tie go on neighbouring rails, and only where no master SRAM lies, whose Metal5 carries its own
+# grid and the signals across each pair. The ties hold the stacks along a row near one potential.
+# With a pair only every 70 um of the band, the rails between feeds and straps at different
+# potentials carried that difference as well as their own cells' current: 78.4% of the derated
+# limit on VSS rails and 101.4% on a cell pin at 1.25 times peak (release 1.2). The drop analysis
+# joins the rail nodes under each cell's supply pin through the cell, so a row of wide cells
+# conducts better there than its rail does, and the short rail pieces between cells carry the
+# row's share. A pair goes on every pair of rails over the port groups' span and on every third
+# elsewhere (22.68 um): a pair on every second pair of rails over the span still left 79.4% on a
+# VSS cell pin (run grid-r2). taps.tcl draws them once the grid is built, since the generator
+# would take them for obstructions.
 set tie_height 2.0
 set tie_margin 10.0
+set tie_edge 5.0
+set tie_every_ports 1
+set tie_every_band 3
 set row_height 3.78
 set row_base [um [$core yMin]]
-set tie_rows [expr {int(($band_high - $band_low) / 70.0)}]
 set ::band_ties {}
-for {set level 1} {$level <= $tie_rows} {incr level} {
-    set wanted [expr {$band_low + $level * ($band_high - $band_low) / ($tie_rows + 1)}]
-    set rail_index [expr {round(($wanted - $row_base) / $row_height)}]
+set tie_rows 0
+# rows alternate from R0 at the core's foot, so even rails carry VSS and odd ones VDD
+set first [expr {2 * int(ceil(($band_low + $tie_edge - $row_base) / (2 * $row_height)))}]
+for {set index $first} {$row_base + ($index + 1) * $row_height <= $band_high - $tie_edge} {incr index 2} {
+    set pair [expr {($index - $first) / 2}]
+    set spans {}
+    if {$pair % $tie_every_band == 0} {
+        lappend spans [list [um [$core xMin]] $ports_low] [list $ports_high [um [$core xMax]]]
+    }
+    if {$pair % $tie_every_ports == 0} {
+        lappend spans [list $ports_low $ports_high]
+    }
+    if {![llength $spans]} continue
+    incr tie_rows
     foreach offset {0 1} {
-        set index [expr {$rail_index + $offset}]
-        set y [expr {$row_base + $index * $row_height}]
-        # rows alternate from R0 at the core's foot, so even rails carry VSS and odd ones VDD
-        set net [expr {$index % 2 == 0 ? "VSS" : "VDD"}]
+        set y [expr {$row_base + ($index + $offset) * $row_height}]
+        set net [expr {$offset == 0 ? "VSS" : "VDD"}]
         set blocked {}
         foreach sram $srams {
             lassign $sram x1 y1 x2 y2
@@ -188,15 +234,17 @@ for {set level 1} {$level <= $tie_rows} {incr level} {
                 lappend blocked [list [expr {$x1 - $tie_margin}] [expr {$x2 + $tie_margin}]]
             }
         }
-        set start [um [$core xMin]]
-        foreach span [lsort -real -index 0 $blocked] {
-            if {[lindex $span 0] > $start} {
-                lappend ::band_ties [list $net $start [expr {$y - $tie_height / 2}] [lindex $span 0] [expr {$y + $tie_height / 2}]]
+        foreach span $spans {
+            lassign $span start end
+            foreach gap [lsort -real -index 0 $blocked] {
+                if {[lindex $gap 0] > $start && [lindex $gap 1] > $start} {
+                    lappend ::band_ties [list $net $start [expr {$y - $tie_height / 2}] [expr {min($end, [lindex $gap 0])}] [expr {$y + $tie_height / 2}]]
+                }
+                set start [expr {max($start, [lindex $gap 1])}]
             }
-            set start [expr {max($start, [lindex $span 1])}]
-        }
-        if {$start < [um [$core xMax]]} {
-            lappend ::band_ties [list $net $start [expr {$y - $tie_height / 2}] [um [$core xMax]] [expr {$y + $tie_height / 2}]]
+            if {$start < $end} {
+                lappend ::band_ties [list $net $start [expr {$y - $tie_height / 2}] $end [expr {$y + $tie_height / 2}]]
+            }
         }
     }
 }
