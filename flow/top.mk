@@ -21,6 +21,23 @@ LANE_GDS ?= $(abspath $(LANE_ECO_RESULTS)/6_final.gds)
 $(LANE_VIEW_FILES) $(LANE_GDS) &:
 	$(MAKE) --no-print-directory lane-views
 
+# The lane's abstract as the top's layout reads it
+# The abstract gives each input pin's gate area on the layer where the lane's own wiring reaches the
+# gate (Metal5 or TopMetal1 for most pins), so the layout's antenna check and repair count no top
+# wire below that layer against the pin. Sign-off's antenna check counts the gate on every layer,
+# and found a 250 um Metal2 run into a lane pin at a ratio of 274.92 against 200, whose diode the
+# router had joined on Metal3 (run grid-r2). The layout reads a copy that gives the gate area on
+# every layer, so that it repairs what sign-off counts. The hand-off keeps the abstract as written.
+LANE_FLOW_LEF = $(abspath $(TOP_BUILD)/lane_flow/rgc_lane.lef)
+
+$(LANE_FLOW_LEF): $(LANE_VIEWS)/rgc_lane.lef
+	@mkdir -p $(dir $@)
+	sed -E 's/^( *ANTENNAGATEAREA [0-9.eE+-]+) LAYER [A-Za-z0-9]+ ;$$/\1 ;/' $< > $(dir $@)next.lef
+	@! grep -q 'ANTENNAGATEAREA.*LAYER' $(dir $@)next.lef || { echo "lane flow LEF: a gate area kept its layer"; exit 1; }
+	@test $$(grep -c ANTENNAGATEAREA $(dir $@)next.lef) -eq $$(grep -c ANTENNAGATEAREA $<) || { echo "lane flow LEF: gate areas lost"; exit 1; }
+	$(call copy_on_change,$(dir $@)next.lef,$@)
+	@rm -f $(dir $@)next.lef
+
 # The lane's layout for the top's GDS merge, with the kit's cells and the SRAM left empty, since
 # the merge reads those from the kit as well and would otherwise draw them twice.
 LANE_MERGE_GDS = $(abspath $(TOP_BUILD)/lane_merge/rgc_lane.gds)
@@ -56,12 +73,12 @@ top-synth: $(TOP_NETLIST)
 # flow makes it and all after it again. The flow's SDC sources the shared one from its own folder,
 # so that one also stands beside the copy in the results.
 .PHONY: top-layout-inputs
-top-layout-inputs: $(TOP_NETLIST) $(LANE_GDS) $(LANE_MERGE_GDS)
+top-layout-inputs: $(TOP_NETLIST) $(LANE_GDS) $(LANE_MERGE_GDS) $(LANE_FLOW_LEF)
 	@mkdir -p $(TOP_RESULTS)
 	$(call copy_on_change,$(TOP_NETLIST),$(TOP_RESULTS)/1_2_yosys.v)
 	$(call copy_on_change,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc)
 	$(call copy_on_change,constraints/rgc_top.sdc,$(TOP_RESULTS)/rgc_top.sdc)
-	$(call stage_inputs,$(TOP_RESULTS)/1_synth.odb,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc constraints/rgc_top.sdc $(LANE_VIEW_FILES) tools/flow.mk)
+	$(call stage_inputs,$(TOP_RESULTS)/1_synth.odb,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc constraints/rgc_top.sdc $(LANE_VIEW_FILES) $(LANE_FLOW_LEF) tools/flow.mk)
 	$(call stage_inputs,$(TOP_RESULTS)/2_1_floorplan.odb,$(TOP_CONFIG) flow/scripts/tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_swap.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/2_2_floorplan_macro.odb,flow/rgc_top/floorplan.tcl flow/rgc_top/pins.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/2_3_floorplan_tapcell.odb,flow/rgc_top/rows.tcl)
@@ -75,7 +92,7 @@ top-layout-inputs: $(TOP_NETLIST) $(LANE_GDS) $(LANE_MERGE_GDS)
 
 # As for the lane, the flow's KLayout check is taken as done, or the flow streams the GDS again on
 # every call with a new time stamp, and the ECO stage, which reads it, is redone each time.
-TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_LAYOUT),$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS) LANE_MERGE_GDS=$(LANE_MERGE_GDS) -o check-klayout
+TOP_FLOW = $(call layout_flow,$(TOP_CONFIG),$(TOP_LAYOUT),$(1)) TOP_NETLIST=$(TOP_NETLIST) LANE_VIEWS=$(LANE_VIEWS) LANE_FLOW_LEF=$(LANE_FLOW_LEF) LANE_MERGE_GDS=$(LANE_MERGE_GDS) -o check-klayout
 
 top-floorplan: top-layout-inputs
 	$(call TOP_FLOW,floorplan)

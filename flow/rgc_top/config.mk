@@ -14,11 +14,12 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rgc_top_flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Hardened lanes and master SRAMs
-# LANE_VIEWS holds the lane's abstract and its Liberty view at each corner, and LANE_MERGE_GDS its
-# layout with the kit's cells left to the kit's own files.
+# LANE_VIEWS holds the lane's abstract and its Liberty view at each corner, LANE_FLOW_LEF the
+# abstract as the layout reads it (see flow/top.mk), and LANE_MERGE_GDS the lane's layout with the
+# kit's cells left to the kit's own files.
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_VIEWS)/rgc_lane.lef
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_FLOW_LEF)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(LANE_MERGE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/rgc_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(LANE_VIEWS)/rgc_lane_fast.lib
