@@ -129,11 +129,15 @@ it.
        derated current limit, and 112% on another placement of the same
        netlist.
      - high
-     - TopMetal1 feed straps every 20 um of each net across the hub and
-       every 40 um elsewhere in the band, joined to the TopMetal2-fed
-       straps by Metal5 ties over rails of their own net.
+     - TopMetal1 feed straps every 16 um of each net over the lanes' port
+       groups, every 20 um elsewhere in the hub and every 40 um elsewhere in
+       the band, joined to the TopMetal2-fed straps by Metal5 ties over
+       rails of their own net, a pair on every pair of rails over the port
+       groups and on every third elsewhere (release 1.3).
      - ``check-power-grid`` on the signed-off layout and on a second
-       placement at density 0.72 (runs/top-r10.rst)
+       placement at density 0.72 (runs/top-r10.rst, runs/grid-r2.rst); the
+       second placement still reads 96.0%, so the 70% aim is met on the
+       signed-off layout only.
    * - C2
      - In shift mode the reset through the synchronizer bypass reached the
        lane pins through a chain of small buffers, +0.233 ns flat and
@@ -216,8 +220,9 @@ it.
        narrower straps or other buses each left a net over the top's drop
        share. The integration notes give what the chip's own TopMetal2 must
        then allow.
-     - density rules (runs/decks-r1.rst, runs/release-1.2.rst), sign-off
-       ``ir`` of each trial (runs/grid-r1.rst)
+     - density rules (runs/decks-r1.rst, runs/release-1.2.rst,
+       runs/release-1.3.rst), sign-off ``ir`` of each trial
+       (runs/grid-r1.rst)
    * - C12
      - The stuck-at patterns had been checked only by the fault simulator
        that made them.
@@ -232,5 +237,17 @@ it.
      - high
      - Straps of 30 um, with VSS the inner margin bus in the south and VDD in
        the north, so that each net's drop stays within the top's share.
-     - the kit's extra rules (runs/decks-r2.rst), sign-off ``ir``
-       (runs/release-1.2.rst)
+     - the kit's extra rules (runs/decks-r2.rst, runs/decks-r3.rst),
+       sign-off ``ir`` (runs/release-1.2.rst)
+   * - C14
+     - The layout's antenna check read each lane input's gate only on the
+       layer where the lane's wiring reaches it (mostly Metal5), while
+       sign-off's check counts it on every layer: a 236 um Metal2 run into
+       a lane pin, whose diode the router joined on Metal3, passed the flow
+       and failed sign-off at a ratio of 274.92 against 200.
+     - medium
+     - The top's layout reads a copy of the lane's abstract with every
+       input's gate area on every layer, so that its repair after global and
+       detailed routing takes such pins on.
+     - sign-off ``antenna`` and the strict antenna deck on the release's top
+       (runs/grid-r2.rst, runs/release-1.3.rst)

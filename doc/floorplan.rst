@@ -108,9 +108,15 @@ top's 0.9% share of drop (run grid-r1). The straps still cover more than the
 kit's global maximum of 70% of the die for TopMetal2, which the chip must make
 up outside the block (integration notes). In the band the top adds TopMetal1
 straps of its own under the TopMetal2 straps, feed straps of 2.4 um between
-them (every 20 um of each net across the hub, every 40 um elsewhere), seven
-rows of Metal5 ties over rails of their own net that join the feeds to the
-TopMetal2-fed straps, and Metal5 straps over the master SRAMs. Signals stop at
+them (every 16 um of each net over the span of the lanes' port groups, where
+the hub's logic is densest, every 20 um elsewhere in the hub and every 40 um
+elsewhere in the band), Metal5 ties over rails of their own net that join the
+feeds to the TopMetal2-fed straps, and Metal5 straps over the master SRAMs.
+The ties go in VDD and VSS pairs on neighbouring rails, a pair on every pair
+of rails over the port groups' span and on every third elsewhere, clear of
+the master SRAMs; they hold the via stacks along each row near one potential,
+so that the rails carry little current from one stack to the next (run
+grid-r2). Signals stop at
 TopMetal1, so TopMetal2 carries only supply and keeps 5 um from every wide
 line (TM2.bR).
 

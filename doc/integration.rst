@@ -63,6 +63,14 @@ checkout.
      - ``top-handoff``
      - ``sha256sum``
 
+Each input pin of an abstract gives its gate area on the layer where the
+block's own wiring reaches the gate (``ANTENNAGATEAREA ... LAYER``), and its
+metal behind the pin on each layer. An antenna check that reads the gate area
+on every layer counts the chip's wires below that layer against the pin too,
+as the sign-off command's check does. The top's own layout reads the lane's
+abstract that way (``flow/top.mk``), and its wires into the lane pins pass
+both readings.
+
 A flat analysis of the whole block reads the lane's netlist and SPEF under
 each lane instance (``u_lane0`` to ``u_lane3``). The timing views leave out
 exceptions written with ``-through`` or ``-to``, so they can read tighter
@@ -121,8 +129,8 @@ whose rows are full of filler cells, so the chip's fill has to make it up in
 any case. Fill is therefore done once, at chip level, after the block is
 placed.
 
-The kit's density deck on the unfilled layouts of release 1.2 (the lane in
-run decks-r1, the top in run release-1.2) gives these global densities,
+The kit's density deck on the unfilled layouts of release 1.3 (the lane in
+run decks-r1, the top in run release-1.3) gives these global densities,
 against the kit's minimum and maximum:
 
 .. list-table::
@@ -143,27 +151,27 @@ against the kit's minimum and maximum:
    * - Metal1
      - 35 to 60
      - 25.9
-     - 24.5
+     - 24.6
    * - Metal2
      - 35 to 60
      - 15.8
-     - 14.7
+     - 14.9
    * - Metal3
      - 35 to 60
      - 18.6
-     - 18.4
+     - 19.0
    * - Metal4
      - 35 to 60
      - 17.7
-     - 16.8
+     - 17.0
    * - Metal5
      - 35 to 60
      - 18.3
-     - 17.2
+     - 20.1
    * - TopMetal1
      - 25 to 70
      - 14.5
-     - 19.0
+     - 19.3
    * - TopMetal2
      - 25 to 70
      -
@@ -211,17 +219,17 @@ south edge, at the points that the chip plan fixes:
      - 810, 2,390
 
 The chip's grid up to all ten taps is the integrator's. The block's own drop
-from these taps to its furthest cell at 1.25 times peak power is 1.151% on
-``VDD`` and 0.891% on ``VSS`` (run release-1.2, at a peak of 390 mW), against 2% for the two levels
+from these taps to its furthest cell at 1.25 times peak power is 1.131% on
+``VDD`` and 0.880% on ``VSS`` (run release-1.3, at a peak of 394 mW), against 2% for the two levels
 together, and the chip's grid up to the taps comes on top.
 
 Clock and timing
 ----------------
 
 ``clk`` (7.324 ns) enters at the south-west corner, and the integrator drives
-it from the converter clock. The flat check of run release-1.2 measured
-2.592 ns of insertion from the ``clk`` pin to the furthest register at the
-slow corner, and 0.399 ns of skew over 12,107 register pins, against the
+it from the converter clock. The flat check of run release-1.3 measured
+2.704 ns of insertion from the ``clk`` pin to the furthest register at the
+slow corner, and 0.463 ns of skew over 12,107 register pins, against the
 specification's limits of 5.1 ns and 0.7 ns. The port budgets (2.9 ns into
 ``us_``, 3.3 ns into ``ds_``, 3.7 ns out of ``res_``, 9 ns on the register
 port) count from the mean register arrival, which the hand-off SDCs give as

@@ -107,13 +107,17 @@ The script prints, for each rail, the worst share of the derated limit on
 every layer with its place, and segments in cells' own pins on a line of
 their own. Any share over 100% fails.
 
-Note that the solver's network joins the current of many cells at some nodes
-of a rail, and that it runs a rail's current through a node on a cell's pin,
-so the segments next to such a node, and the cell-pin segments (0.26 um
-against the rail's 0.44 um), read more than the rail physically carries. The
-check judges every segment as the solver gives it. Run top-r10 works one case
-by hand: a rail segment that reads 0.161 mA holds, between its two straps,
-only two flops that draw current, 0.019 mA in all.
+Note that the solver's network joins all the rail nodes under a cell's supply
+pin through the cell's terminal, so a row of wide cells conducts between them
+far better than its rail does. The rows then carry current from one via stack
+to the next wherever the stacks' potentials differ, and the short rail pieces
+between neighbouring cells, and the cell-pin segments next to them (0.26 um
+against the rail's 0.44 um), carry the whole of it. The check judges every
+segment as the solver gives it. Two cases are worked by hand: in run top-r10
+a rail segment that reads 0.161 mA holds, between its two straps, only two
+flops that draw current, 0.019 mA in all; in run grid-r2 a rail piece of
+0.61 um reads 0.203 mA at peak where the cells on that 15.5 um of rail between
+two stacks draw 0.030 mA, and the Metal5 tie beside it carries 0.105 mA.
 
 Bad inputs
 ~~~~~~~~~~
@@ -169,9 +173,9 @@ that the gates are simulated.
 Results
 -------
 
-The figures are from run release-1.2 (the recorded ``make signoff`` of the
-release's clean checkout, commit b3ae57f), at the peak load: 68.1 mW a lane
-and 390.4 mW for the top with its four lanes.
+The figures are from run release-1.3 (the recorded ``make signoff`` of the
+release's clean checkout, commit 73e66ed), at the peak load: 68.1 mW a lane
+and 393.9 mW for the top with its four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -197,24 +201,24 @@ and 390.4 mW for the top with its four lanes.
      - 100%
      - pass
    * - top drop, VDD
-     - 0.850% at peak, 1.062% at 1.25 times
+     - 0.833% at peak, 1.042% at 1.25 times
      - 0.9% at peak
      - pass
    * - top drop, VSS
-     - 0.593% at peak, 0.742% at 1.25 times
+     - 0.585% at peak, 0.731% at 1.25 times
      - 0.9% at peak
      - pass
    * - top current, VDD
-     - 87.9% in a 0.26 um Metal1 cell pin in the hub, 73.3% in a rail, 82.4%
-       in the TopMetal2 of the east north tap
+     - 82.5% in the TopMetal2 of the east north tap, 61.1% in a 0.26 um
+       Metal1 cell pin in the hub, 49.0% in a rail
      - 100%
      - pass
    * - top current, VSS
-     - 101.4% in a 0.26 um Metal1 cell pin in the hub, 78.4% in a rail
+     - 55.7% in a Metal1 rail, 50.2% in a cell pin
      - 100%
-     - fail, listed as open
+     - pass
    * - both levels' drops at 1.25 times
-     - VDD 1.151%, VSS 0.891%
+     - VDD 1.131%, VSS 0.880%
      - 2%
      - pass
    * - TopMetal2 spacing, top

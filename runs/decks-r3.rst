@@ -34,3 +34,25 @@ example the wire at x = 1,426.56 um in the lane's coordinates), so the box is pa
 box takes the lane's own wires out and leaves the shapes of its via cells,
 which the lane's GDS keeps in cells of their own. The lane passed the same
 rules on its own GDS (run decks-r1). The other 14 markers were not looked up.
+
+Release 1.3
+-----------
+
+On the top's GDS of release 1.3 (commit 73e66ed, six jobs, while the release
+sign-off ran beside it)::
+
+  PASS  drc          3 of 3 items passed, 3746 s
+          note: black boxes, not checked inside: rgc_lane (passed in build/signoff/rgc_lane/report.json)
+          note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The report holds 29 markers inside the lanes, at their edges that face the
+band (y = 861.4 to 863.3 um and 1,366.9 to 1,368.8 um): 27 of M4.d and 2 of
+M3.d, none of which sign-off counts. Four were looked up in the GDS files.
+The two M4.d markers are Metal4 pads of the lane's Via3 cells under Metal4
+wires of the lane, as on release 1.2. Each M3.d marker is a lone 0.52 x 0.2
+um Metal3 box in the GDS that sign-off checks; in the top's own GDS the same
+box is a Metal3 patch of the lane that the Metal3 pads of two of the lane's
+via cells (Via2 and Via3) overlap, at x = 1,772.16 um for the first. The
+other 25 were not looked up, nor why there are 29 here against 17 on
+release 1.2, whose lane layout is the same.

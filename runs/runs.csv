@@ -51,3 +51,8 @@ grid-r1H,rgc_top,ir,,,,,,,,30 um straps on the release's buses (VDD inner in bot
 grid-r1I,rgc_top,ir,,,,,,,,30 um straps; VSS inner bus in the south and VDD in the north; drop 0.850% VDD and 0.593% VSS; the new grid (b3ae57f)
 release-1.2,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of b3ae57f; signoff --release PASS; lane of release-1.0
 release-1.2,rgc_top,sign-off,0.617,0,0.109,,0,498479,26486,clean checkout of b3ae57f; 30 um TopMetal2 straps; signoff --release PASS; drop 0.850% VDD; handoff-check 226 of 226; power grid check open (cell-pin 101.4%); TopMetal2 density 76.5%
+grid-r2g3,rgc_top,eco,0.608,,0.091,15,,,,ties on every second rail pair over the port span and every third elsewhere; feeds 16 um there; Metal1 rails 67.1/68.3% and cell pins 67.1/79.4% at 1.25 x peak; drop 0.822% VDD; detailed routing without violations (sign-off not run)
+grid-r2g4,rgc_top,eco,0.498,,0.108,4515,,,,ties on every rail pair over the port span (commit 78bc4d3); Metal1 rails 48.9/55.6% and cell pins 61.1/50.2%; drop 0.833% VDD; detailed routing without violations; the sign-off of its clean-checkout build passed all but antenna (one lane pin, 274.92 against 200)
+grid-r2g4b,rgc_top,eco,0.183,,0.117,,,,,g4 grid on a second placement at density 0.72; Metal1 rails 96.0/54.3% and cell pins 92.8/75.5% (70% aim missed); drop 0.828% VDD; detailed routing without violations (sign-off not run)
+release-1.3,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 73e66ed; signoff --release PASS; lane of release-1.0
+release-1.3,rgc_top,sign-off,0.476,0,0.119,,0,501709,27120,clean checkout of 73e66ed; Metal5 ties over the port span; signoff --release PASS; make signoff signed off (power grid check PASS, worst Metal1 61.1%); drop 0.833% VDD; handoff-check 226 of 226; TopMetal2 density 76.5%
