@@ -193,6 +193,11 @@ What this leaves
   cell pin). The figure follows the solver's joining of rail nodes through
   cells; the hand case gives the rail under 30 uA where the solver gives
   203 uA.
+- Wider ties do not close it: on a copy of the second placement's sign-off
+  database with every tie widened from 2 to 4 um (scratch run, VDD only,
+  same analysis), the worst VDD rail piece read 76.1% and the worst cell pin
+  0.090 mA (72.1% of a 0.26 um pin's limit), and 4 um ties would take twice
+  the Metal5 that already overflows global routing.
 - Ties on every rail pair over the port span cost Metal5 in the hub: global
   routing overflows, and setup after the ECO stage fell from +0.608 to
   +0.498 ns against g3.
