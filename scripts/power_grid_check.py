@@ -149,13 +149,22 @@ class Grid:
         return width(box), box[4]
 
     def via_at(self, cut, x0, y0, x1, y1):
-        """Index of the via that joins two nodes: it holds one of them and lies nearest the other."""
-        found = {}
+        """Indices of the vias that join two nodes: those that hold one of them and lie nearest the
+        other. Where no via holds either node, those nearest both, each within reach: the solver
+        ties a via array on a 2 um TopMetal1 strap to nodes of both layers' coarser grids, up to
+        about 3 um beyond the array on the strap and 1.5 um beyond it on the TopMetal2 above."""
+        held = {}
+        near_both = {}
         for key in bins(min(x0, x1) - VIA_REACH, min(y0, y1) - VIA_REACH, max(x0, x1) + VIA_REACH, max(y0, y1) + VIA_REACH):
             for box in self.vias[cut].get(key, []):
                 near = sorted((distance(box, x0, y0), distance(box, x1, y1)))
-                if near[0] <= TOLERANCE and near[1] <= VIA_REACH:
-                    found[box[4]] = near[1]
+                if near[1] > VIA_REACH:
+                    continue
+                if near[0] <= TOLERANCE:
+                    held[box[4]] = near[1]
+                else:
+                    near_both[box[4]] = near[0] + near[1]
+        found = held or near_both
         if not found:
             return None
         best = min(found.values())
