@@ -99,8 +99,9 @@ set band_strap_width 4.0
 # fewer Metal2 to Metal4 tracks at each rail, while their TopVia1 still takes the two cuts that a
 # Metal5 tie over 1.4 um wide needs (the LEF's MINIMUMCUT). They keep 4 um from the edge of every
 # other strap: closer than about 3.5 um the grid generator leaves a strap out without a message.
-# They have no TopMetal2 above them: Metal5 ties laid over rails of their own net join them to the
-# lane straps (see below).
+# They have no TopMetal2 above them. In the hub the TopMetal1 straps across it take their place
+# and join their via stacks to the TopMetal2 straps; elsewhere Metal5 ties laid over rails of their
+# own net join them to the lane straps (see below).
 set feed_width 2.4
 set feed_space 4.0
 set band_low [um [$core yMin]]
@@ -193,19 +194,13 @@ puts "Power grid: [llength $feeds] band feed straps, hub from [format {%.2f to %
 # join it to those straps. The other net's stacks lie on the rails 3.78 um away. A VDD and a VSS
 # tie go on neighbouring rails, and only where no master SRAM lies, whose Metal5 carries its own
 # grid and the signals across each pair. The ties hold the stacks along a row near one potential.
-# With a pair only every 70 um of the band, the rails between feeds and straps at different
-# potentials carried that difference as well as their own cells' current: 78.4% of the derated
-# limit on VSS rails and 101.4% on a cell pin at 1.25 times peak (release 1.2). The drop analysis
-# joins the rail nodes under each cell's supply pin through the cell, so a row of wide cells
-# conducts better there than its rail does, and the short rail pieces between cells carry the
-# row's share. A pair goes on every pair of rails over the port groups' span and on every third
-# elsewhere (22.68 um): a pair on every second pair of rails over the span still left 79.4% on a
-# VSS cell pin (run grid-r2). taps.tcl draws them once the grid is built, since the generator
-# would take them for obstructions.
+# A pair goes on every third pair of rails (22.68 um) outside the hub. In the hub the TopMetal1
+# straps over every rail do that (see below), and the hub's Metal5 is left to the signals.
+# taps.tcl draws the ties once the grid is built, since the generator would take them for
+# obstructions.
 set tie_height 2.0
 set tie_margin 10.0
 set tie_edge 5.0
-set tie_every_ports 1
 set tie_every_band 3
 set row_height 3.78
 set row_base [um [$core yMin]]
@@ -217,10 +212,7 @@ for {set index $first} {$row_base + ($index + 1) * $row_height <= $band_high - $
     set pair [expr {($index - $first) / 2}]
     set spans {}
     if {$pair % $tie_every_band == 0} {
-        lappend spans [list [um [$core xMin]] $ports_low] [list $ports_high [um [$core xMax]]]
-    }
-    if {$pair % $tie_every_ports == 0} {
-        lappend spans [list $ports_low $ports_high]
+        lappend spans [list [um [$core xMin]] $hub_low] [list $hub_high [um [$core xMax]]]
     }
     if {![llength $spans]} continue
     incr tie_rows
@@ -237,8 +229,9 @@ for {set index $first} {$row_base + ($index + 1) * $row_height <= $band_high - $
         foreach span $spans {
             lassign $span start end
             foreach gap [lsort -real -index 0 $blocked] {
-                if {[lindex $gap 0] > $start && [lindex $gap 1] > $start} {
-                    lappend ::band_ties [list $net $start [expr {$y - $tie_height / 2}] [expr {min($end, [lindex $gap 0])}] [expr {$y + $tie_height / 2}]]
+                set stop [expr {min($end, [lindex $gap 0])}]
+                if {$stop > $start} {
+                    lappend ::band_ties [list $net $start [expr {$y - $tie_height / 2}] $stop [expr {$y + $tie_height / 2}]]
                 }
                 set start [expr {max($start, [lindex $gap 1])}]
             }
@@ -249,6 +242,23 @@ for {set index $first} {$row_base + ($index + 1) * $row_height <= $band_high - $
     }
 }
 puts "Power grid: [llength $::band_ties] Metal5 ties in $tie_rows rows"
+
+# Hub straps
+# Between the master SRAM pairs the band's rows carry the grid's sideways current as well as their
+# own cells'. The TopMetal2 straps' potentials in the middle of the die differ along its width (VDD
+# by 0.8 mV at peak over 440 um of the hub, on the second placement of run grid-r2), and the rows
+# join them. The drop analysis joins the rail nodes under each cell's supply pin through the cell,
+# so a row of wide cells conducts better than its rail does, and the short rail pieces between
+# cells carried up to 96.0% of the derated limit even with a 2 um Metal5 tie on every rail (same
+# run). So in the hub TopMetal1 runs across the band: a 2 um strap over every rail, of the rail's
+# net and 1.78 um from the next, joined by a TopVia2 array to each TopMetal2 strap of its net that
+# it crosses. It conducts five times as well as a Metal5 tie of that width, and carries the
+# sideways current in place of the rows. The via stacks at the feed and lane strap positions join
+# it to its rail. The upright TopMetal1 straps and their TopVia2 arrays are cut out of the hub's
+# part of the band, where hardly any signal took TopMetal1 (136 um of 20,197 um over the port
+# groups' span in release 1.3). taps.tcl builds the straps once the grid is built.
+set ::hub_straps [list $hub_low $band_low $hub_high $band_high]
+set ::hub_strap_width 2.0
 
 # The grid generator lays straps along a layer's preferred direction, and TopMetal2 prefers
 # horizontal, so the layer is turned upright while the grid is defined and built. The flow builds
