@@ -172,12 +172,16 @@ foreach cut $cut_straps {
     set y1 [$box yMin]
     set y2 [$box yMax]
     odb::dbSBox_destroy $box
-    # a part shorter than 5 um joins nothing but the via stack under it
+    # A part that holds no more than the top of a via stack still covers it, since the stack's
+    # TopMetal1 pad alone is narrower than the layer's minimum width.
     foreach {from to} [list $y1 [expr {min($y2, $clip_y1)}] [expr {max($y1, $clip_y2)}] $y2] {
-        if {$to - $from >= 5 * $dbu} {
-            odb::dbSBox_create $wire $strap_layer $x1 $from $x2 $to STRIPE
-            lappend pieces [list $net_name $wire $x1 $from $x2 $to]
+        if {$to <= $from} continue
+        if {$to - $from < [$strap_layer getWidth]} {
+            utl::error FLW 917 "a part of the TopMetal1 strap at x [expr {$x1 / double($dbu)}] um outside the hub would be\
+                [expr {($to - $from) / double($dbu)}] um long, under the layer's minimum width"
         }
+        odb::dbSBox_create $wire $strap_layer $x1 $from $x2 $to STRIPE
+        lappend pieces [list $net_name $wire $x1 $from $x2 $to]
     }
 }
 set via_count 0
