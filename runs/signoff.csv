@@ -33,16 +33,16 @@ rgc_top,bench_window_start_ns,13240
 rgc_top,bench_workload_crest_factor,4.01
 rgc_top,bench_workload_peak_lsb,2896.3
 rgc_top,bench_workload_rms_lsb,722.2
-rgc_top,cell_area_um2,501709
+rgc_top,cell_area_um2,497862
 rgc_top,core_area_um2,1.60052e+06
 rgc_top,die_area_um2,7.04743e+06
 rgc_top,excepted_endpoints,2898
 rgc_top,exceptions,20
-rgc_top,hold_slack_ns,0.118993
+rgc_top,hold_slack_ns,0.101153
 rgc_top,max_delays_ns,7.3
 rgc_top,period_ns,7.324
-rgc_top,power_mw,393.942
-rgc_top,setup_slack_ns,0.476327
+rgc_top,power_mw,390.615
+rgc_top,setup_slack_ns,0.4717
 rgc_top,synth_cells,16764
 rgc_top,timed_endpoints,33958
-rgc_top,wire_length_um,2.91289e+06
+rgc_top,wire_length_um,2.76883e+06
