@@ -131,13 +131,14 @@ it.
      - high
      - TopMetal1 feed straps every 16 um of each net over the lanes' port
        groups, every 20 um elsewhere in the hub and every 40 um elsewhere in
-       the band, joined to the TopMetal2-fed straps by Metal5 ties over
-       rails of their own net, a pair on every pair of rails over the port
-       groups and on every third elsewhere (release 1.3).
+       the band (release 1.3). In the hub a 2 um TopMetal1 strap across
+       over every rail, joined to every TopMetal2 strap of its net, carries
+       the current between the straps in place of the rows of cells; Metal5
+       ties outside the hub on every third rail pair (release 1.4).
      - ``check-power-grid`` on the signed-off layout and on a second
-       placement at density 0.72 (runs/top-r10.rst, runs/grid-r2.rst); the
-       second placement still reads 96.0%, so the 70% aim is met on the
-       signed-off layout only.
+       placement at density 0.72: 59.5% and 56.8% at worst (runs/grid-r3.rst,
+       runs/release-1.4.rst); release 1.3's grid had read 61.1% and 96.0%
+       (runs/grid-r2.rst).
    * - C2
      - In shift mode the reset through the synchronizer bypass reached the
        lane pins through a chain of small buffers, +0.233 ns flat and
@@ -251,3 +252,17 @@ it.
        detailed routing takes such pins on.
      - sign-off ``antenna`` and the strict antenna deck on the release's top
        (runs/grid-r2.rst, runs/release-1.3.rst)
+   * - C15
+     - The hub's grid script dropped the parts of upright TopMetal1 straps
+       shorter than 5 um that it left outside the hub, and two via stacks
+       on rails in the channel between lanes kept only their 1.26 um
+       TopMetal1 pads: sign-off's DRC failed TM1.a there, and the clock
+       trunk stage, which keeps the router's tapers when its rounds of
+       widening leave any violation of the router's check, kept them, so
+       check-trunk failed too.
+     - medium
+     - Every part stays, and a part under the layer's minimum width stops
+       the script with an error (commit 24c7230).
+     - sign-off ``drc`` and check-trunk on the release's build, and
+       sign-off ``drc`` on a second placement (runs/grid-r3.rst,
+       runs/release-1.4.rst)

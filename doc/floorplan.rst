@@ -110,13 +110,18 @@ up outside the block (integration notes). In the band the top adds TopMetal1
 straps of its own under the TopMetal2 straps, feed straps of 2.4 um between
 them (every 16 um of each net over the span of the lanes' port groups, where
 the hub's logic is densest, every 20 um elsewhere in the hub and every 40 um
-elsewhere in the band), Metal5 ties over rails of their own net that join the
-feeds to the TopMetal2-fed straps, and Metal5 straps over the master SRAMs.
-The ties go in VDD and VSS pairs on neighbouring rails, a pair on every pair
-of rails over the port groups' span and on every third elsewhere, clear of
-the master SRAMs; they hold the via stacks along each row near one potential,
-so that the rails carry little current from one stack to the next (run
-grid-r2). Signals stop at
+elsewhere in the band), and Metal5 straps over the master SRAMs. In the hub,
+between the two master SRAM pairs, the top's TopMetal1 runs across the band
+instead: a 2 um
+strap over every rail, of the rail's net, joined by a TopVia2 array to every
+TopMetal2 strap of its net that it crosses, and by the via stacks at the feed
+and lane strap positions to its rail. The TopMetal2 straps' potentials in the
+middle of the die differ along its width, since each carries its lanes'
+current from the margins, and these straps carry the current between them in
+place of the rows of cells (run grid-r3). Outside the hub, Metal5 ties over
+rails of their own net join the feeds to the TopMetal2-fed straps, in VDD and
+VSS pairs on neighbouring rails, a pair on every third pair of rails, clear
+of the master SRAMs. Signals stop at
 TopMetal1, so TopMetal2 carries only supply and keeps 5 um from every wide
 line (TM2.bR).
 

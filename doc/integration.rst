@@ -129,8 +129,8 @@ whose rows are full of filler cells, so the chip's fill has to make it up in
 any case. Fill is therefore done once, at chip level, after the block is
 placed.
 
-The kit's density deck on the unfilled layouts of release 1.3 (the lane in
-run decks-r1, the top in run release-1.3) gives these global densities,
+The kit's density deck on the unfilled layouts of release 1.4 (the lane in
+run decks-r1, the top in run release-1.4) gives these global densities,
 against the kit's minimum and maximum:
 
 .. list-table::
@@ -151,27 +151,27 @@ against the kit's minimum and maximum:
    * - Metal1
      - 35 to 60
      - 25.9
-     - 24.6
+     - 24.5
    * - Metal2
      - 35 to 60
      - 15.8
-     - 14.9
+     - 14.8
    * - Metal3
      - 35 to 60
      - 18.6
-     - 19.0
+     - 18.4
    * - Metal4
      - 35 to 60
      - 17.7
-     - 17.0
+     - 16.8
    * - Metal5
      - 35 to 60
      - 18.3
-     - 20.1
+     - 17.6
    * - TopMetal1
      - 25 to 70
      - 14.5
-     - 19.3
+     - 21.2
    * - TopMetal2
      - 25 to 70
      -
@@ -190,7 +190,10 @@ integrator's fill should:
   chip's TopMetal2 outside the block must bring the die's total to 70% or
   less (for example at most 63.5% over an area of the die equal to the
   block's). Narrower straps did not keep the top's drop within its share
-  (run grid-r1);
+  (run grid-r1); with the hub's TopMetal1 straps of release 1.4, 26 um
+  straps (66.9% of the die) kept it (0.835% at peak) but left a cell pin in
+  a strip between two SRAMs at 72.9% of its current limit on a second
+  placement, over the 70% aim (run grid-r3);
 - make up Activ's global density outside the block.
 
 ``scripts/metal_fill.py`` (``make fill``) is a tile fill with exactly these
@@ -219,17 +222,17 @@ south edge, at the points that the chip plan fixes:
      - 810, 2,390
 
 The chip's grid up to all ten taps is the integrator's. The block's own drop
-from these taps to its furthest cell at 1.25 times peak power is 1.131% on
-``VDD`` and 0.880% on ``VSS`` (run release-1.3, at a peak of 394 mW), against 2% for the two levels
+from these taps to its furthest cell at 1.25 times peak power is 1.093% on
+``VDD`` and 0.831% on ``VSS`` (run release-1.4, at a peak of 391 mW), against 2% for the two levels
 together, and the chip's grid up to the taps comes on top.
 
 Clock and timing
 ----------------
 
 ``clk`` (7.324 ns) enters at the south-west corner, and the integrator drives
-it from the converter clock. The flat check of run release-1.3 measured
-2.704 ns of insertion from the ``clk`` pin to the furthest register at the
-slow corner, and 0.463 ns of skew over 12,107 register pins, against the
+it from the converter clock. The flat check of run release-1.4 measured
+2.794 ns of insertion from the ``clk`` pin to the furthest register at the
+slow corner, and 0.468 ns of skew over 12,107 register pins, against the
 specification's limits of 5.1 ns and 0.7 ns. The port budgets (2.9 ns into
 ``us_``, 3.3 ns into ``ds_``, 3.7 ns out of ``res_``, 9 ns on the register
 port) count from the mean register arrival, which the hand-off SDCs give as

@@ -99,7 +99,10 @@ script finds the metal behind it in the database:
   between them and the other end within 8 um of that via's cuts. The solver
   ties a via to the nearest node of each layer, and on a rail that node can
   lie a few um beyond the via, and under a 30 um TopMetal2 strap up to 6 um
-  beyond the cuts of the array below it.
+  beyond the cuts of the array below it. Where no via holds either end, the
+  via nearest both ends, each within 8 um, is taken: the solver ties the
+  TopVia2 arrays of the hub's 2 um TopMetal1 straps to nodes up to about 3 um
+  beyond them on the strap and 1.5 um on the TopMetal2 above.
 * The solver splits a large via array into several connections. Their
   currents are added and spread evenly over the array's cuts.
 
@@ -118,6 +121,10 @@ a rail segment that reads 0.161 mA holds, between its two straps, only two
 flops that draw current, 0.019 mA in all; in run grid-r2 a rail piece of
 0.61 um reads 0.203 mA at peak where the cells on that 15.5 um of rail between
 two stacks draw 0.030 mA, and the Metal5 tie beside it carries 0.105 mA.
+Since release 1.4 the hub's TopMetal1 straps across every rail carry the
+current between stacks in place of the rows, and the worst Metal1 share is
+under 60% on the release layout and on a second placement at density 0.72
+(run grid-r3).
 
 Bad inputs
 ~~~~~~~~~~
@@ -173,9 +180,9 @@ that the gates are simulated.
 Results
 -------
 
-The figures are from run release-1.3 (the recorded ``make signoff`` of the
-release's clean checkout, commit 73e66ed), at the peak load: 68.1 mW a lane
-and 393.9 mW for the top with its four lanes.
+The figures are from run release-1.4 (the recorded ``make signoff`` of the
+release's clean checkout, commit 24c7230), at the peak load: 68.1 mW a lane
+and 390.6 mW for the top with its four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -201,24 +208,24 @@ and 393.9 mW for the top with its four lanes.
      - 100%
      - pass
    * - top drop, VDD
-     - 0.833% at peak, 1.042% at 1.25 times
+     - 0.803% at peak, 1.004% at 1.25 times
      - 0.9% at peak
      - pass
    * - top drop, VSS
-     - 0.585% at peak, 0.731% at 1.25 times
+     - 0.546% at peak, 0.682% at 1.25 times
      - 0.9% at peak
      - pass
    * - top current, VDD
-     - 82.5% in the TopMetal2 of the east north tap, 61.1% in a 0.26 um
-       Metal1 cell pin in the hub, 49.0% in a rail
+     - 78.5% in the TopMetal2 of the east north tap, 56.1% in a 0.26 um
+       Metal1 cell pin in the hub, 47.0% in a rail
      - 100%
      - pass
    * - top current, VSS
-     - 55.7% in a Metal1 rail, 50.2% in a cell pin
+     - 59.5% in a Metal1 cell pin in the hub, 47.0% in a rail
      - 100%
      - pass
    * - both levels' drops at 1.25 times
-     - VDD 1.131%, VSS 0.880%
+     - VDD 1.093%, VSS 0.831%
      - 2%
      - pass
    * - TopMetal2 spacing, top
@@ -234,9 +241,9 @@ and 393.9 mW for the top with its four lanes.
      - at most 16, at least 1.0
      - pass
 
-The top's VSS current fails only on segments in cells' own pins, where the
-solver's network runs the rail's current (see below and run top-r10). It
-stands in signoff/pending.
+Every figure passes, and the worst Metal1 share, 59.5%, is under the 70%
+aim. On a second placement of the same netlist at a placement density of 0.72
+the same grid reads 56.8% at worst on Metal1 (run grid-r3).
 
 Known weak points
 -----------------
@@ -247,7 +254,7 @@ draws. In the lane's sign-off run of 2026-12-25 01:13, a VSS rail segment of
 on 0.13 uA, so 32 uA leave the grid at that one node. This suggests that the
 solver attaches the current of several cells at one node. Where that node lies
 in a cell's own pin, a 0.26 um pin segment shows the rail's current. Such
-segments are judged like any other, which is pessimistic, and they give the
-top's only current failure. Via currents are taken as spread evenly over an
+segments are judged like any other, which is pessimistic; release 1.2's one
+current failure was such a segment. Via currents are taken as spread evenly over an
 array's cuts, although the cuts at the array's edge that faces the current
 carry more.

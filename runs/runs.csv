@@ -56,3 +56,9 @@ grid-r2g4,rgc_top,eco,0.498,,0.108,4515,,,,ties on every rail pair over the port
 grid-r2g4b,rgc_top,eco,0.183,,0.117,,,,,g4 grid on a second placement at density 0.72; Metal1 rails 96.0/54.3% and cell pins 92.8/75.5% (70% aim missed); drop 0.828% VDD; detailed routing without violations (sign-off not run)
 release-1.3,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 73e66ed; signoff --release PASS; lane of release-1.0
 release-1.3,rgc_top,sign-off,0.476,0,0.119,,0,501709,27120,clean checkout of 73e66ed; Metal5 ties over the port span; signoff --release PASS; make signoff signed off (power grid check PASS, worst Metal1 61.1%); drop 0.833% VDD; handoff-check 226 of 226; TopMetal2 density 76.5%
+grid-r3a,rgc_top,eco,0.468,,0.101,2,,,,TopMetal1 straps across the hub over every rail (commit 5afa9d6); Metal1 rails 47.0/47.0% and cell pins 56.1/59.5% at 1.25 x peak; drop 0.803% VDD; sign-off ir and antenna PASS (scratch run; release-1.4, the clean build of 24c7230, gave the same figures)
+grid-r3b,rgc_top,eco,0.400,,0.114,1,,,,5afa9d6 and 24c7230 on a second placement at density 0.72; Metal1 rails 47.8/56.8% and cell pins 46.3/53.7%; drop 0.801% VDD; sign-off ir, antenna and drc PASS (scratch run)
+grid-r3c,rgc_top,eco,0.487,,0.106,,,,,5afa9d6 with 26 um TopMetal2 straps (TopMetal2 density 66.9%); worst Metal1 61.7%, and 72.9% on a strip cell pin at density 0.72 (setup +0.462 there); drop 0.835% VDD; not taken
+grid-r3d,rgc_top,eco,0.397,,0.074,,,,,grid-r3c with TopMetal1 straps across the SRAM strips as well; worst Metal1 68.9% (59.1% at density 0.72, setup +0.243 there); drop 0.769% VDD; not taken
+release-1.4,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 24c7230; signoff --release PASS; lane of release-1.0
+release-1.4,rgc_top,sign-off,0.472,0,0.101,2,0,497862,26337,clean checkout of 24c7230; TopMetal1 straps across the hub; signoff --release PASS; make signoff signed off (power grid check PASS, worst Metal1 59.5%); drop 0.803% VDD; flat hold +0.034 ns; handoff-check 226 of 226; TopMetal2 density 76.5%
