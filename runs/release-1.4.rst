@@ -142,11 +142,14 @@ release's top GDS in 3,447 s::
           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
           note: density was not checked
 
-Its report holds 25 markers, all of M4.d and all inside the lanes at their
-edges that face the band (y = 861.4 to 863.1 um and 1,366.9 to 1,368.5 um),
-which sign-off does not count; the kinds and places agree with those that
-runs/decks-r3.rst describes on releases 1.2 and 1.3, but none of these 25 was
-looked up in the GDS.
+Its report holds 25 markers, all of M4.d (minimum Metal4 area, 0.144 um2)
+and all inside the lanes at their edges that face the band (y = 861.4 to
+863.1 um and 1,366.9 to 1,368.5 um), which sign-off does not count. Each
+marker is a 0.2 x 0.29 um box. In the top's own GDS, with the lane's layout
+in place, every one of the 25 lies inside a merged Metal4 shape of 0.64 to
+34.7 um2 (KLayout, Metal4 of the release's 6_final.gds merged around each
+marker), so they are the lane's via pads that the black box leaves alone, as
+runs/decks-r3.rst describes on releases 1.2 and 1.3.
 
 The kit's density deck (``make density-top``) on the release's top GDS
 fails, as on the earlier releases, on the layers that the chip's fill must
