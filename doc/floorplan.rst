@@ -140,8 +140,11 @@ Each rail has five TopMetal2 taps, 12 um wide:
      - 546.67, 1,600, 2,653.33
      - 810, 2,390
 
-The static drop at peak power is shared between the levels: 0.9% for the top
-from the taps to the lane pins and 0.6% inside a lane, 1.5% together, so
-1.9% at 1.25 times peak. The limit is 2% at 1.25 times peak. Current density
+The static drop at peak power is shared between the levels: 1.2% for the top
+from the taps to the lane pins and 0.3% inside a lane, 1.5% together, so
+1.875% at 1.25 times peak. The first split was 0.9% and 0.6%. The lane's grid
+drops 0.119% at peak (run release-1.4), while the top's straps needed 76.5%
+TopMetal2 density, over the kit's 70% maximum, to stay within 0.9%, so the
+share that the lane does not use moved to the top. The limit is 2% at 1.25 times peak. Current density
 is held to 60% of the technology LEF's DC limit in every supply wire and
 via.

@@ -47,8 +47,9 @@ Drop
 ~~~~
 
 The worst drop of each rail is taken over every pin in the voltage file, in
-percent of 1.2 V (for VSS, the rise above 0 V). The lane may drop 0.6% and the
-top 0.9% at peak. The two levels' drops add, so the worst drop of each level
+percent of 1.2 V (for VSS, the rise above 0 V). The lane may drop 0.3% and the
+top 1.2% at peak (the specification's split, derived in the floorplan
+document). The two levels' drops add, so the worst drop of each level
 is scaled by 1.25 and the sum must stay within 2%.
 
 Current density
@@ -134,8 +135,8 @@ TopMetal1 strap and one TopVia1 array a rail) with current files in which one
 Metal5 segment carries 2 mA in 2 um. At 1.25 times that is 104.2% of the
 limit, and the check fails on that segment alone.
 ``tests/cases/power_grid_drop_bad`` has currents within their limits and a
-VDD drop of 0.95% at peak. Given as both levels, it fails the lane's share,
-the top's share and the sum (2.375%).
+VDD drop of 1.5% at peak. Given as both levels, it fails the lane's share,
+the top's share and the sum (3.75% at 1.25 times peak).
 
 TopMetal2 spacing
 -----------------
@@ -193,11 +194,11 @@ and 390.6 mW for the top with its four lanes.
      - verdict
    * - lane drop, VDD
      - 0.071% at peak, 0.089% at 1.25 times
-     - 0.6% at peak
+     - 0.3% at peak
      - pass
    * - lane drop, VSS
      - 0.119% at peak, 0.149% at 1.25 times
-     - 0.6% at peak
+     - 0.3% at peak
      - pass
    * - lane current, VDD
      - 46.6% in a 0.26 um Metal1 cell pin, 39.6% in a rail
@@ -209,11 +210,11 @@ and 390.6 mW for the top with its four lanes.
      - pass
    * - top drop, VDD
      - 0.803% at peak, 1.004% at 1.25 times
-     - 0.9% at peak
+     - 1.2% at peak
      - pass
    * - top drop, VSS
      - 0.546% at peak, 0.682% at 1.25 times
-     - 0.9% at peak
+     - 1.2% at peak
      - pass
    * - top current, VDD
      - 78.5% in the TopMetal2 of the east north tap, 56.1% in a 0.26 um

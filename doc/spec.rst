@@ -480,6 +480,13 @@ Tables loaded with random words, which would raise the toggles of the read
 data and of the broadcast, were not tried; the adaptation overwrites such
 tables within the run.
 
+At 1.25 times that peak power, the static IR drop of each rail stays within
+2% of the 1.2 V supply. The levels' drops add, so the limit is shared out
+between them at peak power: the top may drop 1.2% from its supply taps to
+the lane pins, and a lane 0.3% from its pins to its cells. Together that is
+1.5% at peak and 1.875% at 1.25 times peak. The floorplan document derives
+the split and the grid that meets it.
+
 Pipeline
 --------
 

@@ -10,8 +10,8 @@ LANE_SIGNOFF_OUT = build/signoff/rgc_lane
 TOP_SIGNOFF_OUT = build/signoff/rgc_top
 
 # Each level's share of the drop at peak, in % of the supply
-LANE_DROP_SHARE = 0.6
-TOP_DROP_SHARE = 0.9
+LANE_DROP_SHARE = 0.3
+TOP_DROP_SHARE = 1.2
 
 .PHONY: check-power check-power-bad check-power-grid check-power-grid-lane check-power-grid-bad \
         check-tm2-spacing check-tm2-spacing-bad check-latency check-latency-bad

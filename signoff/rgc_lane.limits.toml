@@ -4,7 +4,7 @@ kit = "ihp-sg13g2"
 cells = 34000                      # estimate 17,000
 
 [limits]
-ir_drop_pct = 0.6                  # lane's share of 2% at 1.25 x peak, with the top's 0.9
+ir_drop_pct = 0.3                  # lane's share at peak; with the top's 1.2, 1.875% at 1.25 x peak of the 2%
 
 [routing]
 top_layer = "TopMetal1"

@@ -4,7 +4,7 @@ kit = "ihp-sg13g2"
 cells = 32000                      # top's own logic, lanes as hardened blocks; estimate 16,000
 
 [limits]
-ir_drop_pct = 0.9                  # top's share of 2% at 1.25 x peak, with the lane's 0.6
+ir_drop_pct = 1.2                  # top's share at peak; with the lane's 0.3, 1.875% at 1.25 x peak of the 2%
 
 [routing]
 top_layer = "TopMetal2"
