@@ -28,14 +28,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Lane straps
 # Every TopMetal1 supply strap of every lane, as {net x1 x2 overhang} in die coordinates, where
 # overhang is how far the TopMetal2 strap above it reaches past it on each side. Lanes above and
-# below the band share their x positions, so each strap runs the whole height of the die. The
-# TopMetal2 straps over the lanes are 30 um wide, the widest that the kit allows without slits
-# (Slt.c.TM2), 9 um apart. Each lane's whole current reaches it along the straps from both margins.
-# At 10 um the drop to the southern lanes was 1.15% of the supply, at 20 um 1.02% at the peak load,
-# and at 33 um 0.881%, where the kit's extra rules flagged every strap (run decks-r2). At 30 um VDD
-# dropped 0.936% while it was the inner bus in both margins, and 0.850% with the margins' net order
-# below (run grid-r1). The pair in the channel between lanes is 15 um wide, about the most that its
-# 40 um allows, since it reaches the middle of the hub; those in the west and east margins are 10 um.
+# below the band share their x positions, so each strap runs the whole height of the die. Each
+# lane's whole current reaches it along the straps from both margins. Here the TopMetal2 straps over
+# the lanes are 30 um wide, the widest that the kit allows without slits (Slt.c.TM2), the grid with
+# which the layout stages were closed; the final stage narrows them to their derived width
+# (tm2_straps.tcl), since no signal uses TopMetal2. The pair in the channel between lanes is 15 um
+# wide here, about the most that its 40 um allows, since it reaches the middle of the hub; those in
+# the west and east margins are 10 um.
 set lane_overhang 13.0
 set gap_overhang 5.5
 set lane_straps {}
