@@ -75,7 +75,7 @@ top-synth: $(TOP_NETLIST)
 # so that one also stands beside the copy in the results.
 .PHONY: top-layout-inputs
 top-layout-inputs: $(TOP_NETLIST) $(LANE_GDS) $(LANE_MERGE_GDS) $(LANE_FLOW_LEF)
-	@mkdir -p $(TOP_RESULTS)
+	@mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
 	$(call copy_on_change,$(TOP_NETLIST),$(TOP_RESULTS)/1_2_yosys.v)
 	$(call copy_on_change,$(TOP_SDC),$(TOP_RESULTS)/1_2_yosys.sdc)
 	$(call copy_on_change,constraints/rgc_top.sdc,$(TOP_RESULTS)/rgc_top.sdc)
