@@ -38,11 +38,11 @@ rgc_top,core_area_um2,1.60052e+06
 rgc_top,die_area_um2,7.04743e+06
 rgc_top,excepted_endpoints,2898
 rgc_top,exceptions,20
-rgc_top,hold_slack_ns,0.101153
+rgc_top,hold_slack_ns,0.100874
 rgc_top,max_delays_ns,7.3
 rgc_top,period_ns,7.324
-rgc_top,power_mw,390.615
-rgc_top,setup_slack_ns,0.4717
+rgc_top,power_mw,390.6
+rgc_top,setup_slack_ns,0.471792
 rgc_top,synth_cells,16764
 rgc_top,timed_endpoints,33958
 rgc_top,wire_length_um,2.76883e+06
