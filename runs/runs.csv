@@ -52,13 +52,21 @@ grid-r1I,rgc_top,ir,,,,,,,,30 um straps; VSS inner bus in the south and VDD in t
 release-1.2,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of b3ae57f; signoff --release PASS; lane of release-1.0
 release-1.2,rgc_top,sign-off,0.617,0,0.109,,0,498479,26486,clean checkout of b3ae57f; 30 um TopMetal2 straps; signoff --release PASS; drop 0.850% VDD; handoff-check 226 of 226; power grid check open (cell-pin 101.4%); TopMetal2 density 76.5%
 grid-r2g3,rgc_top,eco,0.608,,0.091,15,,,,ties on every second rail pair over the port span and every third elsewhere; feeds 16 um there; Metal1 rails 67.1/68.3% and cell pins 67.1/79.4% at 1.25 x peak; drop 0.822% VDD; detailed routing without violations (sign-off not run)
-grid-r2g4,rgc_top,eco,0.498,,0.108,4515,,,,ties on every rail pair over the port span (commit 78bc4d3); Metal1 rails 48.9/55.6% and cell pins 61.1/50.2%; drop 0.833% VDD; detailed routing without violations; the sign-off of its clean-checkout build passed all but antenna (one lane pin, 274.92 against 200)
+grid-r2g4,rgc_top,eco,0.498,,0.108,4515,,,,"ties on every rail pair over the port span (commit 78bc4d3); Metal1 rails 48.9/55.6% and cell pins 61.1/50.2%; drop 0.833% VDD; detailed routing without violations; the sign-off of its clean-checkout build passed all but antenna (one lane pin, 274.92 against 200)"
 grid-r2g4b,rgc_top,eco,0.183,,0.117,,,,,g4 grid on a second placement at density 0.72; Metal1 rails 96.0/54.3% and cell pins 92.8/75.5% (70% aim missed); drop 0.828% VDD; detailed routing without violations (sign-off not run)
 release-1.3,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 73e66ed; signoff --release PASS; lane of release-1.0
-release-1.3,rgc_top,sign-off,0.476,0,0.119,,0,501709,27120,clean checkout of 73e66ed; Metal5 ties over the port span; signoff --release PASS; make signoff signed off (power grid check PASS, worst Metal1 61.1%); drop 0.833% VDD; handoff-check 226 of 226; TopMetal2 density 76.5%
-grid-r3a,rgc_top,eco,0.468,,0.101,2,,,,TopMetal1 straps across the hub over every rail (commit 5afa9d6); Metal1 rails 47.0/47.0% and cell pins 56.1/59.5% at 1.25 x peak; drop 0.803% VDD; sign-off ir and antenna PASS (scratch run; release-1.4, the clean build of 24c7230, gave the same figures)
-grid-r3b,rgc_top,eco,0.400,,0.114,1,,,,5afa9d6 and 24c7230 on a second placement at density 0.72; Metal1 rails 47.8/56.8% and cell pins 46.3/53.7%; drop 0.801% VDD; sign-off ir, antenna and drc PASS (scratch run)
-grid-r3c,rgc_top,eco,0.487,,0.106,,,,,5afa9d6 with 26 um TopMetal2 straps (TopMetal2 density 66.9%); worst Metal1 61.7%, and 72.9% on a strip cell pin at density 0.72 (setup +0.462 there); drop 0.835% VDD; not taken
-grid-r3d,rgc_top,eco,0.397,,0.074,,,,,grid-r3c with TopMetal1 straps across the SRAM strips as well; worst Metal1 68.9% (59.1% at density 0.72, setup +0.243 there); drop 0.769% VDD; not taken
+release-1.3,rgc_top,sign-off,0.476,0,0.119,,0,501709,27120,"clean checkout of 73e66ed; Metal5 ties over the port span; signoff --release PASS; make signoff signed off (power grid check PASS, worst Metal1 61.1%); drop 0.833% VDD; handoff-check 226 of 226; TopMetal2 density 76.5%"
+grid-r3a,rgc_top,eco,0.468,,0.101,2,,,,"TopMetal1 straps across the hub over every rail (commit 5afa9d6); Metal1 rails 47.0/47.0% and cell pins 56.1/59.5% at 1.25 x peak; drop 0.803% VDD; sign-off ir and antenna PASS (scratch run; release-1.4, the clean build of 24c7230, gave the same figures)"
+grid-r3b,rgc_top,eco,0.400,,0.114,1,,,,"5afa9d6 and 24c7230 on a second placement at density 0.72; Metal1 rails 47.8/56.8% and cell pins 46.3/53.7%; drop 0.801% VDD; sign-off ir, antenna and drc PASS (scratch run)"
+grid-r3c,rgc_top,eco,0.487,,0.106,,,,,"5afa9d6 with 26 um TopMetal2 straps (TopMetal2 density 66.9%); worst Metal1 61.7%, and 72.9% on a strip cell pin at density 0.72 (setup +0.462 there); drop 0.835% VDD; not taken"
+grid-r3d,rgc_top,eco,0.397,,0.074,,,,,"grid-r3c with TopMetal1 straps across the SRAM strips as well; worst Metal1 68.9% (59.1% at density 0.72, setup +0.243 there); drop 0.769% VDD; not taken"
 release-1.4,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 24c7230; signoff --release PASS; lane of release-1.0
-release-1.4,rgc_top,sign-off,0.472,0,0.101,2,0,497862,26337,clean checkout of 24c7230; TopMetal1 straps across the hub; signoff --release PASS; make signoff signed off (power grid check PASS, worst Metal1 59.5%); drop 0.803% VDD; flat hold +0.034 ns; handoff-check 226 of 226; TopMetal2 density 76.5%
+release-1.4,rgc_top,sign-off,0.472,0,0.101,2,0,497862,26337,"clean checkout of 24c7230; TopMetal1 straps across the hub; signoff --release PASS; make signoff signed off (power grid check PASS, worst Metal1 59.5%); drop 0.803% VDD; flat hold +0.034 ns; handoff-check 226 of 226; TopMetal2 density 76.5%"
+grid-r4c,rgc_top,eco,0.412,,0.097,,,,,20 um TopMetal2 straps built in the floorplan (new placement); TopMetal2 52.6%; drop 0.922% VDD; worst Metal1 62.5% and 72.0% at density 0.72; sign-off ir antenna drc PASS (scratch run); not taken
+grid-r4d,rgc_top,eco,0.488,,0.106,,,,,24 um TopMetal2 straps built in the floorplan (new placement); TopMetal2 62.2%; drop 0.859% VDD; worst Metal1 60.4% and 72.4% at density 0.72; sign-off ir antenna drc PASS (scratch run); not taken
+grid-r4e,rgc_top,eco,0.357,,0.094,,,,,"20 um straps and TopMetal2 bars beside the hub (new placement, ECO repair); drop 0.755% VDD; worst Metal1 102.5% at the hub's edge; sign-off drc FAIL (TV2.a/b, overlapping remade arrays) (scratch run); not taken"
+grid-r4f,rgc_top,eco,0.437,,0.102,,,,,"20 um straps and TopMetal2 bars across the band (new placement); drop 0.631% VDD; worst Metal1 76.9% and 77.9% at density 0.72; sign-off drc FAIL (TV2.a/b, TM1.b) (scratch run); not taken"
+grid-r4g,rgc_top,eco,0.409,,0.125,,,,,30 um straps over the hub and 18 um beside it with bars beside the hub (new placement); drop 0.730% VDD; worst Metal1 73.3% and 67.8% at density 0.72; sign-off drc FAIL (TV2.a/b) (scratch run); not taken
+grid-r4h1,rgc_top,eco,0.468,,0.101,2,,,,release 1.4's layout with the straps over the lanes narrowed to 20 um in the final stage; TopMetal2 52.4%; drop 0.910% VDD; worst Metal1 68.1% and 71.5% at density 0.72; sign-off ir antenna drc PASS (scratch run); not taken
+grid-r4h2,rgc_top,eco,0.468,,0.101,2,,,,h1 with the channel pair narrowed to 10 um (commit bc7679f); drop 0.908% VDD 0.739% VSS; worst Metal1 65.0% and 66.5% at density 0.72; TopMetal2 tap 87.0%; sign-off ir antenna drc PASS (scratch run); taken
+grid-r4h3,rgc_top,eco,0.468,,0.101,2,,,,h2 keeping the old widths within 20 um of the core edges; drop 0.638% VDD 0.849% VSS; worst Metal1 71.2% and 75.1% at density 0.72; sign-off ir antenna drc PASS (scratch run); not taken
