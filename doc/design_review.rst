@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work began, by reading concrete cases
 through it and recomputing its budgets. A second reading later added cases
 S1 to S4, and a reading of the first signed-off layout as a hand-off added
-C1 to C7. Each finding below names the fix and the test or run that covers
-it.
+C1 to C7. The runs that followed added C8 to C17. Each finding below names
+the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -215,15 +215,17 @@ it.
      - ``make handoff-check`` on release 1.1 (runs/release-1.1.rst)
    * - C11
      - The 33 um TopMetal2 straps covered 83.4% of the top's die, over the
-       kit's global maximum of 70%.
+       kit's global maximum of 70%; the 30 um straps of C13 still covered
+       76.5% on release 1.4 (TM2.d), because the top's 0.9% share of the drop
+       needed them, while the lane used 0.119% of its 0.6%.
      - medium
-     - Open. The 30 um straps of C13 take it to 76.5%; seven grids with
-       narrower straps or other buses each left a net over the top's drop
-       share. The integration notes give what the chip's own TopMetal2 must
-       then allow.
-     - density rules (runs/decks-r1.rst, runs/release-1.2.rst,
-       runs/release-1.3.rst), sign-off ``ir`` of each trial
-       (runs/grid-r1.rst)
+     - The specification now gives the top 1.2% and the lane 0.3%. The final
+       stage narrows the straps over the lanes to 20 um and the channel pair
+       to 10 um, as derived in the floorplan document (release 1.5).
+     - the kit's density deck on release 1.5's top (runs/release-1.5.rst);
+       sign-off ``ir`` and ``check-power-grid`` on two placements
+       (runs/grid-r4.rst); density on earlier releases in runs/decks-r1.rst,
+       runs/release-1.2.rst to runs/release-1.4.rst
    * - C12
      - The stuck-at patterns had been checked only by the fault simulator
        that made them.
@@ -266,3 +268,24 @@ it.
      - sign-off ``drc`` and check-trunk on the release's build, and
        sign-off ``drc`` on a second placement (runs/grid-r3.rst,
        runs/release-1.4.rst)
+
+   * - C16
+     - Every change to the top's grid in the floorplan moved the placement,
+       though no signal uses TopMetal2: five grids gave the release
+       placement's setup from +0.357 to +0.488 ns, and the worst Metal1
+       share on one of the two placements from 72.0% to 102.5%.
+     - medium
+     - The floorplan keeps release 1.4's grid, and the final stage narrows
+       the TopMetal2 straps on the routed layout, which keeps the placement,
+       the routing and the timing.
+     - runs/grid-r4.rst (placed DEF identical to release 1.4's, ECO-stage
+       slack within 0.01 ns); runs/release-1.5.rst
+   * - C17
+     - With the straps over the lanes narrowed and the channel pair, under
+       the north taps, left at 15 um, the hub's top rows west of the channel
+       carried the hub's current towards it: 71.5% of the derated limit on a
+       second placement.
+     - medium
+     - The channel pair is narrowed in the same ratio, to 10 um.
+     - ``check-power-grid`` on two placements, 65.0% and 66.5%
+       (runs/grid-r4.rst)

@@ -93,37 +93,86 @@ from the lane's west edge and VSS straps 39 um after each. The pattern is its
 own mirror image, because 1,520 - 19 = 19 + 19 x 78. The TopMetal1 straps are
 the lane's supply pins.
 
-The top lays a 30 um TopMetal2 strap over every lane strap, from the north
+The top lays a 20 um TopMetal2 strap over every lane strap, from the north
 margin to the south margin, and joins the two layers along the lane. The
-straps of the two nets alternate every 39 um, so 9 um lie between them, and 30
-um is the widest TopMetal2 that the kit allows without slits. The 40 um
-channel between the west and east lanes has a pair of 15 um straps of its own,
-and the west and east margins a pair of 10 um. At the peak load each lane
-draws 68 mW through these straps. Each margin holds two buses, TopMetal1 and
-TopMetal2 stacked, 16 um wide: an outer one along the die edge and an inner
-one next to the lanes, whose TopMetal2 is cut wherever a strap of the outer
-net crosses it. VSS is the inner bus in the south margin and VDD in the north,
-so that each net carries that cut in one margin only, and both stay within the
-top's 0.9% share of drop (run grid-r1). The straps still cover more than the
-kit's global maximum of 70% of the die for TopMetal2, which the chip must make
-up outside the block (integration notes). In the band the top adds TopMetal1
-straps of its own under the TopMetal2 straps, feed straps of 2.4 um between
-them (every 16 um of each net over the span of the lanes' port groups, where
-the hub's logic is densest, every 20 um elsewhere in the hub and every 40 um
-elsewhere in the band), and Metal5 straps over the master SRAMs. In the hub,
-between the two master SRAM pairs, the top's TopMetal1 runs across the band
-instead: a 2 um
-strap over every rail, of the rail's net, joined by a TopVia2 array to every
-TopMetal2 strap of its net that it crosses, and by the via stacks at the feed
-and lane strap positions to its rail. The TopMetal2 straps' potentials in the
-middle of the die differ along its width, since each carries its lanes'
-current from the margins, and these straps carry the current between them in
-place of the rows of cells (run grid-r3). Outside the hub, Metal5 ties over
-rails of their own net join the feeds to the TopMetal2-fed straps, in VDD and
-VSS pairs on neighbouring rails, a pair on every third pair of rails, clear
-of the master SRAMs. Signals stop at
-TopMetal1, so TopMetal2 carries only supply and keeps 5 um from every wide
-line (TM2.bR).
+straps of the two nets alternate every 39 um, so 19 um lie between them. The
+40 um channel between the west and east lanes has a pair of 10 um straps of
+its own, and the west and east margins a pair of 10 um. The widths are derived
+below. At the peak load each lane draws 68 mW through these straps. Each margin
+holds two buses, TopMetal1 and TopMetal2 stacked, 16 um wide: an outer one
+along the die edge and an inner one next to the lanes, whose TopMetal2 is cut
+wherever a strap of the outer net crosses it. VSS is the inner bus in the south
+margin and VDD in the north, so that each net carries that cut in one margin
+only (run grid-r1). In the band the top adds TopMetal1 straps of its own under
+the TopMetal2 straps, feed straps of 2.4 um between them (every 16 um of each
+net over the span of the lanes' port groups, where the hub's logic is densest,
+every 20 um elsewhere in the hub and every 40 um elsewhere in the band), and
+Metal5 straps over the master SRAMs. In the hub, between the two master SRAM
+pairs, the top's TopMetal1 runs across the band instead: a 2 um strap over
+every rail, of the rail's net, joined by a TopVia2 array to every TopMetal2
+strap of its net that it crosses, and by the via stacks at the feed and lane
+strap positions to its rail. The TopMetal2 straps' potentials in the middle of
+the die differ along its width, since each carries its lanes' current from the
+margins, and these straps carry the current between them in place of the rows
+of cells (run grid-r3). Outside the hub, Metal5 ties over rails of their own
+net join the feeds to the TopMetal2-fed straps, in VDD and VSS pairs on
+neighbouring rails, a pair on every third pair of rails, clear of the master
+SRAMs. Signals stop at TopMetal1, so TopMetal2 carries only supply and keeps
+5 um from every wide line (TM2.bR).
+
+TopMetal2 strap width
+~~~~~~~~~~~~~~~~~~~~~
+
+The straps over the lanes take most of the die's TopMetal2, so their width
+sets both the top's drop and TopMetal2's global density, which the kit limits
+to 70% of the die (TM2.d). The figures below are from the release 1.4 layout
+with 30 um straps and from the runs of grid-r4.
+
+* Current. Each rail carries 325.5 mA at peak (390.6 mW at 1.2 V). A lane
+  draws 56.7 mA (68.07 mW) through its 20 TopMetal1 straps of each net,
+  2.84 mA a strap, taken along its 824 um. The TopMetal2 strap above also
+  carries the lane on the other side of the band and its part of the band:
+  7.75 mA on average, and up to 20 mA next to a tap (sign-off's current file).
+* Drop along a strap. TopMetal2 has 0.0145 ohm a square (sign-off's value),
+  so a strap w um wide has 0.0145/w ohm per um. VDD is the inner bus in the
+  north and enters the straps mostly there, so a VDD strap carries its current
+  from one end. With the average current, the drop to the band's far edge is
+  0.0145/w x (824 um x (7.75 - 1.42) mA + 502 um x (4.91 - 1.18) mA), that is
+  103/w mV, or 3.4 mV at 30 um. Along the strap above the worst cell of release
+  1.4 (x = 1,853 um) the current file gives 4.3 mV of its 9.64 mV (0.803%);
+  the other 5.3 mV lie in the taps, the buses and the band's own grid.
+* Width from the share. With the strap's part scaled by 30/w, the worst drop
+  is 5.3 + 129/w mV. The top's aim of 1.1% (13.2 mV) allows w down to
+  16.3 um, and its share of 1.2% (14.4 mV) down to 14.2 um.
+* Density. TopMetal2 covered 76.5% of the die at 30 um, 62.2% at 24 um and
+  52.4% at 20 um (merged area of the GDS, run grid-r4), about 2.4 points for
+  each um: 65% allows w up to 25 um.
+* Current density. The busiest strap carries 25 mA at 1.25 times peak, which
+  needs 2.6 um at 9.6 mA/um.
+* Rows. The band's rows join the straps of a net through their cells and carry
+  current between straps whose potentials differ, and narrower straps differ
+  more. The channel pair, fed straight from the north taps above it, draws the
+  hub's current towards it.
+
+So the straps over the lanes are 20 um, which leaves the chip's own TopMetal2
+room, and the channel pair is narrowed from 15 to 10 um in the same ratio:
+with the lane straps narrowed alone, the pair, under the north taps, drew more
+of the hub's current along the hub's top rows, up to 71.5% of the derated
+limit on a second placement (run grid-r4). The drop comes out at 0.908% (VDD)
+and 0.739% (VSS) at peak against the 1.2% share, under the derivation's
+estimate, since narrower straps also shift current onto the buses and the
+other straps; the worst Metal1 share at 1.25 times peak is 65.0%, and 66.5%
+on a second placement at density 0.72 (run release-1.5 and run grid-r4).
+
+No signal uses TopMetal2, but any change to the floorplan's database moves the
+placer's result: grids built in the floorplan at 20 and 24 um, with and without
+TopMetal2 bars across the band, gave five placements, with the top's setup at
+the ECO stage from +0.357 to +0.488 ns and the worst Metal1 share on one
+placement or the other between 72.0% and 102.5% (run grid-r4). So the floorplan's grid
+keeps the 30 um and 15 um straps with which the layout stages were closed, and
+the final stage narrows them (``flow/rgc_top/tm2_straps.tcl``, before the
+final report): placement, routing and timing stay those of release 1.4, and
+only TopMetal2 and its TopVia2 arrays change.
 
 Each rail has five TopMetal2 taps, 12 um wide:
 

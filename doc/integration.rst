@@ -129,8 +129,8 @@ whose rows are full of filler cells, so the chip's fill has to make it up in
 any case. Fill is therefore done once, at chip level, after the block is
 placed.
 
-The kit's density deck on the unfilled layouts of release 1.4 (the lane in
-run decks-r1, the top in run release-1.4) gives these global densities,
+The kit's density deck on the unfilled layouts of release 1.5 (the lane in
+run decks-r1, the top in run release-1.5) gives these global densities,
 against the kit's minimum and maximum:
 
 .. list-table::
@@ -175,7 +175,7 @@ against the kit's minimum and maximum:
    * - TopMetal2
      - 25 to 70
      -
-     - 76.5
+     - 52.1
 
 Unfilled, Metal1 to Metal5 also miss the 25% window rule in some 800 um
 windows (down to 7.1% on Metal2 at the top on the layout of signoff-r1). The
@@ -185,15 +185,11 @@ integrator's fill should:
   keeping 0.6 um (Metal1) and 0.8 um (Metal2 to Metal5) from every drawn
   shape and 3 um on TopMetal1, and no fill over the SRAMs, on any layer that
   they draw on;
-- leave TopMetal2 over the block unfilled. The supply straps already take it
-  to 76.5% of the block, over TM2.d's 70%, and since that rule is global the
-  chip's TopMetal2 outside the block must bring the die's total to 70% or
-  less (for example at most 63.5% over an area of the die equal to the
-  block's). Narrower straps did not keep the top's drop within its share
-  (run grid-r1); with the hub's TopMetal1 straps of release 1.4, 26 um
-  straps (66.9% of the die) kept it (0.835% at peak) but left a cell pin in
-  a strip between two SRAMs at 72.9% of its current limit on a second
-  placement, over the 70% aim (run grid-r3);
+- leave TopMetal2 over the block unfilled. The supply straps take it to
+  52.1% of the block, within TM2.c's 25% and TM2.d's 70%, so the chip's own
+  TopMetal2 elsewhere need only keep the die's total within the same window,
+  and an area of the die equal to the block's may carry up to 87% (release
+  1.4's 30 um straps took 76.5%, and the chip had to make up for them);
 - make up Activ's global density outside the block.
 
 ``scripts/metal_fill.py`` (``make fill``) is a tile fill with exactly these
@@ -222,15 +218,17 @@ south edge, at the points that the chip plan fixes:
      - 810, 2,390
 
 The chip's grid up to all ten taps is the integrator's. The block's own drop
-from these taps to its furthest cell at 1.25 times peak power is 1.093% on
-``VDD`` and 0.831% on ``VSS`` (run release-1.4, at a peak of 391 mW), against 2% for the two levels
-together, and the chip's grid up to the taps comes on top.
+from these taps to its furthest cell at 1.25 times peak power is 1.224% on
+``VDD`` and 1.073% on ``VSS`` (run release-1.5, at a peak of 391 mW), against
+2% for the two levels together, and the chip's grid up to the taps comes on
+top. The most loaded TopMetal2 is the north ``VDD`` tap at x = 1,560 um, at
+87.0% of the derated current limit at 1.25 times peak.
 
 Clock and timing
 ----------------
 
 ``clk`` (7.324 ns) enters at the south-west corner, and the integrator drives
-it from the converter clock. The flat check of run release-1.4 measured
+it from the converter clock. The flat check of run release-1.5 measured
 2.794 ns of insertion from the ``clk`` pin to the furthest register at the
 slow corner, and 0.468 ns of skew over 12,107 register pins, against the
 specification's limits of 5.1 ns and 0.7 ns. The port budgets (2.9 ns into

@@ -123,9 +123,11 @@ flops that draw current, 0.019 mA in all; in run grid-r2 a rail piece of
 0.61 um reads 0.203 mA at peak where the cells on that 15.5 um of rail between
 two stacks draw 0.030 mA, and the Metal5 tie beside it carries 0.105 mA.
 Since release 1.4 the hub's TopMetal1 straps across every rail carry the
-current between stacks in place of the rows, and the worst Metal1 share is
-under 60% on the release layout and on a second placement at density 0.72
-(run grid-r3).
+current between stacks in place of the rows: with release 1.4's 30 um
+TopMetal2 straps the worst Metal1 share was under 60% on the release layout
+and on a second placement at density 0.72 (run grid-r3), and with release
+1.5's 20 um straps it is 65.0% and 66.5% (run grid-r4). Narrower straps differ
+more in potential, and the rows carry more between them.
 
 Bad inputs
 ~~~~~~~~~~
@@ -181,8 +183,8 @@ that the gates are simulated.
 Results
 -------
 
-The figures are from run release-1.4 (the recorded ``make signoff`` of the
-release's clean checkout, commit 24c7230), at the peak load: 68.1 mW a lane
+The figures are from run release-1.5 (the recorded ``make signoff`` of the
+release's clean checkout, commit bae8e35), at the peak load: 68.1 mW a lane
 and 390.6 mW for the top with its four lanes.
 
 .. list-table::
@@ -209,24 +211,25 @@ and 390.6 mW for the top with its four lanes.
      - 100%
      - pass
    * - top drop, VDD
-     - 0.803% at peak, 1.004% at 1.25 times
+     - 0.908% at peak, 1.135% at 1.25 times
      - 1.2% at peak
      - pass
    * - top drop, VSS
-     - 0.546% at peak, 0.682% at 1.25 times
+     - 0.739% at peak, 0.924% at 1.25 times
      - 1.2% at peak
      - pass
    * - top current, VDD
-     - 78.5% in the TopMetal2 of the east north tap, 56.1% in a 0.26 um
-       Metal1 cell pin in the hub, 47.0% in a rail
+     - 87.0% in the TopMetal2 of the middle north tap, where it meets the
+       channel's 10 um strap; 51.3% in a 0.26 um Metal1 cell pin at the
+       hub's west end, 43.4% in a rail
      - 100%
      - pass
    * - top current, VSS
-     - 59.5% in a Metal1 cell pin in the hub, 47.0% in a rail
+     - 65.0% in a Metal1 cell pin in the hub's top rows, 53.7% in a rail
      - 100%
      - pass
    * - both levels' drops at 1.25 times
-     - VDD 1.093%, VSS 0.831%
+     - VDD 1.224%, VSS 1.073%
      - 2%
      - pass
    * - TopMetal2 spacing, top
@@ -242,9 +245,12 @@ and 390.6 mW for the top with its four lanes.
      - at most 16, at least 1.0
      - pass
 
-Every figure passes, and the worst Metal1 share, 59.5%, is under the 70%
+Every figure passes, and the worst Metal1 share, 65.0%, is under the 70%
 aim. On a second placement of the same netlist at a placement density of 0.72
-the same grid reads 56.8% at worst on Metal1 (run grid-r3).
+the same grid reads 66.5% at worst on Metal1 (run grid-r4). Release 1.4's
+30 um TopMetal2 straps had read 59.5% and 56.8%, with drops of 0.803% and
+0.546% at peak; the 20 um straps of release 1.5 spend more of the top's
+larger share and bring TopMetal2 under the kit's density maximum.
 
 Known weak points
 -----------------

@@ -126,12 +126,12 @@ the TopMetal2 coupling in sign-off's extraction).
      - 66.5% (same rail)
      - 86.8% (0.72)
    * - h2: straps 20 um and the channel pair 10 um (chosen)
-     - 52.8% (release-1.5: see there)
+     - 52.1% (the kit's density deck on release-1.5, the clean build of h2)
      - 0.908% / 0.739%, 0.903% / 0.736%
      - 65.0% / 66.5%
      - 87.0%
    * - h3: h2 with each strap kept at its old width within 20 um of the core's north and south edges
-     - 52.8%
+     - 52.8% (merged area, and the kit's density deck)
      - 0.638% / 0.849%, 0.638% / 0.846%
      - 71.2% / 75.1%
      - 59.9%
