@@ -70,3 +70,5 @@ grid-r4g,rgc_top,eco,0.409,,0.125,,,,,30 um straps over the hub and 18 um beside
 grid-r4h1,rgc_top,eco,0.468,,0.101,2,,,,release 1.4's layout with the straps over the lanes narrowed to 20 um in the final stage; TopMetal2 52.4%; drop 0.910% VDD; worst Metal1 68.1% and 71.5% at density 0.72; sign-off ir antenna drc PASS (scratch run); not taken
 grid-r4h2,rgc_top,eco,0.468,,0.101,2,,,,h1 with the channel pair narrowed to 10 um (commit bc7679f); drop 0.908% VDD 0.739% VSS; worst Metal1 65.0% and 66.5% at density 0.72; TopMetal2 tap 87.0%; sign-off ir antenna drc PASS (scratch run); taken
 grid-r4h3,rgc_top,eco,0.468,,0.101,2,,,,h2 keeping the old widths within 20 um of the core edges; drop 0.638% VDD 0.849% VSS; worst Metal1 71.2% and 75.1% at density 0.72; sign-off ir antenna drc PASS (scratch run); not taken
+release-1.5,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of bae8e35; signoff --release PASS; lane of release-1.0
+release-1.5,rgc_top,sign-off,0.472,0,0.101,2,0,497862,26337,"clean checkout of bae8e35; TopMetal2 straps narrowed in the final stage to 20 um (channel pair 10 um); signoff --release PASS; make signoff signed off (power grid check PASS, worst Metal1 65.0%); drop 0.908% VDD 0.739% VSS; flat hold +0.033 ns; handoff-check 226 of 226; TopMetal2 density 52.13%; extra DRC rules and strict antenna deck PASS"
