@@ -212,12 +212,24 @@ writes, and is acknowledged.
    * - 0x24
      - ``ID``
      - R
-     - 0x5247010N
-     - N = ``TAPS``
+     - 0x5247020N
+     - N = ``TAPS``; bits 15:8 are the revision, 2 from release 1.6 on (0x5247010N before)
+   * - 0x28
+     - ``OVERRANGE``
+     - R
+     - 0
+     - residual components at +8191 or -8192, counted on every valid ``res_`` beat, 32 bits, wrapping
 
 With ``TAPS`` = 1, ``TADDR`` bit 9 reads 0 and table accesses go to tap 0.
 ``BIST_DONE`` and ``BIST_FAIL`` keep their values until the next ``CMD.BIST``
 or ``rst_n``. ``CMD.BIST`` clears ``CTRL.ADAPT``.
+
+``OVERRANGE`` counts the residual components that reach either end of the
+14-bit range (``0x1FFF`` or ``0x2000``), up to eight on each beat with
+``res_valid`` high. A read holds every beat that left ``res_data`` before
+``reg_req`` rose and none that left it after ``reg_ack`` rose; the beats in
+between may or may not be in it. Only ``rst_n`` clears it. The exact edges
+are in the specification's section on the residual overrange count.
 
 Each register access takes effect in the beat at which the core takes the
 request. A change of ``CTRL``, ``MU`` or ``ALIGN`` applies from some beat
@@ -255,8 +267,8 @@ Reset in a transfer
      - any
      - as the later of the two releases; no transfer is half performed
 
-A read of ``UPDATES``, ``DROPS`` or ``STATUS`` that is repeated across a
-core reset returns the value after the reset.
+A read of ``UPDATES``, ``DROPS``, ``OVERRANGE`` or ``STATUS`` that is
+repeated across a core reset returns the value after the reset.
 
 Lane partition ports
 --------------------

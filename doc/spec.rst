@@ -185,6 +185,33 @@ the slot of beat ``b'`` is likewise visible from the residual of beat
 ``b' + 16`` on. This is the rule that the reference model follows; the
 pipeline below is how it comes about.
 
+Residual overrange count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register ``OVERRANGE`` counts how often the residual clips. On every
+edge at which ``res_valid`` is 1, it adds the number of residual components
+on ``res_data`` (I and Q of each lane, eight a beat) whose value is +8191 or
+-8192, the two ends of the 14-bit range. It wraps at 32 bits, as
+``UPDATES`` does. A clipped residual is what the demodulator behind the
+block sees when a table has drifted or the upstream front end overdrives,
+so the host can watch this count without reading the residual stream.
+
+The count of a beat becomes visible two edges after the beat leaves the
+``res_`` port: a beat on ``res_data`` after edge ``e`` is counted from edge
+``e + 2`` on. A register read that the core takes at edge ``t`` returns the
+count as it stood before edge ``t + 1``, which holds every beat that left
+the port at edge ``t - 2`` or earlier and none later. Seen from the host, a
+read returns the count of every beat that left the port before ``reg_req``
+rose and of no beat that left it after ``reg_ack`` rose. Which of the beats
+in between it holds is free.
+
+``rst_n`` clears the count to 0, and beats are counted again from the
+first one that leaves the port after release. ``reg_rst_n``, ``CMD.CLEAR``
+and ``CMD.BIST`` leave it as it is. While BIST runs, ``res_valid`` is low, so
+nothing is counted. The count is added in release 1.6, whose ``ID`` reads
+``0x5247020N`` (``0x5247010N`` up to release 1.5), so that software can
+tell the two apart.
+
 Master read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
