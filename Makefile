@@ -35,6 +35,7 @@ include tools/flow.mk
 include flow/lane.mk
 -include flow/top.mk
 include flow/eco.mk
+include flow/overrange.mk
 -include tools/sim.mk
 include flow/ci.mk
 -include formal/model.mk
