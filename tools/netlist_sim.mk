@@ -4,11 +4,11 @@ NETLIST_SIM_DIR = build/netlist_sim
 NETLIST_SIM_THREADS ?= 4
 NETLIST_SIM_TIMEOUT ?= 3600
 LANE_FINAL_NETLIST = $(LANE_ECO_RESULTS)/6_final.v
-TOP_FINAL_NETLIST = $(TOP_ECO_RESULTS)/6_final.v
+TOP_FINAL_NETLIST = $(TOP_RELEASE_RESULTS)/6_final.v
 
 # The top's final netlist with the lane's, or, while the top is not routed, the top's RTL around the
-# lane's final netlist. The package stays in both, since the bench imports it.
-NETLIST_SIM_DESIGN = $(if $(wildcard $(TOP_FINAL_NETLIST)),rtl/rgc_pkg.sv $(TOP_FINAL_NETLIST),$(filter-out rtl/rgc_lane.sv,$(BENCH_RTL)))
+# lane's final netlist. The packages stay in both, since the bench imports them.
+NETLIST_SIM_DESIGN = $(if $(wildcard $(TOP_FINAL_NETLIST)),$(filter %_pkg.sv,$(BENCH_RTL)) $(TOP_FINAL_NETLIST),$(filter-out %/rgc_lane.sv,$(BENCH_RTL)))
 NETLIST_SIM_WHAT = $(if $(wildcard $(TOP_FINAL_NETLIST)),top and lane final netlists,top RTL with the lane final netlist)
 
 .PHONY: netlist-sim-workload
