@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work began, by reading concrete cases
 through it and recomputing its budgets. A second reading later added cases
 S1 to S4, and a reading of the first signed-off layout as a hand-off added
-C1 to C7. The runs that followed added C8 to C17. Each finding below names
-the fix and the test or run that covers it.
+C1 to C7. The runs that followed added C8 to C17. The plan of release 1.6,
+the overrange counter as a functional ECO on the routed top, was read
+against the project before work on it began (E1 to E5 and E10), and its
+runs added E6 to E9. Each finding below names the fix and the test or run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +292,101 @@ the fix and the test or run that covers it.
      - The channel pair is narrowed in the same ratio, to 10 um.
      - ``check-power-grid`` on two placements, 65.0% and 66.5%
        (runs/grid-r4.rst)
+   * - E1
+     - The hold ECO stage reads the base variant and empties its own
+       folder, which sign-off, the views, the patterns and the hand-off
+       read: run after a functional ECO it would delete the start database
+       and repair the base again, and ``rtl`` would fail on a layout
+       without the counter.
+     - high
+     - The start is copied aside first; the functional ECO has a variant
+       of its own, and the hold stage runs on its output, with a fresh
+       extraction, into the release's folder.
+     - ``frozen`` and ``rtl`` in the release run (runs/release-1.6.rst)
+   * - E2
+     - The lane's GDS cannot keep its checksum across a rebuild, since the
+       stream writes its dates into the file.
+     - medium
+     - DEF, LEF, Liberty and netlist are compared by checksum, the GDS by
+       KLayout's layout comparison.
+     - the lane comparison in runs/release-1.6.rst
+   * - E3
+     - The register addresses and the ``ID`` value live in the package
+       that the lane also reads: editing it rebuilds the lane, and an ECO
+       that only adds the counter leaves the ``ID`` bits as they were, so
+       ``rtl`` fails on the read data.
+     - high
+     - ``rgc_pkg`` stays as it is and the new constants go into
+       ``rgc_top_pkg``, which only the top reads; the read override also
+       sets the two ``ID`` bits that change.
+     - lane checksums; ``rtl`` on the final netlist (runs/release-1.6.rst)
+   * - E4
+     - ``equiv`` against a fresh synthesis of the whole new RTL would have
+       to prove the squarers again, whose points are left to random cycles,
+       and an undecided point fails ``equiv``.
+     - high
+     - ``files.synth`` is the base synthesis with the new modules joined by
+       the layout ECO's own join script; ``rtl`` ties the final netlist to
+       the new RTL.
+     - ``equiv`` and ``rtl`` in the release run
+   * - E5
+     - The top's bench already has the twelve runs that sign-off allows,
+       under 40 s together, and may not reach into the design, so a new run
+       or a preload of the counter for its 2^32 wrap breaks the bench rules.
+     - medium
+     - The new cases fold into the existing runs; the wrap is left untested
+       and listed as a miss.
+     - sign-off ``bench``, ``coverage`` and ``mutants``; the miss in the
+       README
+   * - E6
+     - Joined with the flow's settings, the counter's 32-bit add was a
+       ripple of 28 stages and its cells were strung 1.3 mm along the band
+       between the hits register and the read flops: setup -4.152 ns.
+     - high
+     - The ECO's modules are synthesized for half the period, the compare
+       side and the count side are placed as two groups, and the new paths
+       are repaired for setup on the global routes with every base cell
+       kept.
+     - run eco-r2 (setup +0.435 ns before the hold stage)
+   * - E7
+     - New clock sinks on the nearest leaves broke the fanout limit of 8 on
+       two clock drivers and put 354 ps of slew on a hits register's clock
+       at the typical corner, and the count clock, hung from a leaf through
+       the gate and one buffer for 32 flops, arrived 1.3 ns after the base's
+       registers (skew 1.286 ns against 0.7).
+     - high
+     - Clock pins join only leaves with room, or a copy of a leaf's driver;
+       the count clock runs through four buffers of eight flops, and its
+       gate hangs from the tree net whose arrival is 1.0 ns before the mean
+       of the leaves near it.
+     - sign-off ``electrical`` and ``clocks``; check-clock, skew 0.524 ns
+       (run eco-r2)
+   * - E8
+     - The new flops' reset on the reset tree's leaves, with the repair free
+       to buffer the nets that the ECO joined, put up to three buffers into
+       the reset tree and took the shift-mode reset paths into the lanes
+       from +1.317 to +0.898 ns flat.
+     - medium
+     - The new flops take reset and scan enable through buffers of their
+       own, whose head stands at the nearest pin of an early net of the
+       tree, and no repair may change a base net.
+     - check-flat-timing, shift mode +1.283 ns (run eco-r2)
+   * - E9
+     - The scan chains have to take 36 new flops without losing their
+       balance or ending on a synchronizer's first stage.
+     - medium
+     - Twelve flops go into each of chains 8 to 10, between two neighbouring
+       flops of the chain; the script checks each chain's length after the
+       join.
+     - chains of 1,382, 1,382 and 1,383 flops; check-scan-shift on the
+       release's netlist (runs/release-1.6.rst)
+   * - E10
+     - With the change written into ``rtl/``, make could no longer rebuild
+       release 1.5's layout, which is the ECO's start, from the checkout:
+       a build that reads the project's history fails on a shallow clone.
+     - high
+     - ``rtl/``, ``model/`` and ``tb/`` stay as release 1.5 froze them; the
+       change stands in ``eco/overrange.patch``, which make applies to a
+       copy (doc/flow.rst).
+     - the start database rebuilt from a clean checkout, its netlist equal
+       to release 1.5's by checksum (runs/release-1.6.rst)
