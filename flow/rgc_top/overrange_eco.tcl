@@ -344,6 +344,35 @@ dict for {net inverters} [tree_nets [tree_root $clock_net]] {
     }
 }
 
+# Of the candidate nets with room and a pin within reach, the one whose driver has the most setup
+# slack, so that the new load stays off the tree's critical paths
+proc slack_net {candidates x y reach} {
+    set best ""
+    set best_slack 0
+    dict for {net points} $candidates {
+        if {[llength [$net getITerms]] - 1 >= $::env(ECO_MAX_FANOUT)} {
+            continue
+        }
+        set near 0
+        foreach point $points {
+            if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        set slack [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+        if {$best eq "" || $slack > $best_slack} {
+            set best $net
+            set best_slack $slack
+        }
+    }
+    return $best
+}
+
 # Nets of a tree with the leaf's polarity, each with the places of its base pins
 proc tree_candidates {leaf new_insts} {
     set tree [tree_nets [tree_root $leaf]]
@@ -362,9 +391,11 @@ proc tree_candidates {leaf new_insts} {
 
 # Reset and scan enable through buffers of the ECO's own
 # The new flops of the compare side and of the count side each take their reset and scan enable
-# from buffers of their own, at most the fanout limit each, under one buffer that joins the tree's
-# earliest net with room near the group, beside that net's nearest pin. A base net so gains one
-# load and no long wire, and no repair splits it.
+# from buffers of their own, at most the fanout limit each, under one buffer that joins the net of
+# the tree with room near the group whose driver has the most slack, beside that net's nearest pin.
+# A base net so gains one load and no long wire, and no repair splits it. The tree's earliest net
+# near the count side lies on the reset path into the lanes, and one load there took 0.067 ns from
+# the top's shift-mode setup (run eco-r2).
 set reset_nets [tree_candidates $reset_net $new_insts]
 set scan_enable_nets [tree_candidates [[[dict get $registers res_valid] findITerm SCE] getNet] $new_insts]
 
@@ -405,7 +436,7 @@ proc own_tree {block pin group candidates reach prefix} {
         expr {$ay != $by ? $ay - $by : $ax - $bx}
     }}} $loads]
     lassign [group_center $loads] x y
-    set source [early_net $candidates $x $y $reach]
+    set source [slack_net $candidates $x $y $reach]
     if {$source eq ""} {
         error "overrange eco: no $pin net with room within reach of $prefix"
     }
