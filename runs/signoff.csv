@@ -23,26 +23,26 @@ rgc_lane,synth_cells,12247
 rgc_lane,timed_endpoints,13590
 rgc_lane,wire_length_um,990024
 rgc_top,bench_bist_closed_cycles,5653
-rgc_top,bench_cycles,7330
+rgc_top,bench_cycles,7379
 rgc_top,bench_latency_cycles,16
 rgc_top,bench_lms_drift_lsb,43
 rgc_top,bench_residuals_per_clock,4
 rgc_top,bench_updates_per_clock,1
 rgc_top,bench_window_end_ns,50040
 rgc_top,bench_window_start_ns,13240
-rgc_top,bench_workload_crest_factor,4.01
+rgc_top,bench_workload_crest_factor,4.011
 rgc_top,bench_workload_peak_lsb,2896.3
-rgc_top,bench_workload_rms_lsb,722.2
-rgc_top,cell_area_um2,497862
+rgc_top,bench_workload_rms_lsb,722
+rgc_top,cell_area_um2,503759
 rgc_top,core_area_um2,1.60052e+06
 rgc_top,die_area_um2,7.04743e+06
-rgc_top,excepted_endpoints,2898
+rgc_top,excepted_endpoints,2970
 rgc_top,exceptions,20
-rgc_top,hold_slack_ns,0.100874
+rgc_top,hold_slack_ns,0.120597
 rgc_top,max_delays_ns,7.3
 rgc_top,period_ns,7.324
-rgc_top,power_mw,390.6
-rgc_top,setup_slack_ns,0.471792
-rgc_top,synth_cells,16764
-rgc_top,timed_endpoints,33958
-rgc_top,wire_length_um,2.76883e+06
+rgc_top,power_mw,390.804
+rgc_top,setup_slack_ns,0.441016
+rgc_top,synth_cells,17082
+rgc_top,timed_endpoints,34285
+rgc_top,wire_length_um,2.79947e+06
