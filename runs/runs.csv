@@ -72,3 +72,14 @@ grid-r4h2,rgc_top,eco,0.468,,0.101,2,,,,h1 with the channel pair narrowed to 10 
 grid-r4h3,rgc_top,eco,0.468,,0.101,2,,,,h2 keeping the old widths within 20 um of the core edges; drop 0.638% VDD 0.849% VSS; worst Metal1 71.2% and 75.1% at density 0.72; sign-off ir antenna drc PASS (scratch run); not taken
 release-1.5,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of bae8e35; signoff --release PASS; lane of release-1.0
 release-1.5,rgc_top,sign-off,0.472,0,0.101,2,0,497862,26337,"clean checkout of bae8e35; TopMetal2 straps narrowed in the final stage to 20 um (channel pair 10 um); signoff --release PASS; make signoff signed off (power grid check PASS, worst Metal1 65.0%); drop 0.908% VDD 0.739% VSS; flat hold +0.033 ns; handoff-check 226 of 226; TopMetal2 density 52.13%; extra DRC rules and strict antenna deck PASS"
+eco-r2a,rgc_top,eco,-4.152,,,,,,,counter synthesized at the core period; cells at the mean of their pins; ripple add strung 1.3 mm
+eco-r2b,rgc_top,eco,-2.010,,,,,,,modules synthesized for half the period; count clock buffer; compare cone placed first
+eco-r2c,rgc_top,eco,-0.134,,,,,,,new cells spread by the placer with the base locked
+eco-r2d,rgc_top,eco,0.186,,,,,,,count side placed without pull from the compare cone
+eco-r2e,rgc_top,eco,0.460,,,,,,,setup repair of the new paths on the global routes (margin 1.5 ns)
+eco-r2f,rgc_top,sign-off,0.467,,,,,,,"fanout over 8 on two clock drivers, clock slew 354 ps, skew 1.286 ns, flat shift +0.898 ns"
+eco-r2g,rgc_top,eco,0.467,,,,,,,"count clock through four buffers; 16 nets without parasitics (raw brackets in names); skew 1.379 ns"
+eco-r2h,rgc_top,eco,0.466,,,,,,,own reset and scan enable buffers; repair buffered the base reset tree; skew 1.383 ns
+eco-r2i,rgc_top,eco,0.467,,,,,,,no repair on base nets; count gate 0.6 ns up the tree; skew 0.745 ns; flat shift +1.294 ns
+eco-r2j,rgc_top,sign-off,0.435,,,,,,,"count gate 1.0 ns up the tree; skew 0.524 ns; flat +0.482/+0.054/+1.283 ns; top shift setup +1.091 ns (release 1.5 +1.158)"
+eco-r2k,rgc_top,eco,0.437,,,,,,,"head buffers on the net with the most slack; top shift setup +1.120 ns; flat +0.484/+0.052/+1.297 ns; taken"
