@@ -5,8 +5,8 @@ level=$1
 folder=$2
 
 case $level in
-  rgc_lane) prefix=lane; merged="SRAM layouts"; abstract=flow/scripts/lane_abstract.tcl; views=flow/scripts/lane_views.tcl;;
-  rgc_top) prefix=top; merged="SRAM and lane layouts"; abstract=flow/rgc_top/abstract.tcl; views=flow/rgc_top/views.tcl;;
+  rgc_lane) prefix=lane; gds_target=lane-eco; merged="SRAM layouts"; abstract=flow/scripts/lane_abstract.tcl; views=flow/scripts/lane_views.tcl;;
+  rgc_top) prefix=top; gds_target=top-release; merged="SRAM and lane layouts"; abstract=flow/rgc_top/abstract.tcl; views=flow/rgc_top/views.tcl;;
   *) echo "handoff_manifest: unknown level $level" >&2; exit 1;;
 esac
 
@@ -25,7 +25,7 @@ if [ "$changed" -eq 0 ]; then tree="clean"; else tree="$changed tracked files ch
     file=$(basename "$path")
     case $file in
       MANIFEST|SHA256SUMS) continue;;
-      $level.gds) target=$prefix-final; by="layout flow, GDS merged with the $merged";;
+      $level.gds) target=$gds_target; by="layout flow, GDS merged with the $merged";;
       $level.lef) target=$prefix-views; by="$abstract, abstract of the final layout";;
       $level.v) target=$prefix-views; by="$abstract, final netlist without fill cells";;
       ${level}_*.lib) target=$prefix-views; by="$views, one session for the corner";;
