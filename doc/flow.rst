@@ -77,11 +77,16 @@ Steps, each a make target that the next one calls:
    ``res_`` port registers and the count, its adder and the read override at
    the register file, each from the mean of the pins that it shares a net
    with, then spread by the placer and legalized with every base cell locked.
-   The count clock gets one buffer after its gate, and each new clock, reset
-   and scan enable pin moves to the leaf of its nearest register. The new
+   The count clock runs through buffers of at most eight flops, and its gate
+   hangs from the clock tree's net that arrives 1.0 ns before the leaves
+   near it, so that the count flops see the clock among the base's
+   registers. The other new clock pins join leaves near them that have room
+   under the fanout limit, or a copy of a leaf's driver. Reset and scan
+   enable reach the new flops through buffers of their own, whose head joins
+   the net of its tree with room and the most slack near the group. The new
    flops join chains 8 to 10, twelve each. The new nets are repaired for slew
    and load, and the new paths for setup on the global routes, with every
-   base cell and untouched net kept. The nets whose pins changed are routed
+   base cell and base net kept. The nets whose pins changed are routed
    again, incrementally, then the trunk script, fill and the supply
    connections run, and the flow's final report and stream write the
    variant's views, narrowing the TopMetal2 straps as for the base.

@@ -9,6 +9,12 @@ a ``MANIFEST``, which names the commit that the views were built from and the
 make target that made each file, and a ``SHA256SUMS`` list. A checksum list
 over both folders stands in ``build/handoff/SHA256SUMS``.
 
+Release 1.6 changes the top alone, by a functional ECO that adds the
+``OVERRANGE`` register (doc/interface.rst). The lane's abstract, netlist,
+timing views and parasitics have release 1.5's checksums and its GDS the same
+layout, so an integrator holding release 1.5's lane keeps it; the top's
+pins, outline and every placed cell of release 1.5 stand where they stood.
+
 The views need nothing from the machine that built them. The integrator
 reads them with the IHP SG13G2 kit's own standard-cell and SRAM views
 (``sg13g2_stdcell`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``).
@@ -17,7 +23,7 @@ Views
 -----
 
 The table gives the files of the top's folder. The lane's folder holds the
-same set under ``rgc_lane``, made by ``lane-final``, ``lane-views`` and
+same set under ``rgc_lane``, made by ``lane-eco``, ``lane-views`` and
 ``lane-handoff``. The commit of every file is the one in its folder's
 ``MANIFEST``, since ``make handoff`` builds every view of a release from one
 checkout.
@@ -31,8 +37,8 @@ checkout.
      - made by
    * - ``rgc_top.gds``
      - layout, with the lanes' and SRAMs' layouts merged
-     - ``top-final``
-     - the layout flow's GDS merge
+     - ``top-release``
+     - the layout flow's GDS merge, after the overrange ECO's hold stage
    * - ``rgc_top.lef``
      - abstract, with the TopMetal2 taps as supply pins
      - ``top-views``
@@ -129,9 +135,9 @@ whose rows are full of filler cells, so the chip's fill has to make it up in
 any case. Fill is therefore done once, at chip level, after the block is
 placed.
 
-The kit's density deck on the unfilled layouts of release 1.5 (the lane in
-run decks-r1, the top in run release-1.5) gives these global densities,
-against the kit's minimum and maximum:
+The kit's density deck on the unfilled layouts of release 1.6 (the lane in
+run decks-r1, the top in run release-1.6, whose figures round to release
+1.5's) gives these global densities, against the kit's minimum and maximum:
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +225,7 @@ south edge, at the points that the chip plan fixes:
 
 The chip's grid up to all ten taps is the integrator's. The block's own drop
 from these taps to its furthest cell at 1.25 times peak power is 1.224% on
-``VDD`` and 1.073% on ``VSS`` (run release-1.5, at a peak of 391 mW), against
+``VDD`` and 1.073% on ``VSS`` (run release-1.6, at a peak of 391 mW), against
 2% for the two levels together, and the chip's grid up to the taps comes on
 top. The most loaded TopMetal2 is the north ``VDD`` tap at x = 1,560 um, at
 87.0% of the derated current limit at 1.25 times peak.
@@ -228,9 +234,9 @@ Clock and timing
 ----------------
 
 ``clk`` (7.324 ns) enters at the south-west corner, and the integrator drives
-it from the converter clock. The flat check of run release-1.5 measured
-2.794 ns of insertion from the ``clk`` pin to the furthest register at the
-slow corner, and 0.468 ns of skew over 12,107 register pins, against the
+it from the converter clock. The flat check of run release-1.6 measured
+2.850 ns of insertion from the ``clk`` pin to the furthest register at the
+slow corner, and 0.521 ns of skew over 12,143 register pins, against the
 specification's limits of 5.1 ns and 0.7 ns. The port budgets (2.9 ns into
 ``us_``, 3.3 ns into ``ds_``, 3.7 ns out of ``res_``, 9 ns on the register
 port) count from the mean register arrival, which the hand-off SDCs give as

@@ -183,9 +183,9 @@ that the gates are simulated.
 Results
 -------
 
-The figures are from run release-1.5 (the recorded ``make signoff`` of the
-release's clean checkout, commit bae8e35), at the peak load: 68.1 mW a lane
-and 390.6 mW for the top with its four lanes.
+The figures are from run release-1.6 (the recorded ``make signoff`` of the
+release's clean checkout, commit 1a0e4f9), at the peak load: 68.1 mW a lane
+and 390.8 mW for the top with its four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +220,8 @@ and 390.6 mW for the top with its four lanes.
      - pass
    * - top current, VDD
      - 87.0% in the TopMetal2 of the middle north tap, where it meets the
-       channel's 10 um strap; 51.3% in a 0.26 um Metal1 cell pin at the
-       hub's west end, 43.4% in a rail
+       channel's 10 um strap; 51.5% in a 0.26 um Metal1 cell pin at the
+       hub's west end, 43.6% in a rail
      - 100%
      - pass
    * - top current, VSS
@@ -246,7 +246,8 @@ and 390.6 mW for the top with its four lanes.
      - pass
 
 Every figure passes, and the worst Metal1 share, 65.0%, is under the 70%
-aim. On a second placement of the same netlist at a placement density of 0.72
+aim. The overrange counter of release 1.6 adds 0.2 mW at the peak load and
+leaves the drops as release 1.5 had them. On a second placement of the same netlist at a placement density of 0.72
 the same grid reads 66.5% at worst on Metal1 (run grid-r4). Release 1.4's
 30 um TopMetal2 straps had read 59.5% and 56.8%, with drops of 0.803% and
 0.546% at peak; the 20 um straps of release 1.5 spend more of the top's

@@ -83,3 +83,5 @@ eco-r2h,rgc_top,eco,0.466,,,,,,,own reset and scan enable buffers; repair buffer
 eco-r2i,rgc_top,eco,0.467,,,,,,,no repair on base nets; count gate 0.6 ns up the tree; skew 0.745 ns; flat shift +1.294 ns
 eco-r2j,rgc_top,sign-off,0.435,,,,,,,"count gate 1.0 ns up the tree; skew 0.524 ns; flat +0.482/+0.054/+1.283 ns; top shift setup +1.091 ns (release 1.5 +1.158)"
 eco-r2k,rgc_top,eco,0.437,,,,,,,"head buffers on the net with the most slack; top shift setup +1.120 ns; flat +0.484/+0.052/+1.297 ns; taken"
+release-1.6,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 1a0e4f9; signoff --release PASS; DEF LEF Liberty netlist SPEF as release 1.5; GDS equal by LayoutDiff
+release-1.6,rgc_top,sign-off,0.441,0,0.121,,0,503759,26716,"clean checkout of 1a0e4f9; overrange ECO on release 1.5's top; signoff --release PASS with frozen (379 added, 0 moved, 2 resized, 770 nets rerouted); flat +0.484/+0.052/+1.297 ns; skew 0.521 ns; drop 0.908% VDD 0.739% VSS; TopMetal2 52.13%; extra DRC rules and strict antenna deck PASS; handoff-check 226 of 226; stuck-at 97.72%"
