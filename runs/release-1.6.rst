@@ -5,8 +5,9 @@ Release 1.6 is commit 1a0e4f9. It adds the ``OVERRANGE`` register and the
 ``ID`` revision 2 as a functional ECO on release 1.5's routed top (run eco-r2,
 doc/flow.rst); the lanes are untouched. The project's pending list is empty.
 
-A first clean build, of commit f1ea7fb, signed off at both levels, but the
-top's shift-mode setup there was +1.091 ns against release 1.5's +1.158 ns,
+A first clean build, of commit f1ea7fb, ended "make signoff: signed off"
+(its release runs were stopped before the top's), but the top's shift-mode
+setup there was +1.091 ns against release 1.5's +1.158 ns,
 0.067 ns worse, over the 0.05 ns that the release allows: one head buffer of
 the ECO's reset tree hung on the trunk of the reset tree. Commit 1a0e4f9
 takes the net with the most slack instead (run eco-r2, k), and this record is
