@@ -35,7 +35,6 @@ include tools/flow.mk
 include flow/lane.mk
 -include flow/top.mk
 include flow/eco.mk
-include flow/overrange.mk
 -include tools/sim.mk
 include flow/ci.mk
 -include formal/model.mk

@@ -6,8 +6,8 @@
   "clocks": [{"port": "clk", "period_ns": 7.324, "target_ns": 7.324}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {"top": "rgc_tb",
-            "files": ["rtl/rgc_sync.sv", "rtl/rgc_reset_sync.sv", "rtl/rgc_magnitude.sv", "rtl/rgc_align.sv",
-                      "rtl/rgc_reg_port.sv", "rtl/rgc_reg_file.sv", "rtl/rgc_lfsr.sv", "rtl/rgc_lms_context.sv",
+            "files": ["rtl/rgc_top_pkg.sv", "rtl/rgc_sync.sv", "rtl/rgc_reset_sync.sv", "rtl/rgc_magnitude.sv",
+                      "rtl/rgc_align.sv", "rtl/rgc_reg_port.sv", "rtl/rgc_overrange.sv", "rtl/rgc_reg_file.sv", "rtl/rgc_lfsr.sv", "rtl/rgc_lms_context.sv",
                       "rtl/rgc_lms_delta.sv", "rtl/rgc_master_table.sv", "rtl/rgc_master.sv", "rtl/rgc_bist_seq.sv",
                       "rtl/rgc_tables.sv", "rtl/rgc_top.sv", "model/rgc_model.sv", "tb/rgc_tb.sv"],
             "inc": [], "data": [], "seconds": 40,

@@ -1,9 +1,9 @@
 {
   "top": "rgc_top",
-  "files": ["rtl/rgc_pkg.sv", "rtl/rgc_clock_gate.sv", "rtl/rgc_sync.sv", "rtl/rgc_reset_sync.sv", "rtl/rgc_sram_2p.sv",
-            "rtl/rgc_interp.sv", "rtl/rgc_cmul.sv", "rtl/rgc_lane_sum.sv", "rtl/rgc_lane_table.sv", "rtl/rgc_mbist.sv",
-            "rtl/rgc_lane.sv", "rtl/rgc_magnitude.sv", "rtl/rgc_align.sv", "rtl/rgc_reg_port.sv", "rtl/rgc_reg_file.sv",
-            "rtl/rgc_lfsr.sv", "rtl/rgc_lms_context.sv", "rtl/rgc_lms_delta.sv", "rtl/rgc_master_table.sv",
+  "files": ["rtl/rgc_pkg.sv", "rtl/rgc_top_pkg.sv", "rtl/rgc_clock_gate.sv", "rtl/rgc_sync.sv", "rtl/rgc_reset_sync.sv",
+            "rtl/rgc_sram_2p.sv", "rtl/rgc_interp.sv", "rtl/rgc_cmul.sv", "rtl/rgc_lane_sum.sv", "rtl/rgc_lane_table.sv",
+            "rtl/rgc_mbist.sv", "rtl/rgc_lane.sv", "rtl/rgc_magnitude.sv", "rtl/rgc_align.sv", "rtl/rgc_reg_port.sv",
+            "rtl/rgc_overrange.sv", "rtl/rgc_reg_file.sv", "rtl/rgc_lfsr.sv", "rtl/rgc_lms_context.sv", "rtl/rgc_lms_delta.sv", "rtl/rgc_master_table.sv",
             "rtl/rgc_master.sv", "rtl/rgc_bist_seq.sv", "rtl/rgc_tables.sv", "rtl/rgc_top.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 7.324, "target_ns": 7.324},

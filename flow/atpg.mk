@@ -2,7 +2,7 @@
 
 ATPG_BUILD = build/atpg
 ATPG_LANE_NETLIST ?= build/lane/views/rgc_lane.v
-ATPG_TOP_NETLIST ?= build/top/layout/results/ihp-sg13g2/rgc_top/final/6_final.v
+ATPG_TOP_NETLIST ?= build/top/layout/results/ihp-sg13g2/rgc_top/eco/6_final.v
 ATPG_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ATPG_SRAM_LIBERTY ?= $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 ATPG_YOSYS ?= yosys

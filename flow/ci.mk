@@ -21,7 +21,7 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off's function group on the RTL and bench, with coverage and mutants, and the lock
-ci-function: eco-source
+ci-function:
 	signoff run signoff/rgc_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function
 	signoff run signoff/rgc_lane.toml --only lock,design --out build/signoff/ci_lane_function
 

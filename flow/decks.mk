@@ -11,8 +11,8 @@ DECKS_LANE_SYNTH ?= build/lane/synth/rgc_lane.v
 DECKS_LANE_RESULTS ?= build/lane/layout/results/ihp-sg13g2/rgc_lane/eco
 DECKS_LANE_VIEWS ?= build/lane/views
 DECKS_LANE_REPORT ?= build/signoff/rgc_lane/report.json
-DECKS_TOP_SYNTH ?= build/top/overrange/netlist/rgc_top.v
-DECKS_TOP_RESULTS ?= build/top/layout/results/ihp-sg13g2/rgc_top/final
+DECKS_TOP_SYNTH ?= build/top/synth/rgc_top.v
+DECKS_TOP_RESULTS ?= build/top/layout/results/ihp-sg13g2/rgc_top/eco
 
 DECKS_LANE_VARS = -D lane_synth=$(DECKS_LANE_SYNTH) -D lane_results=$(DECKS_LANE_RESULTS)
 DECKS_TOP_VARS = -D lane_views=$(DECKS_LANE_VIEWS) -D lane_gds=$(DECKS_LANE_RESULTS)/6_final.gds \

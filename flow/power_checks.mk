@@ -54,7 +54,7 @@ check-power-grid-bad:
 # TopMetal2 spacing: the top must have TopMetal2, the lane may not
 check-tm2-spacing:
 	@mkdir -p $(POWER_CHECKS_DIR)
-	$(PYTHON_EXE) scripts/tm2_spacing.py $(TOP_RELEASE_RESULTS)/6_final.gds --require | tee $(POWER_CHECKS_DIR)/tm2_spacing_top.log; \
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(TOP_ECO_RESULTS)/6_final.gds --require | tee $(POWER_CHECKS_DIR)/tm2_spacing_top.log; \
 	  top=$${PIPESTATUS[0]}; \
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(LANE_ECO_RESULTS)/6_final.gds | tee $(POWER_CHECKS_DIR)/tm2_spacing_lane.log; \
 	  lane=$${PIPESTATUS[0]}; test $$top -eq 0 -a $$lane -eq 0

@@ -10,8 +10,6 @@ TOP_LAYOUT = $(TOP_BUILD)/layout
 TOP_RESULTS = $(TOP_LAYOUT)/results/ihp-sg13g2/rgc_top/base
 TOP_LOGS = $(TOP_LAYOUT)/logs/ihp-sg13g2/rgc_top/base
 TOP_ECO_RESULTS = $(TOP_LAYOUT)/results/ihp-sg13g2/rgc_top/$(ECO_VARIANT)
-# The release's layout: the overrange ECO on the base's ECO result, after its own hold stage
-TOP_RELEASE_RESULTS = $(TOP_LAYOUT)/results/ihp-sg13g2/rgc_top/final
 TOP_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # Lane views
@@ -161,14 +159,14 @@ top-ci:
 # As for the lane, each corner's timing view and parasitics come from a session of their own, and
 # the SDC is read without its driving cell. The lanes are timed by their own views at each corner.
 TOP_VIEWS_DIR = $(TOP_BUILD)/views
-TOP_FINAL_DB = $(TOP_RELEASE_RESULTS)/6_final.odb
+TOP_FINAL_DB = $(TOP_ECO_RESULTS)/6_final.odb
 TOP_CORNER_LIBS_slow = $(LANE_CORNER_LIBS_slow) $(LANE_VIEWS)/rgc_lane_slow.lib
 TOP_CORNER_LIBS_typ = $(LANE_CORNER_LIBS_typ) $(LANE_VIEWS)/rgc_lane_typ.lib
 TOP_CORNER_LIBS_fast = $(LANE_CORNER_LIBS_fast) $(LANE_VIEWS)/rgc_lane_fast.lib
 
 .PHONY: top-views top-handoff
 
-top-views: top-release
+top-views: top-eco
 	@mkdir -p $(TOP_VIEWS_DIR)
 	VIEW_DIR=$(TOP_VIEWS_DIR) VIEW_DB=$(TOP_FINAL_DB) VIEW_FILL_CELLS="$(LANE_FILL_CELLS)" \
 	  $(LAYOUT_SHELL) flow/rgc_top/abstract.tcl > $(TOP_VIEWS_DIR)/abstract.log 2>&1 \
@@ -191,7 +189,7 @@ TOP_HANDOFF_DIR = build/handoff/rgc_top
 
 top-handoff: top-views
 	@rm -rf $(TOP_HANDOFF_DIR) && mkdir -p $(TOP_HANDOFF_DIR)
-	cp $(TOP_RELEASE_RESULTS)/6_final.gds $(TOP_HANDOFF_DIR)/rgc_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_HANDOFF_DIR)/rgc_top.gds
 	cp $(TOP_VIEWS_DIR)/rgc_top.lef $(TOP_VIEWS_DIR)/rgc_top.v $(TOP_HANDOFF_DIR)/
 	cp $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/rgc_top_$(corner).lib $(TOP_VIEWS_DIR)/rgc_top_$(corner).spef) $(TOP_HANDOFF_DIR)/
 	@for mode in func bist shift; do for corner in slow typ fast; do \
@@ -215,9 +213,9 @@ top-handoff: top-views
 TOP_PICTURE = doc/images/rgc_top.png
 
 .PHONY: top-picture
-top-picture: top-release
+top-picture: top-eco
 	@mkdir -p $(dir $(TOP_PICTURE)) $(TOP_BUILD)/picture
-	PICTURE_LEFS="$(TOP_ALL_LEFS)" PICTURE_DEF=$(abspath $(TOP_RELEASE_RESULTS)/6_final.def) \
+	PICTURE_LEFS="$(TOP_ALL_LEFS)" PICTURE_DEF=$(abspath $(TOP_ECO_RESULTS)/6_final.def) \
 	  PICTURE_PNG=$(abspath $(TOP_BUILD)/picture/rgc_top_full.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/scripts/lane_picture.tcl > $(TOP_BUILD)/picture/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture/picture.log; exit 1; }

@@ -555,6 +555,155 @@ package rgc_model;
     endfunction
   endclass
 
+  // OVERRANGE from one edge on
+  typedef struct {
+    realtime at;
+    int unsigned count;
+    int epoch;
+  } overrange_record_t;
+
+  // A read of OVERRANGE, checked once every edge up to its acknowledge has been seen
+  typedef struct {
+    realtime request;
+    realtime ack;
+    logic [31:0] value;
+    int first_epoch;
+  } overrange_read_t;
+
+  // OVERRANGE counted from the residuals seen at the port. The host cannot tell at which edge
+  // the core took a read, so a read must equal the count after some edge between its request
+  // and its acknowledge. A record is kept only where the count or the epoch changes, and each
+  // rst_n starts a new epoch at zero.
+  class rgc_overrange;
+    overrange_record_t records [$];
+    overrange_read_t reads [$];
+    int unsigned total;
+    int epoch;
+    string last_error;
+
+    // what the traffic reached
+    bit [15:0] ends_seen;
+    int unsigned largest;
+    int unsigned full_beats;
+    int unsigned near_ends;
+    int unsigned held_ends;
+    int unsigned checked_reads;
+    int unsigned reset_reads;
+
+    function new();
+      total = 0;
+      epoch = 0;
+      last_error = "";
+      ends_seen = '0;
+      largest = 0;
+      full_beats = 0;
+      near_ends = 0;
+      held_ends = 0;
+      checked_reads = 0;
+      reset_reads = 0;
+    endfunction
+
+    static function bit at_end(logic [13:0] value);
+      return value == 14'h1fff || value == 14'h2000;
+    endfunction
+
+    static function bit beside_end(logic [13:0] value);
+      return value == 14'h1ffe || value == 14'h2001;
+    endfunction
+
+    // Beat on res_data after the edge at time at. Nothing is counted while the core is in reset.
+    function bit put_beat(realtime at, bit counting, logic valid, logic [111:0] data);
+      overrange_record_t record;
+      int ends;
+      ends = 0;
+      if (counting && valid === 1'b1)
+        for (int lane = 0; lane < LANES; lane++)
+          for (int part = 0; part < 2; part++) begin
+            logic [13:0] value;
+            value = data[28 * lane + 14 * part +: 14];
+            if (at_end(value)) begin
+              ends++;
+              ends_seen[4 * lane + 2 * part + int'(value[13])] = 1;
+            end else if (beside_end(value))
+              near_ends++;
+          end
+      else if (counting && valid === 1'b0)
+        for (int component = 0; component < 2 * LANES; component++)
+          if (at_end(data[14 * component +: 14])) begin
+            held_ends++;
+            break;
+          end
+      total += ends;
+      largest = (total > largest) ? total : largest;
+      if (ends == 2 * LANES)
+        full_beats++;
+      if (records.size() == 0 || records[$].count != total || records[$].epoch != epoch) begin
+        record.at = at;
+        record.count = total;
+        record.epoch = epoch;
+        records.push_back(record);
+      end
+      return check_reads(at);
+    endfunction
+
+    function void core_reset();
+      epoch++;
+      total = 0;
+    endfunction
+
+    // A read that repeats across rst_n passes first_epoch as the epoch after that reset
+    function void read(logic [31:0] value, realtime request, realtime ack, int first_epoch);
+      overrange_read_t pending;
+      pending.request = request;
+      pending.ack = ack;
+      pending.value = value;
+      pending.first_epoch = first_epoch;
+      reads.push_back(pending);
+      if (first_epoch > 0)
+        reset_reads++;
+    endfunction
+
+    // Reads whose acknowledge came before the edge at time now
+    function bit check_reads(realtime now);
+      while (reads.size() > 0 && reads[0].ack < now) begin
+        overrange_read_t pending;
+        int first;
+        int last;
+        bit found;
+        int unsigned low;
+        int unsigned high;
+        pending = reads.pop_front();
+        first = 0;
+        last = -1;
+        foreach (records[n]) begin
+          if (records[n].at < pending.request)
+            first = n;
+          if (records[n].at <= pending.ack)
+            last = n;
+        end
+        found = 0;
+        low = '1;
+        high = 0;
+        for (int n = first; n <= last; n++)
+          if (records[n].epoch >= pending.first_epoch) begin
+            found |= records[n].count == pending.value;
+            low = (records[n].count < low) ? records[n].count : low;
+            high = (records[n].count > high) ? records[n].count : high;
+          end
+        if (!found) begin
+          last_error = $sformatf("OVERRANGE requested at %0.1f ns and acknowledged at %0.1f ns read %0d, expected a count from %0d to %0d%s",
+                                 pending.request, pending.ack, pending.value, low, high,
+                                 (pending.first_epoch > 0) ? " after the core reset" : "");
+          return 0;
+        end
+        checked_reads++;
+        repeat (first)
+          void'(records.pop_front());
+      end
+      return 1;
+    endfunction
+  endclass
+
   // Every state that the block may be in, given what it has shown so far
   class rgc_model_set;
     rgc_candidate candidates [$];
@@ -567,11 +716,13 @@ package rgc_model;
     int unsigned unknown_residuals;
     int unsigned sign_zero_updates;
     int unsigned peak_candidates;
+    rgc_overrange overrange;
 
     function new();
       rgc_candidate first;
       first = new();
       candidates.push_back(first);
+      overrange = new();
       last_error = "";
       checked_residuals = 0;
       unknown_residuals = 0;
@@ -1027,6 +1178,7 @@ package rgc_model;
         end
       candidates = next;
       forget_history();
+      overrange.core_reset();
       merge();
     endfunction
 

@@ -26,6 +26,7 @@ module rgc_reg_file (
   input  logic [4:0]  bist_fail,
   input  logic [31:0] updates,
   input  logic [31:0] drops,
+  input  logic [31:0] overrange,
   output logic        host_req,
   output logic        host_write,
   output logic [9:0]  host_addr,
@@ -35,6 +36,7 @@ module rgc_reg_file (
 );
 
   import rgc_pkg::*;
+  import rgc_top_pkg::*;
 
   typedef enum logic [1:0] {
     CORE_IDLE,
@@ -234,7 +236,8 @@ module rgc_reg_file (
       ADDR_TDATA: read_value = host_rdata;
       ADDR_UPDATES: read_value = updates;
       ADDR_DROPS: read_value = drops;
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = BLOCK_ID;
+      ADDR_OVERRANGE: read_value = overrange;
       default: read_value = '0;
     endcase
   end

@@ -80,6 +80,7 @@ module rgc_top (
   logic [4:0]               bist_fail;
   logic [31:0]              updates;
   logic [31:0]              drops;
+  logic [31:0]              overrange;
   logic                     host_req;
   logic                     host_write;
   logic [9:0]               host_addr;
@@ -317,6 +318,16 @@ module rgc_top (
     end
   end
 
+  // residual overrange count
+  rgc_overrange u_overrange (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .count(overrange)
+  );
+
   // register port
   rgc_reg_port u_reg_port (
     .reg_clk(reg_clk),
@@ -357,6 +368,7 @@ module rgc_top (
     .bist_fail(bist_fail),
     .updates(updates),
     .drops(drops),
+    .overrange(overrange),
     .host_req(host_req),
     .host_write(host_write),
     .host_addr(host_addr),

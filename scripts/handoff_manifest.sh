@@ -6,7 +6,7 @@ folder=$2
 
 case $level in
   rgc_lane) prefix=lane; gds_target=lane-eco; merged="SRAM layouts"; abstract=flow/scripts/lane_abstract.tcl; views=flow/scripts/lane_views.tcl;;
-  rgc_top) prefix=top; gds_target=top-release; merged="SRAM and lane layouts"; abstract=flow/rgc_top/abstract.tcl; views=flow/rgc_top/views.tcl;;
+  rgc_top) prefix=top; gds_target=top-eco; merged="SRAM and lane layouts"; abstract=flow/rgc_top/abstract.tcl; views=flow/rgc_top/views.tcl;;
   *) echo "handoff_manifest: unknown level $level" >&2; exit 1;;
 esac
 

@@ -1,30 +1,18 @@
 include = "signoff/rgc_top.limits.toml"
-design = "designs/rgc_top_eco.json"
+design = "designs/rgc_top.json"
 patience = 4
 
 [vars]
 lane_views = "build/lane/views"
 lane_gds = "build/lane/layout/results/ihp-sg13g2/rgc_lane/eco/6_final.gds"
 top_build = "build/top"
-top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/final"
-eco_synth = "build/top/overrange/netlist/rgc_top.v"
+top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/eco"
 stimulus = "stress"
 
 [files]
-synth = "$eco_synth"
+synth = "$top_build/synth/rgc_top.v"
 def = "$top_results/6_final.def"
 gds = "$top_results/6_final.gds"
-
-# Release 1.6
-# The overrange counter is a functional ECO on the routed top of release 1.5. The netlist before
-# layout is the base synthesis with the counter and the read override joined by the ECO's own join,
-# and every base cell keeps its place. The new clock sinks and the count clock's buffer are the
-# only changes to the clock tree.
-[frozen]
-start = "build/top/overrange/start/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_overrange.*"]
-reason = "the counter's registers, clock gate and count clock buffer join the core clock's leaves"
 
 # Macros
 [[macro]]

@@ -1,6 +1,6 @@
 # Top layout against the kit's full DRC deck, extra rules included
 include = "signoff/rgc_top.limits.toml"
-design = "designs/rgc_top_eco.json"
+design = "designs/rgc_top.json"
 name = "rgc_top-decks"
 patience = 4
 
@@ -8,8 +8,8 @@ patience = 4
 lane_views = "build/lane/views"
 lane_gds = "build/lane/layout/results/ihp-sg13g2/rgc_lane/eco/6_final.gds"
 lane_report = "build/signoff/rgc_lane/report.json"
-top_synth = "build/top/overrange/netlist/rgc_top.v"
-top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/final"
+top_synth = "build/top/synth/rgc_top.v"
+top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/eco"
 
 [files]
 synth = "$top_synth"

@@ -1,6 +1,6 @@
 # Top layout with its metal fill and the filled lanes: drc with the kit's density rules, and lvs
 include = "signoff/rgc_top.limits.toml"
-design = "designs/rgc_top_eco.json"
+design = "designs/rgc_top.json"
 name = "rgc_top-fill"
 patience = 4
 
@@ -8,8 +8,8 @@ patience = 4
 lane_views = "build/lane/views"
 lane_filled = "build/decks/fill/rgc_lane.gds"
 lane_report = "build/decks/fill_lane/report.json"
-top_synth = "build/top/overrange/netlist/rgc_top.v"
-top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/final"
+top_synth = "build/top/synth/rgc_top.v"
+top_results = "build/top/layout/results/ihp-sg13g2/rgc_top/eco"
 top_filled = "build/decks/fill/rgc_top.gds"
 
 [files]
