@@ -4,12 +4,10 @@ NETLIST_SIM_DIR = build/netlist_sim
 NETLIST_SIM_THREADS ?= 4
 NETLIST_SIM_TIMEOUT ?= 3600
 LANE_FINAL_NETLIST = $(LANE_ECO_RESULTS)/6_final.v
-TOP_FINAL_NETLIST = $(TOP_RELEASE_RESULTS)/6_final.v
+TOP_FINAL_NETLIST = $(TOP_ECO_RESULTS)/6_final.v
 
-# The top's final netlist with the lane's, or, while the top is not routed, the top's RTL around the
-# lane's final netlist. The packages stay in both, since the bench imports them.
-NETLIST_SIM_DESIGN = $(if $(wildcard $(TOP_FINAL_NETLIST)),$(filter %_pkg.sv,$(BENCH_RTL)) $(TOP_FINAL_NETLIST),$(filter-out %/rgc_lane.sv,$(BENCH_RTL)))
-NETLIST_SIM_WHAT = $(if $(wildcard $(TOP_FINAL_NETLIST)),top and lane final netlists,top RTL with the lane final netlist)
+# The top's and the lane's final netlists. The packages stay, since the bench imports them.
+NETLIST_SIM_DESIGN = $(filter %_pkg.sv,$(BENCH_RTL)) $(TOP_FINAL_NETLIST)
 
 .PHONY: netlist-sim-workload
 
@@ -19,7 +17,8 @@ define netlist_sim_run
 	@rm -f $(NETLIST_SIM_DIR)/$(1).log $(NETLIST_SIM_DIR)/$(1).status
 	@test -n "$(KIT_MODELS)" -a -n "$(BENCH_SOURCES)" || { echo "the bench's file lists are not defined"; exit 1; }
 	@test -f $(LANE_FINAL_NETLIST) || { echo "no lane final netlist: $(LANE_FINAL_NETLIST)"; exit 1; }
-	@echo "$(1): $(NETLIST_SIM_WHAT)" | tee $(NETLIST_SIM_DIR)/$(1).what
+	@test -f $(TOP_FINAL_NETLIST) || { echo "no top final netlist: $(TOP_FINAL_NETLIST)"; exit 1; }
+	@echo "$(1): top and lane final netlists" | tee $(NETLIST_SIM_DIR)/$(1).what
 	@printf '%s\n' -DFUNCTIONAL -nospecify $(NETLIST_SIM_DESIGN) $(LANE_FINAL_NETLIST) $(KIT_MODELS) $(BENCH_SOURCES) \
 	  > $(NETLIST_SIM_DIR)/$(1).f
 	@start=$$(date +%s); \

@@ -12,9 +12,8 @@ KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODEL = tb/rgc_sram_model.sv
 KIT_MODELS = $(SRAM_MODEL) $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v
 
-# RTL in the order that the design's JSON gives, then the bench. The release's design is the ECO's,
-# whose sources are the patched copy that make eco-source writes.
-BENCH_DESIGN = designs/rgc_top_eco.json
+# RTL in the order that the design's JSON gives, then the bench
+BENCH_DESIGN = designs/rgc_top.json
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
 BENCH_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_RTL_DIR = $(patsubst %/,%,$(dir $(firstword $(BENCH_RTL))))
@@ -34,8 +33,6 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 .PHONY: bench bench-build xcheck xcheck-bad $(foreach run,$(BENCH_RUNS),bench-$(call bench_name,$(run)))
 
 # Verilator build of RTL, kit models and bench
-$(BENCH_RTL) $(BENCH_SOURCES): $(OVERRANGE_SOURCE)/patched.sha
-
 $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(SRAM_MODEL) $(BENCH_SOURCES) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_DIR)
 	verilator $(VERILATOR_FLAGS) -j $(BENCH_JOBS) --Mdir $(BENCH_DIR)/obj -o bench \
@@ -67,14 +64,14 @@ define xcheck_run
 	test $$status -eq 0 && grep -v -E '^(FIGURE |- )' $(2)/xcheck.log | grep -v '^\s*$$' | tail -1 | grep -qx 'BENCH PASS'
 endef
 
-xcheck: eco-source
+xcheck:
 	$(call xcheck_run,$(BENCH_RTL),$(XCHECK_DIR))
 
 # The same run on a copy whose reset synchronizers never assert, which must fail
 XCHECK_BAD_DIR = build/xcheck_bad
 XCHECK_BAD_RTL = $(patsubst $(BENCH_RTL_DIR)/%,$(XCHECK_BAD_DIR)/rtl/%,$(BENCH_RTL))
 
-xcheck-bad: eco-source
+xcheck-bad:
 	@rm -rf $(XCHECK_BAD_DIR) && mkdir -p $(XCHECK_BAD_DIR)/rtl
 	@cp $(BENCH_RTL) $(XCHECK_BAD_DIR)/rtl/
 	@sed -i 's/assign rst_out_n = .*/assign rst_out_n = 1'"'"'b1;/' $(XCHECK_BAD_DIR)/rtl/rgc_reset_sync.sv
