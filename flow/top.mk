@@ -89,7 +89,6 @@ top-layout-inputs: $(TOP_NETLIST) $(LANE_GDS) $(LANE_MERGE_GDS) $(LANE_FLOW_LEF)
 	$(call stage_inputs,$(TOP_RESULTS)/4_1_cts.odb,flow/rgc_top/clock_trunk.tcl flow/scripts/post_cts.tcl flow/scripts/corner_rc.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/5_1_grt.odb,flow/rgc_top/pre_route.tcl flow/scripts/corner_rc.tcl flow/scripts/antenna_margin.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/5_2_route.odb,flow/rgc_top/trunk_taper.tcl)
-	$(call stage_inputs,$(TOP_LOGS)/6_report.log,flow/rgc_top/tm2_straps.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/6_final.gds,$(LANE_MERGE_GDS))
 
 # As for the lane, the flow's KLayout check is taken as done, or the flow streams the GDS again on

@@ -111,9 +111,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The hook after detailed routing takes the clock trunk to its rule's width down to the pins.
 export POST_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/trunk_taper.tcl
 
-# The hook before the final report narrows the TopMetal2 straps over the lanes to their final width.
-export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/tm2_straps.tcl
-
 # Fill
 # Plain fill cells only: the kit's decap cells break rule M1.b beside some neighbours.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

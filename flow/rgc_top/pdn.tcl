@@ -29,14 +29,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Every TopMetal1 supply strap of every lane, as {net x1 x2 overhang} in die coordinates, where
 # overhang is how far the TopMetal2 strap above it reaches past it on each side. Lanes above and
 # below the band share their x positions, so each strap runs the whole height of the die. Each
-# lane's whole current reaches it along the straps from both margins. Here the TopMetal2 straps over
-# the lanes are 30 um wide, the widest that the kit allows without slits (Slt.c.TM2), the grid with
-# which the layout stages were closed; the final stage narrows them to their derived width
-# (tm2_straps.tcl), since no signal uses TopMetal2. The pair in the channel between lanes is 15 um
-# wide here, about the most that its 40 um allows, since it reaches the middle of the hub; those in
-# the west and east margins are 10 um.
-set lane_overhang 13.0
-set gap_overhang 5.5
+# lane's whole current reaches it along the straps from both margins. The TopMetal2 straps over the
+# lanes are 20 um wide: the top's share of the drop allows 16 um, and TopMetal2's global density
+# stays near 53%, which leaves the chip's own TopMetal2 room (floorplan document). The pair in the
+# channel between lanes, fed straight from the north taps above it, is 10 um wide, so that it draws
+# no more of the hub's current along the hub's top rows than the lane straps beside it. Those in the
+# west and east margins are 10 um.
+set lane_overhang 8.0
+set gap_overhang 3.0
 set lane_straps {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rgc_lane"} continue
@@ -95,12 +95,11 @@ set band_strap_width 4.0
 # the die centre. So feed straps go between the lane straps: every 16 um of each net over the span
 # of the lanes' port groups, where the hub's logic is densest, every 20 um elsewhere in the hub and
 # every 40 um elsewhere in the band. They are 2.4 um wide, so that their via stacks close
-# fewer Metal2 to Metal4 tracks at each rail, while their TopVia1 still takes the two cuts that a
-# Metal5 tie over 1.4 um wide needs (the LEF's MINIMUMCUT). They keep 4 um from the edge of every
+# fewer Metal2 to Metal4 tracks at each rail, while their TopVia1 still takes the two cuts that the
+# LEF's MINIMUMCUT asks of a Metal5 pad over 1.4 um wide. They keep 4 um from the edge of every
 # other strap: closer than about 3.5 um the grid generator leaves a strap out without a message.
-# They have no TopMetal2 above them. In the hub the TopMetal1 straps across it take their place
-# and join their via stacks to the TopMetal2 straps; elsewhere Metal5 ties laid over rails of their
-# own net join them to the lane straps (see below).
+# They have no TopMetal2 above them. The TopMetal1 straps along the band's rails take their place
+# and join their via stacks to the TopMetal2 straps (see below).
 set feed_width 2.4
 set feed_space 4.0
 set band_low [um [$core yMin]]
@@ -187,77 +186,39 @@ foreach net {VDD VSS} {
 puts "Power grid: [llength $feeds] band feed straps, hub from [format {%.2f to %.2f} $hub_low $hub_high] um,\
     port groups from [format {%.2f to %.2f} $ports_low $ports_high] um"
 
-# Ties
-# Each tie is a 2 um Metal5 strip laid over a rail of its own net, so it takes in the Metal5 pad of
-# that rail's via stack at every strap of the net that it crosses, and the stacks' TopVia1 cuts
-# join it to those straps. The other net's stacks lie on the rails 3.78 um away. A VDD and a VSS
-# tie go on neighbouring rails, and only where no master SRAM lies, whose Metal5 carries its own
-# grid and the signals across each pair. The ties hold the stacks along a row near one potential.
-# A pair goes on every third pair of rails (22.68 um) outside the hub. In the hub the TopMetal1
-# straps over every rail do that (see below), and the hub's Metal5 is left to the signals.
-# taps.tcl draws the ties once the grid is built, since the generator would take them for
-# obstructions.
-set tie_height 2.0
-set tie_margin 10.0
-set tie_edge 5.0
-set tie_every_band 3
-set row_height 3.78
-set row_base [um [$core yMin]]
-set ::band_ties {}
-set tie_rows 0
-# rows alternate from R0 at the core's foot, so even rails carry VSS and odd ones VDD
-set first [expr {2 * int(ceil(($band_low + $tie_edge - $row_base) / (2 * $row_height)))}]
-for {set index $first} {$row_base + ($index + 1) * $row_height <= $band_high - $tie_edge} {incr index 2} {
-    set pair [expr {($index - $first) / 2}]
-    set spans {}
-    if {$pair % $tie_every_band == 0} {
-        lappend spans [list [um [$core xMin]] $hub_low] [list $hub_high [um [$core xMax]]]
-    }
-    if {![llength $spans]} continue
-    incr tie_rows
-    foreach offset {0 1} {
-        set y [expr {$row_base + ($index + $offset) * $row_height}]
-        set net [expr {$offset == 0 ? "VSS" : "VDD"}]
-        set blocked {}
-        foreach sram $srams {
-            lassign $sram x1 y1 x2 y2
-            if {$y + $tie_height / 2 > $y1 - $tie_margin && $y - $tie_height / 2 < $y2 + $tie_margin} {
-                lappend blocked [list [expr {$x1 - $tie_margin}] [expr {$x2 + $tie_margin}]]
-            }
-        }
-        foreach span $spans {
-            lassign $span start end
-            foreach gap [lsort -real -index 0 $blocked] {
-                set stop [expr {min($end, [lindex $gap 0])}]
-                if {$stop > $start} {
-                    lappend ::band_ties [list $net $start [expr {$y - $tie_height / 2}] $stop [expr {$y + $tie_height / 2}]]
-                }
-                set start [expr {max($start, [lindex $gap 1])}]
-            }
-            if {$start < $end} {
-                lappend ::band_ties [list $net $start [expr {$y - $tie_height / 2}] $end [expr {$y + $tie_height / 2}]]
-            }
-        }
-    }
-}
-puts "Power grid: [llength $::band_ties] Metal5 ties in $tie_rows rows"
-
-# Hub straps
+# Band straps
 # Between the master SRAM pairs the band's rows carry the grid's sideways current as well as their
 # own cells'. The TopMetal2 straps' potentials in the middle of the die differ along its width (VDD
 # by 0.8 mV at peak over 440 um of the hub, on the second placement of run grid-r2), and the rows
 # join them. The drop analysis joins the rail nodes under each cell's supply pin through the cell,
 # so a row of wide cells conducts better than its rail does, and the short rail pieces between
 # cells carried up to 96.0% of the derated limit even with a 2 um Metal5 tie on every rail (same
-# run). So in the hub TopMetal1 runs across the band: a 2 um strap over every rail, of the rail's
-# net and 1.78 um from the next, joined by a TopVia2 array to each TopMetal2 strap of its net that
-# it crosses. It conducts five times as well as a Metal5 tie of that width, and carries the
+# run). So TopMetal1 runs along the rows instead: a 2 um strap over every rail of the band, of the
+# rail's net and 1.78 um from the next, joined by a TopVia2 array to each TopMetal2 strap of its net
+# that it crosses. It conducts five times as well as a Metal5 tie of that width, and carries the
 # sideways current in place of the rows. The via stacks at the feed and lane strap positions join
-# it to its rail. The upright TopMetal1 straps and their TopVia2 arrays are cut out of the hub's
-# part of the band, where hardly any signal took TopMetal1 (136 um of 20,197 um over the port
-# groups' span in release 1.3). taps.tcl builds the straps once the grid is built.
-set ::hub_straps [list $hub_low $band_low $hub_high $band_high]
-set ::hub_strap_width 2.0
+# it to its rail.
+# The straps run the whole length of every rail, not only across the hub. Where they stopped at the
+# hub's ends, the rows that run on past a master pair (its strip, and the rows between the pair and
+# the lanes) drew their cells' current along the rails from the straps' ends: up to 69.6% of the
+# derated limit where the hub's straps began, and 124.3% above the east pair once the strips had
+# straps of their own (run grid-r5, grids A and B). The Metal5 ties that joined the rows outside
+# the hub before are left out, since these straps do their work. The upright TopMetal1 straps and their TopVia2
+# arrays are cut out of the band wherever a rail runs, and keep their parts over the master SRAMs,
+# which join the SRAMs' own grid. Hardly any signal took TopMetal1 in the band (136 um of 20,197 um
+# over the port groups' span in release 1.3). taps.tcl builds the straps once the grid is built.
+set ::band_box [list $band_low $band_high]
+set ::rail_strap_width 2.0
+
+# Rail ties at the port groups
+# The rows next to each lane's port group hold the buffers and diodes of the lane inputs, whose
+# broadcast changes on every beat, packed at the pins' 0.96 um pitch. With a via stack every
+# 15.5 um of each net there, the rails between two stacks carried that block's current at up to
+# 78.5% of the derated limit, on a cell pin, and the worst row moved with the placement (run
+# grid-r5, grids D and E). taps.tcl adds a stack halfway between each two stacks of a rail over
+# the port groups' span, on the ten rails nearest each lane edge.
+set ::tie_span [list $ports_low $ports_high]
+set ::tie_rails 10
 
 # The grid generator lays straps along a layer's preferred direction, and TopMetal2 prefers
 # horizontal, so the layer is turned upright while the grid is defined and built. The flow builds
@@ -266,9 +227,11 @@ set top_layer [$tech findLayer TopMetal2]
 $top_layer setDirection VERTICAL
 
 # Core grid
-# TopMetal2 straps lie over the lane straps and the gap straps, and TopMetal1 straps continue them
+# TopMetal2 straps lie over the lane straps and the gap straps, and TopMetal1 straps run under them
 # through the band, where the rails join them by via stacks. Those straps are 4 um wide, because
-# the generator finds no via stack from the rails to a TopMetal1 strap of 8 um or more.
+# the generator finds no via stack from the rails to a TopMetal1 strap of 8 um or more. taps.tcl
+# keeps their parts over the master SRAMs and in the margins, and the straps along the rails take
+# the rest.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 foreach strap $lane_straps {
