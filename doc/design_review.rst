@@ -7,8 +7,10 @@ S1 to S4, and a reading of the first signed-off layout as a hand-off added
 C1 to C7. The runs that followed added C8 to C17. The plan of release 1.6,
 the overrange counter as a functional ECO on the routed top, was read
 against the project before work on it began (E1 to E5 and E10), and its
-runs added E6 to E9. Each finding below names the fix and the test or run that covers
-it.
+runs added E6 to E9. The plan of release 2.0, the top laid out again from
+the folded sources with its grid built once, was read the same way (F1 to
+F5), and the findings that it answers are F6 to F8. Each finding below names
+the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +282,8 @@ it.
      - medium
      - The floorplan keeps release 1.4's grid, and the final stage narrows
        the TopMetal2 straps on the routed layout, which keeps the placement,
-       the routing and the timing.
+       the routing and the timing. Release 2.0 replaces this with a grid
+       built once (F7, F8).
      - runs/grid-r4.rst (placed DEF identical to release 1.4's, ECO-stage
        slack within 0.01 ns); runs/release-1.5.rst
    * - C17
@@ -390,3 +393,76 @@ it.
        copy (doc/flow.rst).
      - the start database rebuilt from a clean checkout, its netlist equal
        to release 1.5's by checksum (runs/release-1.6.rst)
+   * - F1
+     - The folded RTL adds two files that neither design list names, so the
+       top's synthesis, design and bench checks fail, and the lane's bench
+       list, which holds the top's RTL around the lane, fails to compile.
+     - high
+     - Both lists name ``rgc_top_pkg.sv`` and ``rgc_overrange.sv``; the
+       lane's synthesis inputs stay byte for byte as they were.
+     - sign-off ``bench`` and ``gatesim`` at both levels and the lane's
+       checksums (runs/release-2.0.rst)
+   * - F2
+     - The views, the layout picture, the hand-off manifest, the own checks,
+       CI's function and four-state steps, the netlist runs, the decks' and
+       fill's configurations and the tool files read the ECO stage's folder,
+       netlist or targets, and one netlist run fell back to the RTL when the
+       final netlist was missing, so the latency check could pass on RTL.
+     - high
+     - Everything reads the hold stage's output again; a netlist run fails
+       when its final netlist is missing; the stage's names remain only in
+       the flow document's history.
+     - CI and the clean-checkout release build (runs/release-2.0.rst)
+   * - F3
+     - A new placement moves the top's recorded figures beyond the
+       ``record`` check's 2%, so ``make signoff`` without recording fails.
+     - medium
+     - The release build records, and runs/signoff.csv lands with the
+       release.
+     - ``record`` in the release run
+   * - F4
+     - Taking the best of three grids could ship one worse than release
+       1.6's, which holds 65.0% and 66.5% on two placements, while every
+       check passes, since the own check fails only above 100%.
+     - medium
+     - A grid built once is kept only at or under 70% worst Metal1 share on
+       both placements and at or under 87.0% on the TopMetal2 tap.
+     - run grid-r5
+   * - F5
+     - Judged by ``ir`` alone, a grid that fails DRC could be kept, as run
+       grid-r4's grids with bars and cut straps did (TV2.a/b, TM1.b).
+     - medium
+     - Each grid is judged with ``ir``, ``antenna`` and ``drc`` and the
+       TopMetal2 spacing check, and only one that passes all is kept.
+     - run grid-r5
+   * - F6
+     - The shipped top's RTL existed only as a patch applied to a copy, so
+       a team simulating the chip from ``rtl/`` got ``ID`` revision 1 and
+       no ``OVERRANGE``, which the shipped GDS has.
+     - high
+     - ``rtl/``, ``model/`` and ``tb/`` take release 1.6's sources byte for
+       byte, the RTL freeze otherwise stands, and the top is laid out again
+       from them.
+     - the bench, coverage, mutants and gatesim at both levels, and ``rtl``
+       and ``equiv`` on the new top (runs/release-2.0.rst)
+   * - F7
+     - The top's grid was defined twice: the floorplan built 30 um and
+       15 um TopMetal2 straps, the layout was placed, routed and timed with
+       them, and the final stage narrowed them to 20 um and 10 um, so the
+       shipped grid was not the one that placement and routing saw.
+     - medium
+     - The floorplan builds the straps at 20 um and 10 um with their
+       TopVia2 arrays, and the narrowing stage leaves the flow.
+     - run grid-r5; the release run's ``grid``, ``ir`` and ``drc``
+   * - F8
+     - The worst Metal1 share moved with the placement: release 1.6's grid
+       read 82.1% on the new netlist's placement, where the rows beside the
+       hub drew their cells' current from the ends of the hub's straps
+       across, and the rows under the lanes' port groups carried the lane
+       input buffers' current 15.5 um to the next via stack (78.5% on one
+       placement).
+     - high
+     - TopMetal1 straps along every rail of the band in place of the hub's
+       straps and the Metal5 ties, and a via stack halfway between each two
+       on the ten rails next to each lane edge over the port groups' span.
+     - run grid-r5, on the release placement and at density 0.72

@@ -107,18 +107,32 @@ only (run grid-r1). In the band the top adds TopMetal1 straps of its own under
 the TopMetal2 straps, feed straps of 2.4 um between them (every 16 um of each
 net over the span of the lanes' port groups, where the hub's logic is densest,
 every 20 um elsewhere in the hub and every 40 um elsewhere in the band), and
-Metal5 straps over the master SRAMs. In the hub, between the two master SRAM
-pairs, the top's TopMetal1 runs across the band instead: a 2 um strap over
-every rail, of the rail's net, joined by a TopVia2 array to every TopMetal2
-strap of its net that it crosses, and by the via stacks at the feed and lane
-strap positions to its rail. The TopMetal2 straps' potentials in the middle of
-the die differ along its width, since each carries its lanes' current from the
-margins, and these straps carry the current between them in place of the rows
-of cells (run grid-r3). Outside the hub, Metal5 ties over rails of their own
-net join the feeds to the TopMetal2-fed straps, in VDD and VSS pairs on
-neighbouring rails, a pair on every third pair of rails, clear of the master
-SRAMs. Signals stop at TopMetal1, so TopMetal2 carries only supply and keeps
-5 um from every wide line (TM2.bR).
+Metal5 straps over the master SRAMs. Along every rail of the band the top's
+TopMetal1 then runs across instead: a 2 um strap over the rail's whole length,
+of the rail's net, joined by a TopVia2 array to every TopMetal2 strap of its
+net that it crosses, and by the via stacks at the feed and lane strap
+positions to its rail. On the ten rails next to each lane edge, over the span
+of the lanes' port groups, a further via stack stands halfway between each
+two, since the lane input buffers and diodes stand packed at the pins there
+and a rail carried their current 15.5 um to its stack (78.5% of the derated
+limit on one placement, run grid-r5). The upright TopMetal1 straps keep only
+their parts over the master SRAMs, where they join the SRAMs' grid, and in
+the margins. The TopMetal2 straps' potentials in the middle of the die differ
+along its width, since each carries its lanes' current from the margins, and
+the straps along the rails carry the current between them in place of the
+rows of cells (run grid-r3).
+Signals stop at TopMetal1, so TopMetal2 carries only supply and keeps 5 um
+from every wide line (TM2.bR).
+
+The straps along the rails once ran only across the hub, between the two
+master pairs, with Metal5 ties on every third pair of rails elsewhere. Each
+master pair's strip and the rows between a pair and the lanes run on past the
+pair's edge, and their cells then drew current along the rails from the ends
+of the hub's straps: 69.6% of the derated limit at 1.25 times peak where the
+hub's straps began, on the second placement of one grid, and 124.3% above the
+east pair on the release placement of a grid whose straps ran on through the
+strips alone (run grid-r5). With a strap over the whole length of every rail
+there is no end for the rows to draw from, and the Metal5 ties are left out.
 
 TopMetal2 strap width
 ~~~~~~~~~~~~~~~~~~~~~
@@ -155,24 +169,23 @@ with 30 um straps and from the runs of grid-r4.
   hub's current towards it.
 
 So the straps over the lanes are 20 um, which leaves the chip's own TopMetal2
-room, and the channel pair is narrowed from 15 to 10 um in the same ratio:
+room, and the channel pair is 10 um, narrowed from 15 um in the same ratio:
 with the lane straps narrowed alone, the pair, under the north taps, drew more
 of the hub's current along the hub's top rows, up to 71.5% of the derated
-limit on a second placement (run grid-r4). The drop comes out at 0.908% (VDD)
-and 0.739% (VSS) at peak against the 1.2% share, under the derivation's
-estimate, since narrower straps also shift current onto the buses and the
-other straps; the worst Metal1 share at 1.25 times peak is 65.0%, and 66.5%
-on a second placement at density 0.72 (run release-1.5 and run grid-r4).
-
-No signal uses TopMetal2, but any change to the floorplan's database moves the
-placer's result: grids built in the floorplan at 20 and 24 um, with and without
-TopMetal2 bars across the band, gave five placements, with the top's setup at
-the ECO stage from +0.357 to +0.488 ns and the worst Metal1 share on one
-placement or the other between 72.0% and 102.5% (run grid-r4). So the floorplan's grid
-keeps the 30 um and 15 um straps with which the layout stages were closed, and
-the final stage narrows them (``flow/rgc_top/tm2_straps.tcl``, before the
-final report): placement, routing and timing stay those of release 1.4, and
-only TopMetal2 and its TopVia2 arrays change.
+limit on a second placement (run grid-r4). The grid is built at these widths
+in the floorplan, and the layout is placed, routed and timed with the grid
+that it ships with. Release 1.5 and 1.6 built 30 um and 15 um straps in the
+floorplan and narrowed them on the routed layout, since any change to the
+floorplan's database moved the placer's result and grids built at 20 um
+reached 72.0% to 102.5% of the derated limit on one placement or the other
+(run grid-r4). With the straps along every rail and the extra via stacks
+next to the lanes' port groups, the grid built once keeps the worst Metal1
+share at 56.8% on the release placement and 66.0% on a second placement at
+density 0.72, and the busiest tap, now the north tap at 5/6 of the die
+width, at 83.7% (run grid-r5 and run release-2.0). The drop comes out at
+0.870% (VDD) and 0.670% (VSS) at peak against the 1.2% share, under the
+derivation's estimate, since narrower straps also shift current onto the
+buses and the other straps.
 
 Each rail has five TopMetal2 taps, 12 um wide:
 

@@ -23,9 +23,6 @@ runs every stage, the sign-off command on both levels and our own checks.
    * - hold ECO on the routed layout
      - ``lane-eco``
      - ``top-eco``
-   * - overrange ECO and its hold stage
-     -
-     - ``top-release``
    * - views and hand-off
      - ``lane-handoff``
      - ``top-handoff`` (``handoff`` for both)
@@ -33,26 +30,30 @@ runs every stage, the sign-off command on both levels and our own checks.
 Sources of the release
 ----------------------
 
-Release 1.5 froze the RTL. ``rtl/``, ``model/`` and ``tb/`` hold that frozen
-design, so make rebuilds release 1.5's layout from them exactly, and the lane
-reads nothing else. Release 1.6 changes the top alone, by the overrange
-counter. Its RTL, reference model and bench changes stand in one patch,
-``eco/overrange.patch``, which ``make eco-source`` applies to a copy of the
-three folders in ``build/eco/source``. The top's sign-off configuration, the
-bench runs and the four-state check read that copy through
-``designs/rgc_top_eco.json``. The checkout alone is enough for both builds:
-nothing is taken from the project's history.
+``rtl/``, ``model/`` and ``tb/`` hold the RTL, reference model and bench of
+the shipped design, and both levels are built from them. Release 2.0 took
+release 1.6's sources into these folders byte for byte: release 1.6 had
+added the overrange counter as a functional ECO on release 1.5's routed top
+(below), and kept its RTL, model and bench changes in a patch applied to a
+copy, so that ``rtl/`` still rebuilt release 1.5. The lane reads only its own
+synthesis inputs (``files`` of ``designs/rgc_lane.json``), which did not
+change, so its layout and views are those of release 1.5 and 1.6.
 
 Functional ECO
 --------------
 
-A functional change after layout is made on the routed top, so that every
-placed cell and routed wire of the base stays as it is. The overrange ECO is
-the first, and its stage is meant to be reused.
+A functional change after layout can be made on the routed top, so that
+every placed cell and routed wire of the base stays as it is. Release 1.6
+added the overrange counter this way. The stage left the flow when release
+2.0 laid the top out again from the folded sources; its scripts stand at
+commit 1a0e4f9 (``flow/overrange.mk``, ``flow/rgc_top/overrange_*.tcl``,
+``eco/``, ``designs/rgc_top_eco.json`` and the ``[frozen]`` table of
+``signoff/rgc_top.toml``), and run eco-r2 records how it was closed. The
+procedure below is the one that release 1.6 used.
 
 Inputs:
 
-* the base top after its hold ECO, which ``make overrange-start`` copies to
+* the base top after its hold ECO, which ``overrange-start`` copied to
   ``build/top/overrange/start`` before anything else runs, since the hold
   stage empties its own folder whenever it runs again;
 * the new logic as modules of their own: the counter from the patched RTL,
@@ -63,7 +64,7 @@ Inputs:
   core period, since their cells end up in gaps between the base cells with
   longer wires than a placement of their own would give.
 
-Steps, each a make target that the next one calls:
+Steps, each a make target of that commit that the next one calls:
 
 #. ``overrange-synth``: synthesis of each module with the top's libraries,
    cell list and script.
@@ -89,10 +90,10 @@ Steps, each a make target that the next one calls:
    base cell and base net kept. The nets whose pins changed are routed
    again, incrementally, then the trunk script, fill and the supply
    connections run, and the flow's final report and stream write the
-   variant's views, narrowing the TopMetal2 straps as for the base.
+   variant's views.
 #. ``top-release``: sign-off's extraction of the ECO's DEF, and the same
    hold stage as the base's, into the release's folder, which sign-off, the
-   views, the patterns and the hand-off read.
+   views, the patterns and the hand-off read in release 1.6.
 
 Checks:
 
@@ -101,14 +102,16 @@ Checks:
   count clock buffer (names ``u_overrange.*``);
 * ``equiv`` between the final netlist and the joined netlist, and ``rtl``
   between the final netlist and the patched RTL;
-* the script stops when a base cell is moved or removed, when a trunk net
-  would be routed again, or when a chain does not come out one share longer;
-  it prints the cells added by kind and area, every resized cell, and the
-  nets routed again, and ``eco:`` lines of the hold stage give the same;
+* the layout script stopped when a base cell was moved or removed, when a trunk net
+  would be routed again, or when a chain did not come out one share longer;
+  it printed the cells added by kind and area, every resized cell, and the
+  nets routed again, and ``eco:`` lines of the hold stage gave the same;
 * the whole of sign-off and our own checks on the release layout, as for
   any other.
 
-To reuse the stage for another change, put the RTL, model and bench changes
-into a patch under ``eco/``, write the override of any existing logic as a
-module beside ``rgc_overrange_read.sv``, and give the join script the nets
-that the new modules read and drive.
+To reuse the stage for another change, restore those files from commit
+1a0e4f9, put the RTL, model and bench changes into a patch under ``eco/``,
+write the override of any existing logic as a module beside
+``rgc_overrange_read.sv``, and give the join script the nets that the new
+modules read and drive. The ``[frozen]`` table then names the start
+database and the new cells' names.

@@ -9,11 +9,13 @@ a ``MANIFEST``, which names the commit that the views were built from and the
 make target that made each file, and a ``SHA256SUMS`` list. A checksum list
 over both folders stands in ``build/handoff/SHA256SUMS``.
 
-Release 1.6 changes the top alone, by a functional ECO that adds the
-``OVERRANGE`` register (doc/interface.rst). The lane's abstract, netlist,
-timing views and parasitics have release 1.5's checksums and its GDS the same
-layout, so an integrator holding release 1.5's lane keeps it; the top's
-pins, outline and every placed cell of release 1.5 stand where they stood.
+Release 2.0 lays the top out again from sources that hold release 1.6's
+design, so the top's placement, routing and timing views are new, while its
+function, ports, pins, outline and supply taps are release 1.6's (the two LEF
+abstracts compared in runs/release-2.0.rst). Its TopMetal2 grid is the one
+that the layout was placed and routed with. The lane's abstract, netlist,
+timing views and parasitics have release 1.6's checksums and its GDS the same
+layout, so an integrator holding release 1.6's lane keeps it.
 
 The views need nothing from the machine that built them. The integrator
 reads them with the IHP SG13G2 kit's own standard-cell and SRAM views
@@ -37,8 +39,8 @@ checkout.
      - made by
    * - ``rgc_top.gds``
      - layout, with the lanes' and SRAMs' layouts merged
-     - ``top-release``
-     - the layout flow's GDS merge, after the overrange ECO's hold stage
+     - ``top-eco``
+     - the layout flow's GDS merge, after the ECO stage
    * - ``rgc_top.lef``
      - abstract, with the TopMetal2 taps as supply pins
      - ``top-views``
@@ -135,9 +137,9 @@ whose rows are full of filler cells, so the chip's fill has to make it up in
 any case. Fill is therefore done once, at chip level, after the block is
 placed.
 
-The kit's density deck on the unfilled layouts of release 1.6 (the lane in
-run decks-r1, the top in run release-1.6, whose figures round to release
-1.5's) gives these global densities, against the kit's minimum and maximum:
+The kit's density deck on the unfilled layouts of release 2.0 (the lane in
+run decks-r1, the same lane, and the top in run release-2.0) gives these
+global densities, against the kit's minimum and maximum:
 
 .. list-table::
    :header-rows: 1
@@ -157,11 +159,11 @@ run decks-r1, the top in run release-1.6, whose figures round to release
    * - Metal1
      - 35 to 60
      - 25.9
-     - 24.5
+     - 24.6
    * - Metal2
      - 35 to 60
      - 15.8
-     - 14.8
+     - 14.7
    * - Metal3
      - 35 to 60
      - 18.6
@@ -173,15 +175,15 @@ run decks-r1, the top in run release-1.6, whose figures round to release
    * - Metal5
      - 35 to 60
      - 18.3
-     - 17.6
+     - 16.5
    * - TopMetal1
      - 25 to 70
      - 14.5
-     - 21.2
+     - 23.8
    * - TopMetal2
      - 25 to 70
      -
-     - 52.1
+     - 52.3
 
 Unfilled, Metal1 to Metal5 also miss the 25% window rule in some 800 um
 windows (down to 7.1% on Metal2 at the top on the layout of signoff-r1). The
@@ -192,7 +194,7 @@ integrator's fill should:
   shape and 3 um on TopMetal1, and no fill over the SRAMs, on any layer that
   they draw on;
 - leave TopMetal2 over the block unfilled. The supply straps take it to
-  52.1% of the block, within TM2.c's 25% and TM2.d's 70%, so the chip's own
+  52.3% of the block, within TM2.c's 25% and TM2.d's 70%, so the chip's own
   TopMetal2 elsewhere need only keep the die's total within the same window,
   and an area of the die equal to the block's may carry up to 87% (release
   1.4's 30 um straps took 76.5%, and the chip had to make up for them);
@@ -224,19 +226,19 @@ south edge, at the points that the chip plan fixes:
      - 810, 2,390
 
 The chip's grid up to all ten taps is the integrator's. The block's own drop
-from these taps to its furthest cell at 1.25 times peak power is 1.224% on
-``VDD`` and 1.073% on ``VSS`` (run release-1.6, at a peak of 391 mW), against
+from these taps to its furthest cell at 1.25 times peak power is 1.177% on
+``VDD`` and 0.987% on ``VSS`` (run release-2.0, at a peak of 390 mW), against
 2% for the two levels together, and the chip's grid up to the taps comes on
-top. The most loaded TopMetal2 is the north ``VDD`` tap at x = 1,560 um, at
-87.0% of the derated current limit at 1.25 times peak.
+top. The most loaded TopMetal2 is the north ``VDD`` tap at x = 2,613.33 um,
+at 83.7% of the derated current limit at 1.25 times peak.
 
 Clock and timing
 ----------------
 
 ``clk`` (7.324 ns) enters at the south-west corner, and the integrator drives
-it from the converter clock. The flat check of run release-1.6 measured
-2.850 ns of insertion from the ``clk`` pin to the furthest register at the
-slow corner, and 0.521 ns of skew over 12,143 register pins, against the
+it from the converter clock. The flat check of run release-2.0 measured
+2.945 ns of insertion from the ``clk`` pin to the furthest register at the
+slow corner, and 0.426 ns of skew over 12,143 register pins, against the
 specification's limits of 5.1 ns and 0.7 ns. The port budgets (2.9 ns into
 ``us_``, 3.3 ns into ``ds_``, 3.7 ns out of ``res_``, 9 ns on the register
 port) count from the mean register arrival, which the hand-off SDCs give as

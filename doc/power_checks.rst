@@ -102,7 +102,7 @@ script finds the metal behind it in the database:
   lie a few um beyond the via, and under a 30 um TopMetal2 strap up to 6 um
   beyond the cuts of the array below it. Where no via holds either end, the
   via nearest both ends, each within 8 um, is taken: the solver ties the
-  TopVia2 arrays of the hub's 2 um TopMetal1 straps to nodes up to about 3 um
+  TopVia2 arrays of the band's 2 um TopMetal1 straps to nodes up to about 3 um
   beyond them on the strap and 1.5 um on the TopMetal2 above.
 * The solver splits a large via array into several connections. Their
   currents are added and spread evenly over the array's cuts.
@@ -122,12 +122,13 @@ a rail segment that reads 0.161 mA holds, between its two straps, only two
 flops that draw current, 0.019 mA in all; in run grid-r2 a rail piece of
 0.61 um reads 0.203 mA at peak where the cells on that 15.5 um of rail between
 two stacks draw 0.030 mA, and the Metal5 tie beside it carries 0.105 mA.
-Since release 1.4 the hub's TopMetal1 straps across every rail carry the
-current between stacks in place of the rows: with release 1.4's 30 um
-TopMetal2 straps the worst Metal1 share was under 60% on the release layout
-and on a second placement at density 0.72 (run grid-r3), and with release
-1.5's 20 um straps it is 65.0% and 66.5% (run grid-r4). Narrower straps differ
-more in potential, and the rows carry more between them.
+Since release 1.4 TopMetal1 straps over the rails carry the current between
+stacks in place of the rows: across the hub from release 1.4 (worst Metal1
+share under 60% with 30 um TopMetal2 straps, run grid-r3; 65.0% and 66.5%
+with 20 um straps, run grid-r4), and since release 2.0 along every rail of the
+band, with more via stacks next to the lanes' port groups (56.8% on the
+release placement and 66.0% at density 0.72, run grid-r5). Narrower straps
+differ more in potential, and the rows carry more between them.
 
 Bad inputs
 ~~~~~~~~~~
@@ -183,9 +184,9 @@ that the gates are simulated.
 Results
 -------
 
-The figures are from run release-1.6 (the recorded ``make signoff`` of the
-release's clean checkout, commit 1a0e4f9), at the peak load: 68.1 mW a lane
-and 390.8 mW for the top with its four lanes.
+The figures are from run release-2.0 (the recorded ``make signoff`` of the
+release's clean checkout, commit 3bd2551), at the peak load: 68.1 mW a lane
+and 389.8 mW for the top with its four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -211,25 +212,24 @@ and 390.8 mW for the top with its four lanes.
      - 100%
      - pass
    * - top drop, VDD
-     - 0.908% at peak, 1.135% at 1.25 times
+     - 0.870% at peak, 1.088% at 1.25 times
      - 1.2% at peak
      - pass
    * - top drop, VSS
-     - 0.739% at peak, 0.924% at 1.25 times
+     - 0.670% at peak, 0.838% at 1.25 times
      - 1.2% at peak
      - pass
    * - top current, VDD
-     - 87.0% in the TopMetal2 of the middle north tap, where it meets the
-       channel's 10 um strap; 51.5% in a 0.26 um Metal1 cell pin at the
-       hub's west end, 43.6% in a rail
+     - 83.7% in the TopMetal2 of the north tap at 2,613 um; 53.2% in a
+       0.26 um Metal1 cell pin in the hub's top rows, 36.0% in a rail
      - 100%
      - pass
    * - top current, VSS
-     - 65.0% in a Metal1 cell pin in the hub's top rows, 53.7% in a rail
+     - 56.8% in a Metal1 cell pin in the hub, 39.9% in a rail
      - 100%
      - pass
    * - both levels' drops at 1.25 times
-     - VDD 1.224%, VSS 1.073%
+     - VDD 1.177%, VSS 0.987%
      - 2%
      - pass
    * - TopMetal2 spacing, top
@@ -245,13 +245,13 @@ and 390.8 mW for the top with its four lanes.
      - at most 16, at least 1.0
      - pass
 
-Every figure passes, and the worst Metal1 share, 65.0%, is under the 70%
-aim. The overrange counter of release 1.6 adds 0.2 mW at the peak load and
-leaves the drops as release 1.5 had them. On a second placement of the same netlist at a placement density of 0.72
-the same grid reads 66.5% at worst on Metal1 (run grid-r4). Release 1.4's
-30 um TopMetal2 straps had read 59.5% and 56.8%, with drops of 0.803% and
-0.546% at peak; the 20 um straps of release 1.5 spend more of the top's
-larger share and bring TopMetal2 under the kit's density maximum.
+Every figure passes, and the worst Metal1 share, 56.8%, is under the 70%
+aim. On a second placement of the same netlist at a placement density of
+0.72 the same grid reads 66.0% at worst on Metal1 (run grid-r5). Release
+1.6's grid, with its straps narrowed after routing, read 65.0% on its own
+placement and 82.1% on release 2.0's (run grid-r5); the straps along every
+rail of the band and the extra via stacks at the lanes' port groups took the
+difference.
 
 Known weak points
 -----------------

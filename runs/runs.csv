@@ -85,3 +85,23 @@ eco-r2j,rgc_top,sign-off,0.435,,,,,,,"count gate 1.0 ns up the tree; skew 0.524 
 eco-r2k,rgc_top,eco,0.437,,,,,,,"head buffers on the net with the most slack; top shift setup +1.120 ns; flat +0.484/+0.052/+1.297 ns; taken"
 release-1.6,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 1a0e4f9; signoff --release PASS; DEF LEF Liberty netlist SPEF as release 1.5; GDS equal by LayoutDiff
 release-1.6,rgc_top,sign-off,0.441,0,0.121,,0,503759,26716,"clean checkout of 1a0e4f9; overrange ECO on release 1.5's top; signoff --release PASS with frozen (379 added, 0 moved, 2 resized, 770 nets rerouted); flat +0.484/+0.052/+1.297 ns; skew 0.521 ns; drop 0.908% VDD 0.739% VSS; TopMetal2 52.13%; extra DRC rules and strict antenna deck PASS; handoff-check 226 of 226; stuck-at 97.72%"
+grid-r5-h2-60,rgc_top,eco,0.518,,0.118,,,,,"release 1.6's grid (30/15 um narrowed to 20/10 um) on the folded sources' placement; worst Metal1 82.1%; TopMetal2 tap 86.7%"
+grid-r5-h2-72,rgc_top,eco,0.628,,0.132,,,,,"same at density 0.72; worst Metal1 69.8%"
+grid-r5-a-60,rgc_top,eco,0.398,,0.092,,,,,"straps built at 20/10 um; worst Metal1 59.0%; tap 87.3%"
+grid-r5-a-72,rgc_top,eco,0.628,,0.132,,,,,"density 0.72; worst Metal1 69.6% where the hub's straps begin; tap 87.1%"
+grid-r5-b-60,rgc_top,eco,0.494,,0.121,,,,,"straps across on through the strips; worst Metal1 124.3% above the east pair"
+grid-r5-b-72,rgc_top,eco,0.345,,0.120,,,,,"density 0.72; worst Metal1 56.6%"
+grid-r5-c-60,rgc_top,eco,0.585,,0.100,,,,,"straps along every band rail; upright band straps 2 um by a name clash; worst Metal1 52.5%"
+grid-r5-c-72,rgc_top,eco,0.706,,0.102,,,,,"density 0.72; worst Metal1 59.3%"
+grid-r5-d-60,rgc_top,eco,0.595,,0.092,,,,,"C with 4 um upright straps; worst Metal1 78.5% at the lane input buffers"
+grid-r5-d-72,rgc_top,eco,0.497,,0.109,,,,,"density 0.72; worst Metal1 59.3%"
+grid-r5-e-60,rgc_top,eco,0.589,,0.120,,,,,"lane input buffers over four rows; worst Metal1 63.1%; flat shift +0.999 ns; not kept"
+grid-r5-e-72,rgc_top,eco,0.472,,0.111,,,,,"density 0.72; worst Metal1 74.2%; not kept"
+grid-r5-f-60,rgc_top,eco,0.151,,0.093,,,,,"flow bypass bound 6.6 ns; reset recovery from the synchronizer fell; not kept"
+grid-r5-f-72,rgc_top,eco,0.294,,0.097,,,,,"density 0.72; not kept"
+grid-r5-g-60,rgc_top,eco,0.563,,0.091,,,,,"via stacks at the port groups without their Metal5 patch; power grid check could not read it"
+grid-r5-g-72,rgc_top,eco,0.381,,0.079,,,,,"density 0.72"
+grid-r5-h-60,rgc_top,eco,0.561,,0.107,,,,,"chosen grid; worst Metal1 56.8%; tap 83.7%; flat +0.562/+0.066/+0.976 ns"
+grid-r5-h-72,rgc_top,eco,0.487,,0.114,,,,,"density 0.72; worst Metal1 66.0%; tap 83.1%"
+release-2.0,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 3bd2551; signoff --release PASS; DEF LEF Liberty netlist SPEF as release 1.6; GDS equal by LayoutDiff
+release-2.0,rgc_top,sign-off,0.573,0,0.116,0,0,507339,27263,"clean checkout of 3bd2551; top laid out again from the folded sources with the grid built once; signoff --release PASS; flat +0.562/+0.066/+0.976 ns; skew 0.426 ns; drop 0.870% VDD 0.670% VSS; worst Metal1 56.8%; TopMetal2 52.30%; strict antenna deck PASS; handoff-check 226 of 226; stuck-at 97.74%"

@@ -1,15 +1,15 @@
 name,figure,value
 rgc_lane,bench_bist_closed_cycles,5653
-rgc_lane,bench_cycles,7330
+rgc_lane,bench_cycles,7379
 rgc_lane,bench_latency_cycles,16
 rgc_lane,bench_lms_drift_lsb,43
 rgc_lane,bench_residuals_per_clock,4
 rgc_lane,bench_updates_per_clock,1
 rgc_lane,bench_window_end_ns,50040
 rgc_lane,bench_window_start_ns,13240
-rgc_lane,bench_workload_crest_factor,4.01
+rgc_lane,bench_workload_crest_factor,4.011
 rgc_lane,bench_workload_peak_lsb,2896.3
-rgc_lane,bench_workload_rms_lsb,722.2
+rgc_lane,bench_workload_rms_lsb,722
 rgc_lane,cell_area_um2,281125
 rgc_lane,core_area_um2,1.23334e+06
 rgc_lane,die_area_um2,1.25254e+06
@@ -33,16 +33,16 @@ rgc_top,bench_window_start_ns,13240
 rgc_top,bench_workload_crest_factor,4.011
 rgc_top,bench_workload_peak_lsb,2896.3
 rgc_top,bench_workload_rms_lsb,722
-rgc_top,cell_area_um2,503759
+rgc_top,cell_area_um2,507339
 rgc_top,core_area_um2,1.60052e+06
 rgc_top,die_area_um2,7.04743e+06
 rgc_top,excepted_endpoints,2970
 rgc_top,exceptions,20
-rgc_top,hold_slack_ns,0.120597
+rgc_top,hold_slack_ns,0.115611
 rgc_top,max_delays_ns,7.3
 rgc_top,period_ns,7.324
-rgc_top,power_mw,390.804
-rgc_top,setup_slack_ns,0.441016
-rgc_top,synth_cells,17082
+rgc_top,power_mw,389.774
+rgc_top,setup_slack_ns,0.573075
+rgc_top,synth_cells,17174
 rgc_top,timed_endpoints,34285
-rgc_top,wire_length_um,2.79947e+06
+rgc_top,wire_length_um,2.75065e+06
