@@ -76,7 +76,7 @@ Sources and lane
 ----------------
 
 ``rtl/``, ``model/`` and ``tb/`` at this commit equal, file by file, the
-copy that release 1.6's ``make eco-source`` wrote at commit 1a0e4f9
+copy that release 1.6's patch step wrote in the build of commit 1a0e4f9
 (``diff -r`` against that build's folder). The lane's synthesis inputs did
 not change, so the lane was built again to the same layout: its DEF
 (``6528dd7a``) is release 1.6's, and its LEF, netlist, Liberty at each corner

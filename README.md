@@ -91,7 +91,7 @@ Open, each with its reason:
 - The drop analysis moves with how the straps are cut into shapes (run
   grid-r4); the release draws each strap as one shape, as the earlier
   releases did, and its figures are the solver's for that shape.
-- Sign-off's RTL check of the top passes with a note that 145 of 15,181 of its
+- Sign-off's RTL check of the top passes with a note that 145 of its 15,181
   compare points (bits of the magnitude squarers) rest on random cycles
   rather than a proof.
 - Density: both levels are delivered unfilled, and their lower metal layers
