@@ -466,3 +466,32 @@ the fix and the test or run that covers it.
        straps and the Metal5 ties, and a via stack halfway between each two
        on the ten rails next to each lane edge over the port groups' span.
      - run grid-r5, on the release placement and at density 0.72
+   * - L1
+     - The lane's port text gave no outcome for a beat offered while
+       ``rst_n`` is low. A lane whose ``us_valid_q`` missed its reset (lane
+       mutant 93) loaded ``res_data`` in reset and raised ``res_valid`` after
+       release for an upstream beat sampled on the last reset edge, and no
+       bench could tell, because the top drops its valids in reset.
+     - low
+     - The lane's port text states that the lane ignores both valids at
+       every edge that samples ``rst_n`` low, the last one included, that
+       ``res_valid`` is low and ``res_data`` unchanged until a beat taken
+       after release, and that broadcast writes are taken in reset. The RTL
+       already behaved so and is unchanged.
+     - lane testbench run ``test=reset`` (valids high at every reset edge,
+       writes in reset, an access on the first edge after release, random
+       start), also in four states; sign-off's lane mutants
+   * - L2
+     - The top closes both data ports for the whole of ``BIST_BUSY``, so the
+       lane's rule that it ignores ``smp_valid`` and ``us_valid`` while
+       ``mbist_start`` is 1 was never exercised, and lanes that lost
+       ``!mbist_start`` from either valid (lane mutants 104 and 109) passed
+       every run. Table loads between the rise of ``mbist_done`` and the
+       fall of ``mbist_start`` had no stated outcome.
+     - low
+     - A testbench of the lane alone keeps both valids high through every
+       BIST run, loads the tables while ``mbist_done`` is high and checks
+       ``res_valid`` and the residuals around the fall of ``mbist_start``.
+       The port text gives the run's length at the lane and which broadcast
+       writes a run keeps.
+     - lane testbench run ``test=bist``; sign-off's lane mutants

@@ -334,5 +334,20 @@ from a flop in the top, so a boundary path is one flop-to-flop wire. The
 lane's ``smp_`` inputs of beat d are registered at E3, its ``us_`` inputs at
 E11, and its ``res_`` outputs change after E12. A lane writes port B on
 the edge after its ``tw_`` input registers load, and a lane read of an entry on
-the edge of its write returns the written value. While ``mbist_start`` is 1
-the lane ignores ``smp_valid`` and ``us_valid`` and keeps ``res_valid`` low.
+the edge of its write returns the written value.
+
+The lane takes no beat in reset or during BIST. At every edge that samples
+``rst_n`` low or ``mbist_start`` high it ignores ``smp_valid`` and
+``us_valid`` and loads ``res_valid`` low, so the residual of an upstream beat
+taken on the edge before is dropped as well. This includes the last edge of a
+reset, the one just before ``rst_n`` rises. ``res_valid`` is low while
+``rst_n`` is low, and ``res_data`` keeps its value at every edge that samples
+``rst_n`` low and at the first edge after them. The ``tw_`` inputs have no
+reset, and a broadcast write sampled in reset is written.
+
+``mbist_done`` is low from the first edge that samples ``mbist_start`` high
+(edge T) until the controller has run, and rises after edge T + 5,639. A
+completed run leaves every table entry at ``0xFFFFFFFF``, and an aborted one
+leaves the tables undefined. Broadcast writes sampled while ``mbist_start``
+and ``mbist_done`` are both 1 are written, so the tables can be loaded before
+``mbist_start`` falls.

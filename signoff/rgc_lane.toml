@@ -62,3 +62,10 @@ to_ns = "window_end_ns"
 # the same. signoff/rgc_lane_decks.toml runs them in a run of its own (make decks-lane).
 [decks]
 extra_rules = false
+
+# The lane's own bench, which drives its ports apart from the top: valids in reset and in BIST,
+# and table loads while mbist_start is still high. The reset run starts from random flop values.
+[[extra_bench]]
+top = "rgc_lane_tb"
+files = ["model/rgc_model.sv", "tb/rgc_lane_tb.sv"]
+plusargs = ["+test=traffic", "+test=reset +verilator+rand+reset+2", "+test=bist"]
