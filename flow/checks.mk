@@ -28,10 +28,11 @@ CLOCK_INSERTION_LIMIT = 5.1
 CLOCK_SKEW_LIMIT = 0.7
 
 .PHONY: checks checks-bad check-flat-timing check-flat-timing-bad check-clock check-clock-bad \
-        check-trunk check-trunk-bad check-scan-shift check-scan-shift-bad
+        check-trunk check-trunk-bad check-scan-shift check-scan-shift-bad \
+        check-crosstalk check-crosstalk-bad check-crosstalk-unity check-noise check-noise-bad
 
-checks: check-flat-timing check-clock check-trunk check-scan-shift
-checks-bad: check-flat-timing-bad check-clock-bad check-trunk-bad check-scan-shift-bad
+checks: check-flat-timing check-crosstalk check-noise check-clock check-trunk check-scan-shift
+checks-bad: check-flat-timing-bad check-crosstalk-bad check-noise-bad check-clock-bad check-trunk-bad check-scan-shift-bad
 
 # Inputs present, each listed with its time
 define check_inputs
@@ -62,7 +63,7 @@ FLAT_DIR = $(CHECKS_BUILD)/flat_timing
 FLAT_SESSIONS = func:slow func:fast bist:slow bist:fast shift:slow shift:fast
 
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(4) FLAT_TOP_SPEF=$(5) \
-	FLAT_LIBS="$(CHECK_LIBS_$(2))" FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	FLAT_LIBS="$(CHECK_LIBS_$(2))" FLAT_NETLISTS="$(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)" \
 	FLAT_LANE_SPEF=$(CHECK_LANE_SPEF_$(2)) \
 	$(CHECK_STA) -no_init -exit -threads 1 scripts/flat_timing.tcl
 
@@ -92,6 +93,132 @@ check-flat-timing-bad:
 	$(call top_parasitics,slow,$(FLAT_DIR)/bad/rgc_top_slow.spef)
 	$(call must_fail,$(call flat_session,func,slow,$(FLAT_DIR)/bad,tests/cases/flat_timing_cut_period.sdc,$(FLAT_DIR)/bad/rgc_top_slow.spef),$(FLAT_DIR)/bad/session.log,flat timing func +slow setup .* FAIL)
 	@echo "flat timing failed on the cut period, as it must"
+
+# Crosstalk
+# Each level's routed layout is extracted again with every coupling capacitance kept, and timed in
+# every mode at both corners with late arrivals reading the coupling at twice its value and early
+# ones without it: each level alone (the top with its lanes' timing views) and the top with its
+# lanes flat. The slow sessions also give setup at a factor of three, which is recorded and not
+# judged. One session for each level, mode and corner, CHECK_JOBS at a time, each on one thread.
+XTALK_DIR = $(CHECKS_BUILD)/crosstalk
+XTALK_LEVELS = lane top flat
+XTALK_SENSITIVITY = 3
+XTALK_SESSIONS = $(foreach level,$(XTALK_LEVELS),$(foreach mode,func bist shift,$(foreach corner,slow fast,$(level):$(mode):$(corner))))
+CHECK_LANE_DB = $(LANE_FINAL_DB)
+CHECK_TOP_DB = $(TOP_ECO_RESULTS)/6_final.odb
+
+# The level's extraction: $(1) database, $(2) folder, $(3) label. Late copies at the check's and
+# the sensitivity's factor, early copies without coupling, and the unscaled coupling for the
+# comparison with the nominal timing.
+define xtalk_extract
+	@set -o pipefail; $(call coupled_extract,$(1),$(2),$(3)); \
+	python3 scripts/coupling_spef.py $(2)/extracted.spef --label $(3) \
+	  $(foreach corner,slow fast,--scaled $(XTALK_SENSITIVITY) $(LANE_CAP_SCALE_$(corner)) $(2)/sensitivity_$(corner).spef \
+	    --scaled 1 $(LANE_CAP_SCALE_$(corner)) $(2)/unity_$(corner).spef) > /dev/null
+endef
+
+# One session: $(1) level, $(2) mode, $(3) corner, $(4) folder, $(5) name of the late copies (late
+# or unity), $(6) of the early copies (early or unity), $(7) of the sensitivity's copies or nothing
+xtalk_session = XTALK_LEVEL=$(1) XTALK_MODE=$(2) XTALK_CORNER=$(3) XTALK_OUT=$(4) XTALK_LATE=$(5) XTALK_EARLY=$(6) \
+	XTALK_SENSITIVITY_COPIES=$(7) XTALK_SENSITIVITY=$(XTALK_SENSITIVITY) XTALK_DIR=$(XTALK_DIR) \
+	XTALK_LIBS_slow="$(CHECK_LIBS_slow)" XTALK_LIBS_fast="$(CHECK_LIBS_fast)" XTALK_LANE_VIEWS=$(LANE_VIEWS_DIR) \
+	CHECK_STA="$(CHECK_STA)" bash scripts/crosstalk_session.sh
+
+# Sessions in parallel, then their results: $(1) sessions as level:mode:corner, $(2) late, $(3)
+# early copies' name, $(4) sensitivity's or nothing, $(5) folder
+define xtalk_run
+	@mkdir -p $(5)
+	@rm -f $(foreach session,$(1),$(5)/$(subst :,_,$(session))/result.txt $(5)/$(subst :,_,$(session))/sensitivity.txt)
+	@printf '%s\n' $(1) | xargs -P $(CHECK_JOBS) -I{} sh -c ' \
+	  set -- $$(echo $$1 | tr : " "); out=$(5)/$$1_$$2_$$3; mkdir -p $$out; \
+	  sensitivity=; test $$3 = slow && sensitivity=$(4); \
+	  $(call xtalk_session,$$1,$$2,$$3,$$out,$(2),$(3),$$sensitivity) > $$out/session.log 2>&1; true' _ {}
+	@failed=0; for session in $(1); do \
+	  out=$(5)/$$(echo $$session | tr : _); \
+	  if test -s $$out/result.txt; then cat $$out/result.txt; \
+	  else echo "FAIL crosstalk $$session gave no result:"; grep -E 'Error|error|FAIL' $$out/session.log | head -3; failed=1; fi; \
+	  grep -q FAIL $$out/result.txt 2>/dev/null && failed=1; \
+	  test -z "$(4)" -o "$${session##*:}" != slow || test -s $$out/sensitivity.txt || { echo "FAIL crosstalk $$session gave no sensitivity"; failed=1; }; \
+	done; \
+	test -z "$(4)" || cat $(5)/*/sensitivity.txt 2>/dev/null; \
+	exit $$failed
+endef
+
+check-crosstalk:
+	$(call check_inputs,$(CHECK_LANE_DB) $(CHECK_TOP_DB) $(foreach corner,slow fast,$(LANE_VIEWS_DIR)/rgc_lane_$(corner).lib))
+	$(call xtalk_extract,$(CHECK_LANE_DB),$(XTALK_DIR)/lane,rgc_lane)
+	$(call xtalk_extract,$(CHECK_TOP_DB),$(XTALK_DIR)/top,rgc_top)
+	@cat $(XTALK_DIR)/lane/summary.txt $(XTALK_DIR)/top/summary.txt
+	@$(MAKE) --no-print-directory xtalk-sessions > $(XTALK_DIR)/sessions.log 2>&1; status=$$?; \
+	cat $(XTALK_DIR)/sessions.log; \
+	if test $$status -ne 0; then echo "crosstalk: FAIL"; exit 1; fi; echo "crosstalk: PASS"
+
+.PHONY: xtalk-sessions
+xtalk-sessions:
+	$(call xtalk_run,$(XTALK_SESSIONS),late,early,sensitivity,$(XTALK_DIR))
+
+# With both factors at 1 the check must give the nominal figures of the flat check, which shows
+# that the late and early parasitics take effect in the scene where they are read.
+check-crosstalk-unity:
+	$(call check_inputs,$(XTALK_DIR)/lane/unity_slow.spef $(XTALK_DIR)/top/unity_slow.spef $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(subst :,_,$(session))/result.txt))
+	@$(call xtalk_run,$(addprefix flat:,$(FLAT_SESSIONS)),unity,unity,,$(XTALK_DIR)/unity) > $(XTALK_DIR)/unity.log 2>&1; \
+	cat $(XTALK_DIR)/unity.log; \
+	python3 scripts/crosstalk_unity.py --tolerance 0.005 $(XTALK_DIR)/unity $(FLAT_DIR) $(FLAT_SESSIONS)
+
+# The lane's late copy at ten times the coupling must fail setup, and a SPEF with the coupling
+# taken out must be refused
+check-crosstalk-bad:
+	$(call check_inputs,$(XTALK_DIR)/lane/extracted.spef $(XTALK_DIR)/lane/netlist.v $(XTALK_DIR)/lane/early_slow.spef)
+	@mkdir -p $(XTALK_DIR)/bad
+	python3 scripts/coupling_spef.py $(XTALK_DIR)/lane/extracted.spef --label bad \
+	  --scaled 10 $(LANE_CAP_SCALE_slow) $(XTALK_DIR)/bad/tenfold_slow.spef \
+	  --scaled 0 1 $(XTALK_DIR)/bad/grounded.spef > /dev/null
+	$(call must_fail,python3 scripts/coupling_spef.py $(XTALK_DIR)/bad/grounded.spef --label grounded,$(XTALK_DIR)/bad/grounded.log,^FAIL .* holds no coupling capacitance)
+	@echo "the extraction without coupling was refused, as it must be"
+	@cp $(XTALK_DIR)/lane/early_slow.spef $(XTALK_DIR)/bad/early_slow.spef
+	@cp $(XTALK_DIR)/lane/netlist.v $(XTALK_DIR)/bad/netlist.v
+	$(call must_fail,$(call xtalk_session,lane,func,slow,$(XTALK_DIR)/bad/lane_func_slow,tenfold,early,) XTALK_LANE_DIR=$(XTALK_DIR)/bad,$(XTALK_DIR)/bad/session.log,crosstalk lane func +slow setup .* FAIL)
+	@echo "the crosstalk check failed on tenfold coupling, as it must"
+
+# Crosstalk noise
+# Every net of both levels, from the crosstalk check's extraction, against the margins and holding
+# resistances measured on the kit's cell netlists (noise/, made by make noise-cells). Aggressors
+# switch with their drivers' fastest transition at the fast corner over all modes; capacitance is
+# taken at the slow corner's scale, where it is largest.
+NOISE_DIR = $(CHECKS_BUILD)/noise
+NOISE_MARGINS = noise/margins.csv
+NOISE_HOLDING = noise/holding.csv
+
+slew_session = SLEW_LIBS="$(CHECK_LIBS_fast) $(2)" SLEW_NETLISTS="$(3)" SLEW_DESIGN=$(1) SLEW_SPEF=$(4) \
+	SLEW_SDC=$(5) SLEW_OUT=$(6) $(CHECK_STA) -no_init -exit -threads 1 scripts/net_slews.tcl
+
+noise_check = python3 scripts/noise_check.py --lane-spef $(XTALK_DIR)/lane/extracted.spef --top-spef $(XTALK_DIR)/top/extracted.spef \
+	--lane-slews $(foreach mode,func bist shift,$(NOISE_DIR)/lane_$(mode).slews) \
+	--top-slews $(foreach mode,func bist shift,$(NOISE_DIR)/top_$(mode).slews) \
+	--margins $(1) --holding $(2) --cap-scale $(LANE_CAP_SCALE_slow) --report $(3)
+
+check-noise:
+	$(call check_inputs,$(CHECK_LANE_DB) $(CHECK_TOP_DB) $(NOISE_MARGINS) $(NOISE_HOLDING) $(LANE_VIEWS_DIR)/rgc_lane_fast.lib)
+	$(call xtalk_extract,$(CHECK_LANE_DB),$(XTALK_DIR)/lane,rgc_lane)
+	$(call xtalk_extract,$(CHECK_TOP_DB),$(XTALK_DIR)/top,rgc_top)
+	@mkdir -p $(NOISE_DIR)
+	@rm -f $(NOISE_DIR)/*.slews
+	@printf '%s\n' lane:func lane:bist lane:shift top:func top:bist top:shift | xargs -P $(CHECK_JOBS) -I{} sh -c ' \
+	  level=$${1%%:*}; mode=$${1##*:}; \
+	  case $$level in \
+	    lane) $(call slew_session,rgc_lane,,$(XTALK_DIR)/lane/netlist.v,$(XTALK_DIR)/lane/unity_fast.spef,constraints/rgc_lane_$$mode.sdc,$(NOISE_DIR)/lane_$$mode.slews);; \
+	    top) $(call slew_session,rgc_top,$(LANE_VIEWS_DIR)/rgc_lane_fast.lib,$(XTALK_DIR)/top/netlist.v,$(XTALK_DIR)/top/unity_fast.spef,constraints/rgc_top_$$mode.sdc,$(NOISE_DIR)/top_$$mode.slews);; \
+	  esac > $(NOISE_DIR)/$${level}_$${mode}.log 2>&1 || { echo "FAIL slews $$1:"; grep -E "Error" $(NOISE_DIR)/$${level}_$${mode}.log | head -3; exit 1; }; \
+	  grep "^net slews" $(NOISE_DIR)/$${level}_$${mode}.log' _ {}
+	@$(call noise_check,$(NOISE_MARGINS),$(NOISE_HOLDING),$(NOISE_DIR)/report.csv) > $(NOISE_DIR)/noise.log 2>&1; status=$$?; cat $(NOISE_DIR)/noise.log; exit $$status
+
+# Holding resistances a thousand times their measured value must leave nets over their margin
+check-noise-bad:
+	$(call check_inputs,$(XTALK_DIR)/lane/extracted.spef $(XTALK_DIR)/top/extracted.spef $(NOISE_DIR)/top_func.slews)
+	@mkdir -p $(NOISE_DIR)/bad
+	awk -F, 'BEGIN { OFS = "," } /^#/ || $$1 == "cell" { print; next } { $$4 = $$4 * 1000; print }' $(NOISE_HOLDING) > $(NOISE_DIR)/bad/holding.csv
+	$(call must_fail,$(call noise_check,$(NOISE_MARGINS),$(NOISE_DIR)/bad/holding.csv,$(NOISE_DIR)/bad/report.csv),$(NOISE_DIR)/bad/noise.log,^noise check: FAIL)
+	@echo "the noise check failed with weak holding drivers, as it must"
 
 # Clock insertion and skew
 CLOCK_DIR = $(CHECKS_BUILD)/clock

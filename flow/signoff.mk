@@ -20,7 +20,7 @@ SIGNOFF_LOG_DIR = build/signoff_logs
 SIGNOFF_CLEAN = build/lane build/top build/handoff build/checks build/power_checks build/netlist_sim \
                 build/signoff/rgc_lane build/signoff/rgc_top $(SIGNOFF_LOG_DIR)
 SIGNOFF_ARGS ?=
-SIGNOFF_OWN_CHECKS = check-flat-timing check-clock check-trunk check-scan-shift check-power-grid \
+SIGNOFF_OWN_CHECKS = check-flat-timing check-crosstalk check-noise check-clock check-trunk check-scan-shift check-power-grid \
                      check-tm2-spacing check-latency
 
 # The steps call a plain make, so that make -n prints them instead of running them.
