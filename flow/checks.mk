@@ -161,9 +161,12 @@ xtalk-sessions:
 # that the late and early parasitics take effect in the scene where they are read.
 check-crosstalk-unity:
 	$(call check_inputs,$(XTALK_DIR)/lane/unity_slow.spef $(XTALK_DIR)/top/unity_slow.spef $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(subst :,_,$(session))/result.txt))
-	@$(call xtalk_run,$(addprefix flat:,$(FLAT_SESSIONS)),unity,unity,,$(XTALK_DIR)/unity) > $(XTALK_DIR)/unity.log 2>&1; \
-	cat $(XTALK_DIR)/unity.log; \
+	@$(MAKE) --no-print-directory xtalk-unity-sessions > $(XTALK_DIR)/unity.log 2>&1; cat $(XTALK_DIR)/unity.log
 	python3 scripts/crosstalk_unity.py --tolerance 0.005 $(XTALK_DIR)/unity $(FLAT_DIR) $(FLAT_SESSIONS)
+
+.PHONY: xtalk-unity-sessions
+xtalk-unity-sessions:
+	$(call xtalk_run,$(addprefix flat:,$(FLAT_SESSIONS)),unity,unity,,$(XTALK_DIR)/unity)
 
 # The lane's late copy at ten times the coupling must fail setup, and a SPEF with the coupling
 # taken out must be refused
@@ -177,7 +180,7 @@ check-crosstalk-bad:
 	@echo "the extraction without coupling was refused, as it must be"
 	@cp $(XTALK_DIR)/lane/early_slow.spef $(XTALK_DIR)/bad/early_slow.spef
 	@cp $(XTALK_DIR)/lane/netlist.v $(XTALK_DIR)/bad/netlist.v
-	$(call must_fail,$(call xtalk_session,lane,func,slow,$(XTALK_DIR)/bad/lane_func_slow,tenfold,early,) XTALK_LANE_DIR=$(XTALK_DIR)/bad,$(XTALK_DIR)/bad/session.log,crosstalk lane func +slow setup .* FAIL)
+	$(call must_fail,XTALK_LANE_DIR=$(XTALK_DIR)/bad $(call xtalk_session,lane,func,slow,$(XTALK_DIR)/bad/lane_func_slow,tenfold,early,),$(XTALK_DIR)/bad/session.log,crosstalk lane func +slow setup .* FAIL)
 	@echo "the crosstalk check failed on tenfold coupling, as it must"
 
 # Crosstalk noise
