@@ -90,7 +90,7 @@ export SETUP_SLACK_MARGIN = 0.5
 # Global and detailed routing
 # The repair after global routing estimates each corner as sign-off extracts it. Antenna repair
 # runs after global routing and again after detailed routing, each until clean.
-export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/corner_rc.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/lane_pre_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

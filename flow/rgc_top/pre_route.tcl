@@ -82,3 +82,6 @@ set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0
+
+# Clock spacing
+source $::env(PROJECT_DIR)/flow/scripts/clock_spacing.tcl

@@ -5,7 +5,12 @@ foreach lib $::env(ECO_LIBS) {
     read_liberty $lib
 }
 read_db $::env(ECO_DB)
-read_spef $::env(ECO_SPEF)
+if {[info exists ::env(ECO_SPEF_EARLY)]} {
+    read_spef -max $::env(ECO_SPEF)
+    read_spef -min $::env(ECO_SPEF_EARLY)
+} else {
+    read_spef $::env(ECO_SPEF)
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)

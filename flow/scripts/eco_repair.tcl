@@ -1,4 +1,4 @@
-# Hold repair on the routed layout, timed with sign-off's parasitics at the slow and fast corner
+# Setup and hold repair on the routed layout at the slow and fast corner
 define_corners slow fast
 foreach lib $::env(ECO_LIBS_SLOW) {
     read_liberty -corner slow $lib
@@ -7,8 +7,17 @@ foreach lib $::env(ECO_LIBS_FAST) {
     read_liberty -corner fast $lib
 }
 read_db $::env(ECO_DB)
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+# With early parasitics given, the first file of each corner times late arrivals and the second
+# early ones, as the crosstalk check reads them.
+if {[info exists ::env(ECO_SPEF_SLOW_EARLY)]} {
+    read_spef -corner slow -max $::env(ECO_SPEF_SLOW)
+    read_spef -corner slow -min $::env(ECO_SPEF_SLOW_EARLY)
+    read_spef -corner fast -max $::env(ECO_SPEF_FAST)
+    read_spef -corner fast -min $::env(ECO_SPEF_FAST_EARLY)
+} else {
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -98,6 +107,7 @@ report_tns -digits 4
 remove_fillers
 set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}$::env(ECO_REPAIR_ARGS)
 
 # New, resized and moved cells
