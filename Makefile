@@ -40,6 +40,7 @@ include flow/ci.mk
 -include formal/model.mk
 include flow/power_checks.mk
 include flow/checks.mk
+include flow/noise_cells.mk
 include flow/signoff.mk
 include flow/atpg.mk
 -include flow/atpg_sim.mk
@@ -56,6 +57,8 @@ help:
 	@echo "top-early top-layout-checks top-check-floorplan top-check-floorplan-bad top-ci"
 	@echo "top-views top-handoff top-picture"
 	@echo "handoff handoff-check handoff-check-bad signoff checks checks-bad check-power check-power-bad"
+	@echo "check-crosstalk check-crosstalk-bad check-crosstalk-unity check-noise check-noise-bad noise-cells"
+	@echo "bench bench-lane bench-lane-xcheck xcheck test-overrange test-overrange-bad"
 	@echo "atpg atpg-lane atpg-top atpg-bad"
 	@echo "workload-compare paths-record"
 	@echo "decks decks-lane decks-top antenna-strict antenna-strict-bad density fill fill-check"
