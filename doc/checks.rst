@@ -3,11 +3,13 @@ Project checks on the final layout
 
 The block is signed off as five partitions. The sign-off command times each
 level by itself, with every lane standing in the top as its timing view, and
-it never shifts the scan chains. Four checks of our own cover what it leaves
-out: timing and clock arrival across the whole hierarchy, the width of the
-clock trunk on the routed top, and a shift through every scan chain. They
-read the final netlists, layouts and parasitics of both levels. A check that
-cannot read an input or finds no result fails.
+it never shifts the scan chains. It also grounds every coupling capacitance,
+as if no neighbour of a net ever switched. Our own checks cover what it
+leaves out: timing and clock arrival across the whole hierarchy, timing and
+noise with the coupling between nets counted, the width of the clock trunk
+on the routed top, and a shift through every scan chain. They read the final
+netlists, layouts and parasitics of both levels. A check that cannot read an
+input or finds no result fails.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +21,17 @@ cannot read an input or finds no result fails.
      - ``scripts/flat_timing.tcl``
      - no negative setup or hold slack, in every mode, at the slow and the
        fast corner
+   * - ``check-crosstalk``
+     - ``scripts/flat_timing.tcl``, ``scripts/crosstalk_session.sh``,
+       ``scripts/coupling_extract.tcl``, ``scripts/coupling_spef.py``
+     - no negative setup or hold slack with coupling grounded at twice its
+       value for late arrivals and left out for early ones, for each level
+       and flat, in every mode, at both corners
+   * - ``check-noise``
+     - ``scripts/noise_check.py``, ``scripts/net_slews.tcl``,
+       ``noise/margins.csv``, ``noise/holding.csv``
+     - no net whose bound on coupled noise exceeds the noise margin of a
+       cell that receives it
    * - ``check-clock``
      - ``scripts/clock_check.tcl``
      - ``clk`` insertion at most 5.1 ns; skew of ``clk`` and of ``reg_clk``
@@ -36,10 +49,10 @@ cannot read an input or finds no result fails.
      - every known output and unload bit of every stuck-at pattern as the
        pattern file gives it
 
-``make checks`` runs the first four, and ``make atpg-sim`` the last. Each
+``make checks`` runs the first six, and ``make atpg-sim`` the last. Each
 target has a twin ending in ``-bad`` that runs the check on a bad input and
 passes only if the check fails there for the expected reason. ``make
-checks-bad`` runs the first four twins. Results
+checks-bad`` runs the first six twins. Results
 and logs are written to ``build/checks``.
 
 Inputs
@@ -87,6 +100,179 @@ top's first final layout it failed as expected::
 In a trial on the routed top, with the top's parasitics read under each
 lane's path in place of the lane's own, the session stopped on the lanes'
 loaded nets without parasitics.
+
+Crosstalk timing
+----------------
+
+Sign-off and the flat check ground each coupling capacitance at its full
+value, which is the delay when no neighbour switches. A neighbour that
+switches against a net while it switches doubles the charge that the
+coupling takes (a Miller factor of 2), and one that switches with it takes
+none (factor 0). The check times each level's routed layout with every late
+arrival at factor 2 and every early arrival at factor 0, so that setup sees
+the slowest data and the latest launch clock, and hold the fastest data and
+the latest capture clock. The analysis is on-chip variation with clock
+reconvergence pessimism removed, so that launch and capture clocks differ
+only past the pin that they share. The constraints' 5% derates stay on top.
+
+The figure is an estimate. It holds when aggressor and victim switch with
+similar slews. A fast aggressor beside a slow victim can couple more than
+twice its capacitance into the victim's delay (the factor ranges from -1 to
+3), and the timer takes no negative factor. It is also pessimistic, since it
+lets every neighbour switch at the worst moment, with no regard to when
+each neighbour can switch. The slow sessions also report setup at factor 3
+as a sensitivity, which is recorded and not judged.
+
+The extraction is separate from the flow's. ``scripts/coupling_extract.tcl``
+reads each level's final database and runs OpenRCX with the kit's rules and
+``-coupling_threshold 0``, so that every coupling capacitance is kept, and
+writes the netlist with the antenna diodes whose pins the extraction names.
+``scripts/coupling_spef.py`` checks that the file holds coupling (it fails
+on one that holds none), prints the grounded and coupling totals, and writes
+the copies that the sessions read: coupling times 2 for late arrivals, no
+coupling for early ones, and times 3 for the sensitivity, each with the
+corner's capacitance scale of 1.12 or 0.88. The copies carry the factor in
+their values because the installed OpenSTA ignores the value of
+``read_spef -coupling_reduction_factor``: 0.5, 1, 2 and 5 gave the same
+wire capacitance on a lane net (4.394 fF), and only 0 took the coupling out.
+
+A session (``scripts/crosstalk_session.sh``, which runs
+``scripts/flat_timing.tcl``) loads one mode at one corner, as the flat check
+does, for the lane alone, the top alone with the lanes' timing views, or the
+top with its four lanes flat. It reads the late copies with ``read_spef
+-max`` and the early copies with ``read_spef -min`` into two named
+parasitic sets, and joins them in one scene with ``define_scene
+-spef_max``/``-spef_min``. Unnamed reads do not serve: each ``read_spef
+-max`` then replaces the one before, and a flat read kept only the last
+lane's parasitics (88,286 drivers unannotated). The session stops when a
+loaded net lacks parasitics in either set.
+
+``make check-crosstalk-unity`` reads copies at factor 1 for late and early
+arrivals and compares the flat figures with the flat check's, which must
+agree within 5 ps. That shows the named sets are the ones timed.
+``make check-crosstalk-bad`` times the lane with ten times its coupling,
+which must fail setup, and feeds the extraction with its coupling taken out
+to ``coupling_spef.py``, which must refuse it.
+
+Crosstalk noise
+---------------
+
+While a net's driver holds it low (or high), a neighbour that switches
+couples a glitch onto it. The check bounds that glitch on every net of both
+levels and compares it with the noise margin of the cells that receive the
+net. It reads the crosstalk check's extraction, the noise margins and
+holding resistances in ``noise/`` and the fastest transition of every
+driver in any mode at the fast corner (``scripts/net_slews.tcl``). The
+capacitances take the slow corner's scale of 1.12, where they are largest.
+At the top, a net that runs into a lane takes the lane's port net with it,
+with its coupling, capacitance, resistance and receivers, and a lane output
+takes its driver inside the lane. A top input port is held by the
+constraints' driving cell (``sg13g2_buf_4``), and a top output port is held
+to the smallest margin of any cell, since its receivers are outside.
+
+The first filter is charge sharing. With the victim floating, aggressors
+that all swing the full supply move it by at most
+
+.. math::
+
+   V_{cs} = V_{DD} \, \frac{\sum_i C_{c,i}}{C_g + \sum_i C_{c,i}}
+
+where :math:`C_{c,i}` is the coupling to aggressor :math:`i` and
+:math:`C_g` the grounded capacitance. A net under its margin by this bound
+passes. For the rest the holding driver counts. Take the victim as one node
+behind a resistance :math:`R`, the driver's holding resistance plus all of
+the net's wire resistance, with all its capacitance :math:`C = C_g + \sum_i
+C_{c,i}` on that node. An aggressor that ramps by :math:`V_{DD}` in time
+:math:`T_i` injects a current :math:`C_{c,i} V_{DD} / T_i` during the ramp,
+and the node obeys :math:`C \, dV/dt = I - V/R`. Its peak, at the end of
+the ramp, is
+
+.. math::
+
+   V_i = V_{DD} \, \frac{R \, C_{c,i}}{T_i}
+         \left( 1 - e^{-T_i / (R C)} \right)
+
+which tends to the charge-sharing value for :math:`T_i \ll RC` and to
+:math:`V_{DD} R C_{c,i} / T_i` for a slow aggressor. The check adds the
+peaks of all aggressors, as if they all switched together in the same
+direction, and takes each aggressor's fastest transition at its driver's
+output (the 20 to 80% slew taken as the whole ramp), where it is fastest.
+A net passes when the sum stays under the margin. The bound is not exact for
+a distributed net, where a node far along the wire can see more than the
+lumped node, but it puts all the wire's resistance in front of all the
+capacitance.
+
+The holding resistance is measured as a secant, the deviation of half the
+supply over the current that the driver then returns, at the worst process,
+supply and temperature. The driver's current is concave in the deviation,
+so for a glitch under half the supply the real driver returns more current
+than the resistance does. The margin is measured with the input held at the
+glitch level indefinitely, the worst case for any glitch width. Both tables
+come from ``make noise-cells`` (below).
+
+``make check-noise-bad`` runs the check with every holding resistance a
+thousand times its value, which must leave nets over their margin.
+
+Noise margins and holding resistances
+-------------------------------------
+
+The kit's Liberty has no noise tables, so ``make noise-cells`` measures
+both quantities with ngspice on the kit's MOS models and cell netlists, for
+every cell type in ``noise/cells.txt`` (all that the two layouts use) and
+for the lane SRAM. ``scripts/noise_cells.py`` writes one deck for each cell
+and test into ``noise/decks``, runs them four at a time, and writes
+``noise/margins.csv`` and ``noise/holding.csv``. Each deck sweeps the five
+process sections of the MOS library (typical, slow, fast and the two
+skewed ones), 1.08, 1.20 and 1.32 V and -40, 25 and 125 C, and each table
+row keeps the worst point, with margins as fractions of that point's
+supply. A run took 1,142 s.
+
+A receiver's margin belongs to an input pin and a quiet level. The pin is
+held at its quiet level shifted by v towards the other rail, with the other
+inputs at every assignment that lets the output follow the pin, and the
+margin is the largest v for which every output stays within 10% of the
+supply of its quiet value. Combinational cells take a DC sweep in steps of
+0.001 of the supply. Flip-flops and the clock gate take transient tests at
+their ports, with v bisected to 1/256 of the supply: a data or scan pin is
+held at the shifted level for 4 ns and then captured, and the captured Q
+must be right; the reset pin is shifted for 4 ns and the stored value must
+hold; the clock pin is shifted up from low or down from high for 4 ns and
+returned, with the data opposite to the stored value, and Q must not move;
+the clock gate's output must pass no pulse where its enable is low. A level
+held for 4 ns, or indefinitely, is the worst glitch of any width.
+
+A driver's holding resistance belongs to an output pin and the level that
+it holds. With the inputs at each assignment that gives that level, the
+output is forced to half the supply and the current read; the resistance
+is half the supply over that current, the weakest assignment taken.
+
+The SRAM is not simulated whole. Each input pin is traced through the
+macro's netlist to the leaf cell that it drives, which is characterized as
+the pin's first stage, and each data output is the output of its last
+stage. Those leaf cells have no Liberty, so their functions are written in
+the generator.
+
+.. list-table:: Smallest margins and largest holding resistances (make noise-cells)
+   :header-rows: 1
+
+   * - cells
+     - smallest margin
+     - where
+   * - ``sg13g2_nor4_1``, ``sg13g2_nor4_2``, input D held low
+     - 0.364 of the supply
+     - fast-n slow-p section, 1.32 V, 125 C
+   * - all 320 pin and level rows
+     - median 0.449
+     -
+   * - ``sg13g2_nor4_1`` holding high
+     - 19.9 kOhm
+     -
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``, ``sg13g2_buf_16``
+     - 3.95/4.82, 0.99/1.21 and 0.25/0.30 kOhm (low/high)
+     -
+
+``make noise-cells-bad`` gives the generator a cell that the kit lacks,
+which must stop it before it writes a deck.
 
 Clock insertion and skew
 ------------------------

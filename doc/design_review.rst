@@ -9,8 +9,11 @@ the overrange counter as a functional ECO on the routed top, was read
 against the project before work on it began (E1 to E5 and E10), and its
 runs added E6 to E9. The plan of release 2.0, the top laid out again from
 the folded sources with its grid built once, was read the same way (F1 to
-F5), and the findings that it answers are F6 to F8. Each finding below names
-the fix and the test or run that covers it.
+F5), and the findings that it answers are F6 to F8. Release 2.1's reading of
+the hand-off added L1, L2 and X1 to X3: what the lane does with beats in
+reset and during BIST, coupling in the timing and noise of the routed
+layouts, and the overrange counter's wrap. Each finding below names the fix
+and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -495,3 +498,36 @@ the fix and the test or run that covers it.
        The port text gives the run's length at the lane and which broadcast
        writes a run keeps.
      - lane testbench run ``test=bist``; sign-off's lane mutants
+   * - X1
+     - Every timing figure grounded each coupling capacitance, as if no
+       neighbour switched. With coupling at twice its value for late arrivals
+       and without it for early ones, release 2.0's top missed setup by
+       1.663 ns and hold by 1.404 ns and its lane hold by 0.063 ns. The
+       top's trunk ran 866 um up the west margin on the track beside the
+       register port's nets, 85 fF of coupling against 44 fF to ground.
+     - high
+     - ``make check-crosstalk`` in make signoff's own checks. Clock nets of
+       both levels at twice the minimum spacing and the trunk at four times;
+       the ECO stage repairs setup and hold against the check's parasitics
+       in rounds. The lane passes. The top misses setup by 0.372 ns and hold
+       by 0.089 ns (flat 0.281 ns) and stands in the pending list.
+     - run crosstalk-r1, release-2.1
+   * - X2
+     - No check bounded the glitch that neighbours couple onto a net that
+       its driver holds. By the noise check's bound, against margins measured
+       on the kit's cell netlists, 2,452 net levels of the lane and 10,158 of
+       the top exceed their margin.
+     - medium
+     - ``make check-noise`` with margins and holding resistances from
+       ``make noise-cells``; no net fixed, and the check stands in the
+       pending list with its figures.
+     - run crosstalk-r1, release-2.1
+   * - X3
+     - No run took ``OVERRANGE`` through 2^32 or tied a count to one edge, so
+       a count that saturated, or showed one edge late or early, passed every
+       bench.
+     - medium
+     - A testbench of ``rgc_overrange`` at its ports, through the wrap at
+       eight and at seven ends a beat, checked on every edge; three broken
+       copies must fail it.
+     - ``make test-overrange`` and ``make test-overrange-bad`` (CI)

@@ -73,7 +73,12 @@ Clock
 
 ``clk`` enters at the south-west corner. The trunk from the port to the four
 lane clock pins runs on a non-default rule of twice the minimum width and
-spacing. The tree builder balances the top's registers against each lane's
+four times the minimum spacing, and every other clock net of both levels at
+twice the minimum spacing. The trunk climbs the west margin beside the
+register port's buses, which switch on ``reg_clk``. At twice the minimum
+spacing the port's net and the first three levels coupled 33 to 72 fF each,
+mostly to them, which put 1.1 ns between the early and the late arrival at
+the tree's middle under the crosstalk check (run crosstalk-r1). The tree builder balances the top's registers against each lane's
 insertion delay as its slow timing view states it (1.25 ns), so lane clock
 pins are reached early and top registers late. The limits are 5.1 ns of
 insertion from the ``clk`` port to any register and 0.7 ns of skew, both

@@ -20,12 +20,31 @@ runs every stage, the sign-off command on both levels and our own checks.
    * - floorplan to route and final report
      - ``lane-final``
      - ``top-final``
-   * - hold ECO on the routed layout
+   * - ECO on the routed layout: hold, and timing with coupling
      - ``lane-eco``
      - ``top-eco``
    * - views and hand-off
      - ``lane-handoff``
      - ``top-handoff`` (``handoff`` for both)
+
+ECO stage
+---------
+
+The stage times the routed layout twice: with sign-off's own parasitics,
+and with the crosstalk check's (coupling at twice its value for late
+arrivals and without it for early ones, ``make check-crosstalk``). A layout
+that meets hold by 0.09 ns under the first and setup and hold under the
+second is copied through. Otherwise the stage repairs setup to 0.2 ns and
+hold to 0.05 ns against the second set of parasitics, routes the changed
+nets, extracts again and repeats, up to three repairs and a last timing.
+The clock tree and every cell on it stay as routed. Each repair estimates
+the wires of its new cells with their coupling grounded, which hides part of
+what the check sees: on the top a first repair that ended at setup -0.02 ns
+and hold +0.05 ns by its own timing read -0.24 and -0.33 ns once routed and
+extracted, and the second repair took hold to +0.05 ns (run crosstalk-r1).
+The stage fails if hold under the flow's own extraction falls below 0.03 ns
+or setup at the slow corner below 0.15 ns; a layout that still misses the
+crosstalk check leaves the stage as repaired, and the check reports it.
 
 Sources of the release
 ----------------------

@@ -244,6 +244,58 @@ specification's limits of 5.1 ns and 0.7 ns. The port budgets (2.9 ns into
 port) count from the mean register arrival, which the hand-off SDCs give as
 numbers. ``reg_clk`` (20 ns) is asynchronous to ``clk``.
 
+Crosstalk and noise
+-------------------
+
+The timing views, the hand-off SPEF and every timing figure of sign-off
+ground each coupling capacitance at its full value, as if no neighbour
+switched. ``make check-crosstalk`` times both levels and the flat top again
+with the coupling at twice its value for late arrivals and without it for
+early ones. That estimate holds where aggressor and victim switch with
+similar slews; a fast aggressor beside a slow victim can exceed it, and it
+counts no switching windows. Run release-2.1 gives the lane's margins under
+it, and the top's misses, which stand in the pending list: setup at the LMS
+delta products and hold at the down-stream input registers.
+
+Coupling between the block's port nets and the chip's wiring is the
+integrator's to bound. The port nets' own coupling inside the block, from
+the crosstalk check's extraction of the top (slow corner's scale), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - coupling, mean and largest
+     - grounded, mean
+   * - ``ds_data``, ``ds_valid`` (97)
+     - 52 fF, 130 fF
+     - 49 fF
+   * - ``us_data``, ``us_valid`` (97)
+     - 11 fF, 60 fF
+     - 23 fF
+   * - ``res_data``, ``res_valid`` (113)
+     - 1 fF, 7 fF
+     - 3 fF
+   * - register port inputs (42)
+     - 167 fF, 217 fF
+     - 51 fF
+   * - ``reg_rdata``, ``reg_ack`` (33)
+     - 178 fF, 242 fF
+     - 69 fF
+   * - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
+     - 48, 90, 67 and 86 fF
+     - 68, 75, 51 and 39 fF
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 100, 127, 162 (largest 273) and 158 (largest 236) fF
+     - 61, 89, 68 and 142 fF
+
+The register port's and the test ports' nets run the length of the west
+margin and carry most of their capacitance as coupling, so a glitch on
+them from the chip's wiring adds to the block's own, which the noise check
+counts (``make check-noise``, with the margins of ``noise/``). ``test_mode``
+and ``scan_en`` are static in mission mode, and ``test_mode`` selects the
+reset synchronizers' bypass, so a glitch on it reaches reset pins.
+
 Test
 ----
 
