@@ -225,7 +225,7 @@ and test into ``noise/decks``, runs them four at a time, and writes
 process sections of the MOS library (typical, slow, fast and the two
 skewed ones), 1.08, 1.20 and 1.32 V and -40, 25 and 125 C, and each table
 row keeps the worst point, with margins as fractions of that point's
-supply. A run took 1,142 s.
+supply. A run took 1,441 s on four jobs.
 
 A receiver's margin belongs to an input pin and a quiet level. The pin is
 held at its quiet level shifted by v towards the other rail, with the other
@@ -238,8 +238,10 @@ held at the shifted level for 4 ns and then captured, and the captured Q
 must be right; the reset pin is shifted for 4 ns and the stored value must
 hold; the clock pin is shifted up from low or down from high for 4 ns and
 returned, with the data opposite to the stored value, and Q must not move;
-the clock gate's output must pass no pulse where its enable is low. A level
-held for 4 ns, or indefinitely, is the worst glitch of any width.
+the clock gate's output must pass no pulse where its enable is low. For the
+combinational cells a level held indefinitely is the worst glitch of any
+width; for the flip-flops and the clock gate 4 ns was taken as long enough
+and not shown to be the worst width.
 
 A driver's holding resistance belongs to an output pin and the level that
 it holds. With the inputs at each assignment that gives that level, the
@@ -261,7 +263,7 @@ the generator.
    * - ``sg13g2_nor4_1``, ``sg13g2_nor4_2``, input D held low
      - 0.364 of the supply
      - fast-n slow-p section, 1.32 V, 125 C
-   * - all 320 pin and level rows
+   * - all 872 rows (256 of the cells, 616 of the SRAM's pins bit by bit)
      - median 0.449
      -
    * - ``sg13g2_nor4_1`` holding high
