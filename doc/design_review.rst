@@ -506,17 +506,18 @@ and the test or run that covers it.
        top's trunk ran 866 um up the west margin on the track beside the
        register port's nets, 85 fF of coupling against 44 fF to ground.
      - high
-     - ``make check-crosstalk`` in make signoff's own checks. Clock nets of
-       both levels at twice the minimum spacing and the trunk at four times;
+     - ``make check-crosstalk`` in make signoff's own checks. The clock
+       trees' upper levels at twice the minimum spacing and the trunk at four
+       times;
        the ECO stage repairs setup and hold against the check's parasitics
-       in rounds. The lane passes. The top misses setup by 0.372 ns and hold
-       by 0.089 ns (flat 0.281 ns) and stands in the pending list.
+       in rounds. The lane passes. The top misses setup by 0.414 ns and hold
+       by 0.105 ns (flat 1.071 and 0.311 ns) and stands in the pending list.
      - run crosstalk-r1, release-2.1
    * - X2
      - No check bounded the glitch that neighbours couple onto a net that
        its driver holds. By the noise check's bound, against margins measured
-       on the kit's cell netlists, 2,452 net levels of the lane and 10,158 of
-       the top exceed their margin.
+       on the kit's cell netlists, 2,141 net levels of the lane and 10,427 of
+       the top exceed their margin in release 2.1.
      - medium
      - ``make check-noise`` with margins and holding resistances from
        ``make noise-cells``; no net fixed, and the check stands in the

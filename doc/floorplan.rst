@@ -73,8 +73,10 @@ Clock
 
 ``clk`` enters at the south-west corner. The trunk from the port to the four
 lane clock pins runs on a non-default rule of twice the minimum width and
-four times the minimum spacing, and every other clock net of both levels at
-twice the minimum spacing. The trunk climbs the west margin beside the
+four times the minimum spacing, and the other nets of both levels' trees
+that drive no register or SRAM clock pin at twice the minimum spacing; the
+leaf nets keep the default, since under the rule one lane leaf ran half as
+long again and over the clock slew limit. The trunk climbs the west margin beside the
 register port's buses, which switch on ``reg_clk``. At twice the minimum
 spacing the port's net and the first three levels coupled 33 to 72 fF each,
 mostly to them, which put 1.1 ns between the early and the late arrival at

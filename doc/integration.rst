@@ -9,13 +9,11 @@ a ``MANIFEST``, which names the commit that the views were built from and the
 make target that made each file, and a ``SHA256SUMS`` list. A checksum list
 over both folders stands in ``build/handoff/SHA256SUMS``.
 
-Release 2.0 lays the top out again from sources that hold release 1.6's
-design, so the top's placement, routing and timing views are new, while its
-function, ports, pins, outline and supply taps are release 1.6's (the two LEF
-abstracts compared in runs/release-2.0.rst). Its TopMetal2 grid is the one
-that the layout was placed and routed with. The lane's abstract, netlist,
-timing views and parasitics have release 1.6's checksums and its GDS the same
-layout, so an integrator holding release 1.6's lane keeps it.
+Release 2.1 lays both levels out again from release 2.0's sources, with the
+clock tree's upper levels and the trunk under wider spacing rules and an ECO
+stage that repairs against the crosstalk check's parasitics, so every view
+of both levels is new. The function, ports, pins, outlines and supply taps
+are release 2.0's (the LEF abstracts compared in runs/release-2.1.rst).
 
 The views need nothing from the machine that built them. The integrator
 reads them with the IHP SG13G2 kit's own standard-cell and SRAM views
@@ -137,9 +135,9 @@ whose rows are full of filler cells, so the chip's fill has to make it up in
 any case. Fill is therefore done once, at chip level, after the block is
 placed.
 
-The kit's density deck on the unfilled layouts of release 2.0 (the lane in
-run decks-r1, the same lane, and the top in run release-2.0) gives these
-global densities, against the kit's minimum and maximum:
+The kit's density deck on the unfilled layouts of release 2.1 (run
+release-2.1) gives these global densities, against the kit's minimum and
+maximum:
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +149,7 @@ global densities, against the kit's minimum and maximum:
    * - Activ
      - 35 to 55
      - 31.3
-     - 29.6
+     - 29.7
    * - GatPoly
      - 15 min
      - 19.1
@@ -159,30 +157,30 @@ global densities, against the kit's minimum and maximum:
    * - Metal1
      - 35 to 60
      - 25.9
-     - 24.6
+     - 24.7
    * - Metal2
      - 35 to 60
-     - 15.8
-     - 14.7
+     - 15.9
+     - 15.0
    * - Metal3
      - 35 to 60
-     - 18.6
+     - 18.7
      - 18.4
    * - Metal4
      - 35 to 60
-     - 17.7
+     - 17.6
      - 16.8
    * - Metal5
      - 35 to 60
      - 18.3
-     - 16.5
+     - 16.7
    * - TopMetal1
      - 25 to 70
-     - 14.5
-     - 23.8
+     - 14.9
+     - 24.1
    * - TopMetal2
      - 25 to 70
-     -
+     - 
      - 52.3
 
 Unfilled, Metal1 to Metal5 also miss the 25% window rule in some 800 um
@@ -226,19 +224,19 @@ south edge, at the points that the chip plan fixes:
      - 810, 2,390
 
 The chip's grid up to all ten taps is the integrator's. The block's own drop
-from these taps to its furthest cell at 1.25 times peak power is 1.177% on
-``VDD`` and 0.987% on ``VSS`` (run release-2.0, at a peak of 390 mW), against
+from these taps to its furthest cell at 1.25 times peak power is 1.193% on
+``VDD`` and 0.992% on ``VSS`` (run release-2.1, at a peak of 394 mW), against
 2% for the two levels together, and the chip's grid up to the taps comes on
 top. The most loaded TopMetal2 is the north ``VDD`` tap at x = 2,613.33 um,
-at 83.7% of the derated current limit at 1.25 times peak.
+at 84.9% of the derated current limit at 1.25 times peak.
 
 Clock and timing
 ----------------
 
 ``clk`` (7.324 ns) enters at the south-west corner, and the integrator drives
-it from the converter clock. The flat check of run release-2.0 measured
-2.945 ns of insertion from the ``clk`` pin to the furthest register at the
-slow corner, and 0.426 ns of skew over 12,143 register pins, against the
+it from the converter clock. The flat check of run release-2.1 measured
+2.861 ns of insertion from the ``clk`` pin to the furthest register at the
+slow corner, and 0.602 ns of skew over 12,143 register pins, against the
 specification's limits of 5.1 ns and 0.7 ns. The port budgets (2.9 ns into
 ``us_``, 3.3 ns into ``ds_``, 3.7 ns out of ``res_``, 9 ns on the register
 port) count from the mean register arrival, which the hand-off SDCs give as
@@ -259,7 +257,8 @@ delta products and hold at the down-stream input registers.
 
 Coupling between the block's port nets and the chip's wiring is the
 integrator's to bound. The port nets' own coupling inside the block, from
-the crosstalk check's extraction of the top (slow corner's scale), is:
+the crosstalk check's extraction of the top in run release-2.1 (slow
+corner's scale), is:
 
 .. list-table::
    :header-rows: 1
@@ -268,26 +267,26 @@ the crosstalk check's extraction of the top (slow corner's scale), is:
      - coupling, mean and largest
      - grounded, mean
    * - ``ds_data``, ``ds_valid`` (97)
-     - 52 fF, 130 fF
-     - 49 fF
+     - 62 fF, 196 fF
+     - 66 fF
    * - ``us_data``, ``us_valid`` (97)
-     - 11 fF, 60 fF
+     - 9 fF, 55 fF
      - 23 fF
    * - ``res_data``, ``res_valid`` (113)
-     - 1 fF, 7 fF
+     - 1 fF, 37 fF
      - 3 fF
    * - register port inputs (42)
-     - 167 fF, 217 fF
+     - 176 fF, 226 fF
      - 51 fF
    * - ``reg_rdata``, ``reg_ack`` (33)
-     - 178 fF, 242 fF
-     - 69 fF
+     - 173 fF, 226 fF
+     - 86 fF
    * - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
-     - 48, 90, 67 and 86 fF
-     - 68, 75, 51 and 39 fF
+     - 49, 62, 84 and 67 fF
+     - 70, 54, 51 and 56 fF
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 100, 127, 162 (largest 273) and 158 (largest 236) fF
-     - 61, 89, 68 and 142 fF
+     - 99, 129, 168 (largest 276) and 187 (largest 316) fF
+     - 58, 84, 75 and 131 fF
 
 The register port's and the test ports' nets run the length of the west
 margin and carry most of their capacitance as coupling, so a glitch on

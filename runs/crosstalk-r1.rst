@@ -187,20 +187,28 @@ also carry a new placement and tree.
      - -0.035
      - +0.039
      - 866
-   * - 4 (kept)
+   * - 4
      - trunk at four times the spacing, three repairs in rounds aiming at
        setup 0.2 ns and hold 0.05 ns
      - -0.372
      - -0.089
      - +0.014
      - 1,747
+   * - 5 (kept)
+     - build 4 with the spacing rule on the tree's upper levels only
+     - -0.414
+     - -0.105
+     - +0.008
+     - 1,555
 
 Build 1 closed the lane at its own level (setup +0.213, hold +0.053 ns at
 the slow corner, +0.033 ns at the fast one after 162 added and 156 resized
-cells), and every later build kept that lane. In build 2 each round's
-routing moved the wires beside the paths that the round before had mended,
-and setup fell from -1.207 over -1.380 to -1.554 ns; without the lower area
-price (E5, build 4) the rounds converged on hold and held setup. The repair
+cells), and builds 2 to 4 kept that lane; build 5's lane, with its leaf
+nets at the default spacing, reads +0.235 and +0.051 ns after 120 added
+and 262 resized cells. In build 2 each round's routing moved the wires
+beside the paths that the round before had mended, and setup fell from
+-1.207 over -1.380 to -1.554 ns; without the lower area price (E5, build 4)
+the rounds took hold to within 0.1 ns of zero and held setup. The repair
 ends each round content by its own timing, since it estimates its new
 wires with their coupling grounded: in E2 its first round ended at setup
 -0.018 ns and hold +0.052 ns, which read -0.244 and -0.334 ns once routed
@@ -210,8 +218,7 @@ ns under the flow's extraction against 0.15 ns). A hold margin of 0.25 ns
 (E7, stopped after one round) added 2,709 cells to the lane and 6,366 to
 the top and read -0.564 and -0.466 ns.
 
-Build 4, the release's layout (runs/release-2.1.rst repeats it from a clean
-checkout):
+Build 4 under the check, for comparison with the release's build 5 below:
 
 .. list-table::
    :header-rows: 1
@@ -261,18 +268,73 @@ with both factors at 1 against the check's factors):
   from the mean arrival over the lanes' registers too, whose tree adds to
   the part that the reference pin and the register do not share.
 
+The first release build of build 4's flow (commit 7563adf, from a clean
+checkout) failed the lane's sign-off on clock slew: 176.9 ps at the typical
+corner against 150 ps, at ``valid[8]``'s clock pin, 1 of 1,999 pins. Its
+leaf net ``clknet_leaf_16_clk`` (three registers) ran 1,254 um under the
+spacing rule against 827 um in release 2.0's lane. The rule now covers only
+the tree's upper levels, the clock nets that drive no register or SRAM
+clock pin (105 of the lane's 379 clock nets), and the leaf nets route at
+the default spacing as before (build 5).
+
+Build 5, the release's layout (runs/release-2.1.rst repeats it from a clean
+checkout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - func setup slow
+     - func hold slow
+     - func setup fast
+     - func hold fast
+     - shift setup slow
+     - setup at factor 3
+   * - lane
+     - +0.235
+     - +0.051
+     - +2.387
+     - +0.015
+     - +16.803
+     - -0.670
+   * - top
+     - -0.414
+     - -0.105
+     - +2.513
+     - +0.008
+     - +0.079
+     - -2.347
+   * - flat
+     - -1.071
+     - -0.311
+     - +2.418
+     - -0.105
+     - +0.160
+     - -3.411
+
+Build 5's top misses setup at the enable of master table 3's clock gate
+(``u_gate_m0``), whose path crosses two long nets driven by a ``nor2b_2``
+and an ``a21oi_2`` at 1.45 and 1.68 ns under the check, and at the
+squarers into the alignment's bin registers. Its flat setup miss is new:
+``u_tables.g_table[0].u_table.tw_data[30]`` to lane 1's ``write_data_q[30]``, a table broadcast that the top's repair
+drives through four weak buffers (``sg13g2_buf_1`` and ``_2``, 1.14 to 1.81
+ns a stage under the check) into the lane's input delay cell (0.85 ns). At
+the top's own level the lane's timing view stands for the lane, with its
+nominal input timing and clock latency, so the ECO stage never saw the
+path; flat, the lane's own clock arrives early and its input net is coupled
+too.
+
 What the fixes did not reach stands in signoff/pending: the top's setup and
-hold and the flat hold. The nominal targets are met with margin (top setup
-+0.472 ns and hold +0.122 ns under the flow's extraction; flat shift setup
-+1.083 ns, above the +1.0 ns aim of release 2.0).
+hold and the flat setup and hold. The nominal targets of release 2.0 are
+met (runs/release-2.1.rst).
 
 Noise
 -----
 
 ``make noise-cells`` characterised every cell type of both layouts and the
 lane SRAM's first and last stages on the kit's models (193 decks, five
-process sections, three supplies and three temperatures, 1,142 s on four
-jobs). The smallest margin is 0.364 of the supply (``sg13g2_nor4_1`` and
+process sections, three supplies and three temperatures, 965 ngspice runs
+in 1,441 s on four jobs). The smallest margin is 0.364 of the supply (``sg13g2_nor4_1`` and
 ``_2`` input D held low, at the fast-n slow-p section, 1.32 V, 125 C), and
 the median 0.449. The weakest holding driver is ``sg13g2_nor4_1`` holding
 high (19.9 kOhm at half the supply), ``sg13g2_buf_1`` holds at 3.95 and

@@ -105,3 +105,9 @@ grid-r5-h-60,rgc_top,eco,0.561,,0.107,,,,,"chosen grid; worst Metal1 56.8%; tap 
 grid-r5-h-72,rgc_top,eco,0.487,,0.114,,,,,"density 0.72; worst Metal1 66.0%; tap 83.1%"
 release-2.0,rgc_lane,sign-off,0.834,0,0.118,,0,281125,16631,clean checkout of 3bd2551; signoff --release PASS; DEF LEF Liberty netlist SPEF as release 1.6; GDS equal by LayoutDiff
 release-2.0,rgc_top,sign-off,0.573,0,0.116,0,0,507339,27263,"clean checkout of 3bd2551; top laid out again from the folded sources with the grid built once; signoff --release PASS; flat +0.562/+0.066/+0.976 ns; skew 0.426 ns; drop 0.870% VDD 0.670% VSS; worst Metal1 56.8%; TopMetal2 52.30%; strict antenna deck PASS; handoff-check 226 of 226; stuck-at 97.74%"
+crosstalk-r1-b1,rgc_top,eco,-0.596,,-0.568,,,,,"crosstalk check: clock nets at 2x spacing, one coupled ECO repair; 1,726 cells added"
+crosstalk-r1-b2,rgc_top,eco,-1.554,,-0.594,,,,,"crosstalk check: three coupled repairs with -area_per_period 20; diverged"
+crosstalk-r1-b4,rgc_top,eco,-0.372,,-0.089,,,,,"crosstalk check: trunk at 4x spacing, three repairs in rounds; lane passes"
+crosstalk-r1-b5,rgc_top,eco,-0.414,,-0.105,,,,,"crosstalk check: spacing on the tree's upper levels only; flat -1.071/-0.311 ns"
+release-2.1,rgc_lane,sign-off,0.777,0,0.088,,0,282965,16438,clean checkout of 94bc5d7; signoff --release PASS; crosstalk setup +0.235 hold +0.051/+0.015 ns; extra DRC rules 0 markers; strict antenna deck PASS
+release-2.1,rgc_top,sign-off,0.591,0,0.129,8,0,522393,28660,"clean checkout of 94bc5d7; signoff --release PASS; make signoff not signed off (check-crosstalk and check-noise open); flat +0.617/+0.087/+1.106 ns; crosstalk top -0.414/-0.105 ns, flat -1.071/-0.311 ns; skew 0.602 ns; drop 0.883% VDD 0.674% VSS; worst Metal1 62.6%; TopMetal2 52.30%; handoff-check 226 of 226; stuck-at 97.75%"
