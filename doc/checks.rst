@@ -166,8 +166,8 @@ driver in any mode at the fast corner (``scripts/net_slews.tcl``). The
 capacitances take the slow corner's scale of 1.12, where they are largest.
 At the top, a net that runs into a lane takes the lane's port net with it,
 with its coupling, capacitance, resistance and receivers, and a lane output
-takes its driver inside the lane. A top input port is held by the
-constraints' driving cell (``sg13g2_buf_4``), and a top output port is held
+takes its driver inside the lane. An input port of either level is held by
+the constraints' driving cell (``sg13g2_buf_4``), and an output port is held
 to the smallest margin of any cell, since its receivers are outside.
 
 The first filter is charge sharing. With the victim floating, aggressors
