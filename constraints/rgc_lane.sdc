@@ -24,6 +24,12 @@ if {![info exists lane_views]} {
 }
 set_load 0.010 [all_outputs]
 
+# Transition limit
+# Every net's edge stays within 1.0 ns at the slow corner, also with its coupling at twice its
+# value, as the crosstalk check times late arrivals (doc/flow.rst derives the figure). The kit's
+# own limit of 2.5 ns would let one weakly driven long net take a third of the period.
+set_max_transition 1.0 [current_design]
+
 # Port budgets
 # Every lane port meets a register of the top across one wire, so the period is split evenly:
 # each side gets half for its register, its buffers and its share of the wire. Both sides hold

@@ -32,6 +32,12 @@ if {![info exists top_views]} {
 }
 set_load 0.010 [all_outputs]
 
+# Transition limit
+# Every net's edge stays within 1.0 ns at the slow corner, also with its coupling at twice its
+# value, as the crosstalk check times late arrivals (doc/flow.rst derives the figure). The kit's
+# own limit of 2.5 ns would let one weakly driven long net take a third of the period.
+set_max_transition 1.0 [current_design]
+
 # Sample ports
 set core_outside [at_mean_arrival clk]
 set_input_delay {*}$core_outside -max 3.3 [get_ports {ds_valid ds_data[*]}]

@@ -46,6 +46,52 @@ The stage fails if hold under the flow's own extraction falls below 0.03 ns
 or setup at the slow corner below 0.15 ns; a layout that still misses the
 crosstalk check leaves the stage as repaired, and the check reports it.
 
+Transitions and spacing under coupling
+--------------------------------------
+
+Both levels' constraints limit every net's transition to 1.0 ns at the
+slow corner, where the kit's cells allow 2.5 ns. The figure comes from the
+period. A register-to-register path has 7.10 ns after the setup
+uncertainty, and the top's longest paths pass 8 to 12 cells, so a cell
+gets 0.6 to 0.9 ns on average. An input edge of T adds roughly T/2 to the
+cell that receives it, so an edge of 1.0 ns already takes most of one
+cell's share, and one of 2.5 ns would take a third of the period over two
+cells. A slow edge is also what coupling moves most, since a neighbour's
+swing shifts the victim's crossing by about the coupling's share of the
+capacitance times the edge.
+
+The limit must hold under the crosstalk check too, where late arrivals take
+each coupling capacitance at twice its value. The extraction of release
+2.1's top gave its signal wires 0.122 fF/um of coupling against 0.067 fF/um
+to ground, 65% of the wire capacitance, so a late edge on a long net sees
+about 1.65 times the capacitance of the nominal one, and its edge grows
+nearly in that ratio. So the limit is held three times over. The flow's
+repairs before routing work on wire estimates without coupling, and keep
+40% of the limit in hand (``SLEW_MARGIN``), which puts a long net's edge at
+about 0.6 ns nominal and 1.0 ns late. Sign-off's electrical check holds the
+nominal edge to the limit. The ECO stage repairs transitions against the
+check's late parasitics (``repair_design`` ahead of its timing repair) and
+counts any pin over the limit there as a miss.
+
+Long data nets are also routed at twice the minimum spacing on Metal3 to
+TopMetal1 (``flow/scripts/signal_spacing.tcl``, before global routing): a
+net of 400 um behind a ``sg13g2_buf_4`` at the slow corner loses about
+40 ps to its neighbours at twice the coupling, and one of 2,000 um over
+0.25 ns, while doubling the space takes the coupling to wires on the same
+layer about in half. Nets whose pins span more than 800 um at the top (400
+um in the lane), and nets over 100 um on paths with less than 0.3 ns of
+setup slack by the placement's estimate, get the rule. Metal2 is left out
+of it: the lane pins stand at a 0.96 um pitch on Metal2, and the rule on
+every long net into them gave the router over 150,000 violations in its
+first pass (run crosstalk-r2). The ECO stage and the trunk script leave the
+rule's nets to the router as any other data net.
+
+The top's clock tree is built from buffers and inverters of drive 4 to 16
+only. Under the crosstalk check the delay of a weak tree cell moves most:
+a ``sg13g2_inv_1`` or ``sg13g2_buf_2`` in the tree read 0.24 to 0.35 ns late
+against 0.13 to 0.20 ns early, and setup and hold lose that difference
+wherever the launch and capture clocks have parted (run crosstalk-r2).
+
 Sources of the release
 ----------------------
 

@@ -50,7 +50,7 @@ lane-layout-inputs: $(LANE_NETLIST)
 	$(call stage_inputs,$(LANE_RESULTS)/3_2_place_iop.odb,flow/scripts/lane_pins.tcl)
 	$(call stage_inputs,$(LANE_RESULTS)/3_5_place_dp.odb,flow/scripts/place_checks.tcl)
 	$(call stage_inputs,$(LANE_RESULTS)/4_1_cts.odb,flow/scripts/post_cts.tcl flow/scripts/corner_rc.tcl)
-	$(call stage_inputs,$(LANE_RESULTS)/5_1_grt.odb,flow/scripts/lane_pre_route.tcl flow/scripts/corner_rc.tcl flow/scripts/clock_spacing.tcl)
+	$(call stage_inputs,$(LANE_RESULTS)/5_1_grt.odb,flow/scripts/lane_pre_route.tcl flow/scripts/corner_rc.tcl flow/scripts/clock_spacing.tcl flow/scripts/signal_spacing.tcl)
 
 # The flow streams the GDS again on every call, with a new time stamp, unless its KLayout check is
 # taken as done. The GDS then changes only with the layout, and stays the file that sign-off judged.

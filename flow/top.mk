@@ -87,7 +87,7 @@ top-layout-inputs: $(TOP_NETLIST) $(LANE_GDS) $(LANE_MERGE_GDS) $(LANE_FLOW_LEF)
 	$(call stage_inputs,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb,flow/scripts/scan_stitch.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/3_5_place_dp.odb,flow/scripts/place_checks.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/4_1_cts.odb,flow/rgc_top/clock_trunk.tcl flow/scripts/post_cts.tcl flow/scripts/corner_rc.tcl)
-	$(call stage_inputs,$(TOP_RESULTS)/5_1_grt.odb,flow/rgc_top/pre_route.tcl flow/scripts/corner_rc.tcl flow/scripts/clock_spacing.tcl flow/scripts/antenna_margin.tcl)
+	$(call stage_inputs,$(TOP_RESULTS)/5_1_grt.odb,flow/rgc_top/pre_route.tcl flow/scripts/corner_rc.tcl flow/scripts/clock_spacing.tcl flow/scripts/signal_spacing.tcl flow/scripts/antenna_margin.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/5_2_route.odb,flow/rgc_top/trunk_taper.tcl)
 	$(call stage_inputs,$(TOP_RESULTS)/6_final.gds,$(LANE_MERGE_GDS))
 

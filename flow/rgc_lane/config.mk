@@ -73,6 +73,12 @@ export LANE_PIN_PITCH = 0.96
 export LANE_PIN_CORNER_UM = 20.48
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_checks.tcl
 
+# Transition repair
+# The flow's wire estimates carry no coupling, and the crosstalk check's late copies take it at
+# twice its value, which makes a long net's edge up to 1.6 times the estimate at the top. So the
+# repairs before routing keep 40% of the constraints' transition limit in hand (doc/flow.rst).
+export SLEW_MARGIN = 40
+
 # Clock tree
 # Repair after the tree runs in POST_CTS_TCL, once the SDC has been read again.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -91,6 +97,11 @@ export SETUP_SLACK_MARGIN = 0.5
 # The repair after global routing estimates each corner as sign-off extracts it. Antenna repair
 # runs after global routing and again after detailed routing, each until clean.
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/lane_pre_route.tcl
+# Data nets over 400 um, and nets over 100 um on paths with less than 0.3 ns of setup slack, are
+# routed at twice the minimum spacing (flow/scripts/signal_spacing.tcl).
+export SIGNAL_SPACING_UM = 400
+export SIGNAL_SPACING_CRITICAL_UM = 100
+export SIGNAL_SPACING_SLACK = 0.3
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -68,6 +68,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_checks.tcl
 
+# Transition repair
+# The flow's wire estimates carry no coupling, and the crosstalk check's late copies take it at
+# twice its value, which makes a long net's edge up to 1.6 times the estimate at the top. So the
+# repairs before routing keep 40% of the constraints' transition limit in hand (doc/flow.rst).
+export SLEW_MARGIN = 40
+
 # Scan chains
 # Chains 0 to 7 run through the lanes and are wired in the RTL. The top's own flops form chains 8
 # to 10 on clk and chain 11 on reg_clk, stitched after the first global placement. Each
@@ -85,15 +91,21 @@ export SCAN_BAND_UM = 15.12
 # view, so the lane clock pins are reached that much earlier than the top's registers. Skew is
 # bounded, since the tree builder otherwise trades it for slack, and registers at the ports must
 # stay near the mean arrival that the port budgets count from. Leaves drive eight sinks at most,
-# the kit's fanout limit. The trunk's rule is the trunk script's own.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
+# the kit's fanout limit. The trunk's rule is the trunk script's own. The tree is built from the
+# stronger buffers and inverters only: with every size allowed it took 13 buf_1, 11 buf_2, 19 inv_1
+# and 69 inv_2, and under the crosstalk check such a cell's delay read 0.24 to 0.35 ns late against
+# 0.13 to 0.20 ns early, which setup and hold lose wherever launch and capture clocks have parted.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none \
+                  -buf_list "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16"
 
 # Repair after the tree runs in the trunk script, once the trunk has its rule and the SDC has been
-# read again. It leaves 0.3 ns of setup in hand, since sign-off's extraction read the worst path
-# (the LMS step from MU into the delta shifters) up to 0.14 ns slower than the flow's own.
+# read again. It leaves 0.9 ns of setup in hand: under the crosstalk check the longest logic path
+# (the LMS step from MU through the dither adders and the delta shifters, 35 cells) read 1.2 ns
+# slower than with its coupling grounded (run crosstalk-r2), and the ECO stage closes the rest
+# against the check's parasitics.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/clock_trunk.tcl
-export SETUP_SLACK_MARGIN = 0.3
+export SETUP_SLACK_MARGIN = 0.9
 # Hold is repaired to 0.15 ns, so that sign-off reads about 0.1 ns and the ECO stage (flow/eco.mk)
 # has nothing to do at the top: its reroute can take a trunk net back to the default width at a
 # pin, which the trunk script then cannot always widen again.
@@ -104,6 +116,11 @@ export HOLD_SLACK_MARGIN = 0.15
 # Antenna repair runs after global routing and again after detailed routing, each until clean,
 # and the hook after global routing repairs once more with a margin under the kit's ratio.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_route.tcl
+# Data nets over 800 um, and nets over 100 um on paths with less than 0.3 ns of setup slack, are
+# routed at twice the minimum spacing (flow/scripts/signal_spacing.tcl).
+export SIGNAL_SPACING_UM = 800
+export SIGNAL_SPACING_CRITICAL_UM = 100
+export SIGNAL_SPACING_SLACK = 0.3
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/antenna_margin.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -1,4 +1,4 @@
-# Before global routing: diodes at the lane inputs, the router's capacity, and corner wire estimates
+# Before global routing: diodes at the lane inputs, the router's capacity, corner wire estimates and spacing rules
 
 source $::env(PROJECT_DIR)/flow/scripts/corner_rc.tcl
 
@@ -83,5 +83,6 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0
 
-# Clock spacing
+# Clock and data net spacing
 source $::env(PROJECT_DIR)/flow/scripts/clock_spacing.tcl
+source $::env(PROJECT_DIR)/flow/scripts/signal_spacing.tcl

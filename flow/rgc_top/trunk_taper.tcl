@@ -7,7 +7,9 @@
 # widen, and leave tapered the paths that the router's check finds at fault.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk [lmap net [$block getNets] {expr {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" ? [continue] : $net}}]
+# Data nets under the spacing rule of flow/scripts/signal_spacing.tcl keep the router's wires.
+set trunk [lmap net [$block getNets] {expr {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"
+    || [[$net getNonDefaultRule] getName] eq "signal_spacing" ? [continue] : $net}}]
 set report $::env(REPORTS_DIR)/5_route_trunk_drc.rpt
 
 # The net's wire as a list of decoded steps. The step codes are the decoder's: 0 path, 1 junction,

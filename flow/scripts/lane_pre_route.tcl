@@ -1,4 +1,5 @@
-# Before global routing: corner wire estimates and the clock's spacing rule
+# Before global routing: corner wire estimates and the spacing rules of clock and data nets
 
 source $::env(PROJECT_DIR)/flow/scripts/corner_rc.tcl
 source $::env(PROJECT_DIR)/flow/scripts/clock_spacing.tcl
+source $::env(PROJECT_DIR)/flow/scripts/signal_spacing.tcl
