@@ -40,6 +40,7 @@ include flow/ci.mk
 -include formal/model.mk
 include flow/power_checks.mk
 include flow/checks.mk
+include flow/xtalk_views.mk
 include flow/noise_cells.mk
 include flow/signoff.mk
 include flow/atpg.mk
