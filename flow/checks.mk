@@ -97,13 +97,22 @@ check-flat-timing-bad:
 # Crosstalk
 # Each level's routed layout is extracted again with every coupling capacitance kept, and timed in
 # every mode at both corners with late arrivals reading the coupling at twice its value and early
-# ones without it: each level alone (the top with its lanes' timing views) and the top with its
-# lanes flat. The slow sessions also give setup at a factor of three, which is recorded and not
-# judged. One session for each level, mode and corner, CHECK_JOBS at a time, each on one thread.
+# ones without it: each level alone (the top with its lanes' crosstalk views) and the top with its
+# lanes flat. The flat sessions write each net's switching window, and the check is then run again
+# with the factors applied only where two nets' windows overlap (factor 1 elsewhere). The refined
+# figures are judged, and the flat arrivals under them must lie inside the windows that made their
+# copies. The slow sessions also give setup at a factor of three, which is recorded and not judged.
+# One session for each level, mode and corner, CHECK_JOBS at a time, each on one thread.
 XTALK_DIR = $(CHECKS_BUILD)/crosstalk
 XTALK_LEVELS = lane top flat
+XTALK_MODES = func bist shift
+XTALK_CORNERS = slow fast
 XTALK_SENSITIVITY = 3
-XTALK_SESSIONS = $(foreach level,$(XTALK_LEVELS),$(foreach mode,func bist shift,$(foreach corner,slow fast,$(level):$(mode):$(corner))))
+XTALK_SESSIONS = $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),$(level):$(mode):$(corner))))
+XTALK_WINDOWS = $(XTALK_DIR)/windows
+XTALK_REFINED = $(XTALK_DIR)/refined
+XTALK_LANE_PREFIXES = u_lane0/ u_lane1/ u_lane2/ u_lane3/
+XTALK_WINDOW_TOLERANCE = 0.002
 CHECK_LANE_DB = $(LANE_FINAL_DB)
 CHECK_TOP_DB = $(TOP_ECO_RESULTS)/6_final.odb
 
@@ -125,23 +134,52 @@ xtalk_session = XTALK_LEVEL=$(1) XTALK_MODE=$(2) XTALK_CORNER=$(3) XTALK_OUT=$(4
 	CHECK_STA="$(CHECK_STA)" bash scripts/crosstalk_session.sh
 
 # Sessions in parallel, then their results: $(1) sessions as level:mode:corner, $(2) late, $(3)
-# early copies' name, $(4) sensitivity's or nothing, $(5) folder
+# early copies' name (MODE stands for the session's mode), $(4) sensitivity's or nothing, $(5)
+# folder, $(6) windows folder or nothing, $(7) judged or unjudged. Every session counts its port
+# budgets from the reference register at factor 1, which a session without windows folder records.
 define xtalk_run
-	@mkdir -p $(5)
+	@mkdir -p $(5) $(6)
 	@rm -f $(foreach session,$(1),$(5)/$(subst :,_,$(session))/result.txt $(5)/$(subst :,_,$(session))/sensitivity.txt)
 	@printf '%s\n' $(1) | xargs -P $(CHECK_JOBS) -I{} sh -c ' \
 	  set -- $$(echo $$1 | tr : " "); out=$(5)/$$1_$$2_$$3; mkdir -p $$out; \
-	  sensitivity=; test $$3 = slow && sensitivity=$(4); \
-	  $(call xtalk_session,$$1,$$2,$$3,$$out,$(2),$(3),$$sensitivity) > $$out/session.log 2>&1; true' _ {}
+	  sensitivity=; test $$3 = slow && sensitivity=$$(echo "$(4)" | sed "s/MODE/$$2/"); \
+	  late=$$(echo $(2) | sed "s/MODE/$$2/"); early=$$(echo $(3) | sed "s/MODE/$$2/"); \
+	  windows=; test -n "$(6)" -a $$1 != top && windows=$(6)/$$(test $$1 = flat || echo $$1_)$$2_$$3.csv; \
+	  record=; test $(5) = $(XTALK_DIR) && record=1; \
+	  XTALK_WINDOWS=$$windows XTALK_REFERENCE=$(XTALK_DIR)/$$1_$$2_$$3/port_reference.txt XTALK_RECORD_REFERENCE=$$record \
+	  $(call xtalk_session,$$1,$$2,$$3,$$out,$$late,$$early,$$sensitivity) > $$out/session.log 2>&1; true' _ {}
 	@failed=0; for session in $(1); do \
 	  out=$(5)/$$(echo $$session | tr : _); \
 	  if test -s $$out/result.txt; then cat $$out/result.txt; \
 	  else echo "FAIL crosstalk $$session gave no result:"; grep -E 'Error|error|FAIL' $$out/session.log | head -3; failed=1; fi; \
-	  grep -q FAIL $$out/result.txt 2>/dev/null && failed=1; \
+	  test $(7) = unjudged || ! grep -q FAIL $$out/result.txt 2>/dev/null || failed=1; \
 	  test -z "$(4)" -o "$${session##*:}" != slow || test -s $$out/sensitivity.txt || { echo "FAIL crosstalk $$session gave no sensitivity"; failed=1; }; \
+	  test -z "$(6)" -o "$${session%%:*}" = top || grep -h 'windows .* written to' $$out/session.log \
+	    || { echo "FAIL crosstalk $$session wrote no windows"; failed=1; }; \
 	done; \
 	test -z "$(4)" || cat $(5)/*/sensitivity.txt 2>/dev/null; \
 	exit $$failed
+endef
+
+# Windowed copies of one level's extraction, one mode and corner at a time: $(1) level, $(2)
+# windows folder, $(3) folder of the copies, $(4) prefixes of the level's nets in the windows
+define xtalk_windowed
+	@mkdir -p $(3)
+	@printf '%s\n' $(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),$(mode):$(corner))) | xargs -P $(CHECK_JOBS) -I{} sh -c ' \
+	  mode=$${1%%:*}; corner=$${1##*:}; case $$corner in slow) scale=$(LANE_CAP_SCALE_slow);; fast) scale=$(LANE_CAP_SCALE_fast);; esac; \
+	  python3 scripts/coupling_spef.py $(XTALK_DIR)/$(1)/extracted.spef --label "$(1) $$mode $$corner" \
+	    --windows $(2)/$${mode}_$$corner.csv $(foreach prefix,$(4),--prefix $(prefix)) \
+	    --windowed 2 $$scale $(3)/refined_late_$${mode}_$$corner.spef --windowed 0 $$scale $(3)/refined_early_$${mode}_$$corner.spef \
+	    $$(test $$corner = slow && echo --windowed $(XTALK_SENSITIVITY) $$scale $(3)/refined_sensitivity_$${mode}_$$corner.spef) \
+	    | grep "^windows"' _ {}
+endef
+
+# Refined flat arrivals inside the windows: $(1) windows folder, $(2) refined windows folder
+define xtalk_contain
+	@failed=0; for mode in $(XTALK_MODES); do for corner in $(XTALK_CORNERS); do \
+	  python3 scripts/window_check.py contain $(1)/$${mode}_$$corner.csv $(2)/$${mode}_$$corner.csv \
+	    --label "flat $$mode $$corner" --tolerance $(XTALK_WINDOW_TOLERANCE) || failed=1; \
+	done; done; exit $$failed
 endef
 
 check-crosstalk:
@@ -149,24 +187,43 @@ check-crosstalk:
 	$(call xtalk_extract,$(CHECK_LANE_DB),$(XTALK_DIR)/lane,rgc_lane)
 	$(call xtalk_extract,$(CHECK_TOP_DB),$(XTALK_DIR)/top,rgc_top)
 	@cat $(XTALK_DIR)/lane/summary.txt $(XTALK_DIR)/top/summary.txt
+	@$(MAKE) --no-print-directory lane-xtalk-views
+	@rm -rf $(XTALK_WINDOWS) $(XTALK_REFINED)
 	@$(MAKE) --no-print-directory xtalk-sessions > $(XTALK_DIR)/sessions.log 2>&1; status=$$?; \
-	cat $(XTALK_DIR)/sessions.log; \
+	echo "unrefined (factors 2 and 0 on every coupling), not judged:"; cat $(XTALK_DIR)/sessions.log; \
+	test $$status -eq 0 || { echo "crosstalk: FAIL"; exit 1; }
+	@$(MAKE) --no-print-directory xtalk-refined > $(XTALK_REFINED).log 2>&1; status=$$?; \
+	echo "refined (factors 2 and 0 where the windows overlap, 1 elsewhere):"; cat $(XTALK_REFINED).log; \
 	if test $$status -ne 0; then echo "crosstalk: FAIL"; exit 1; fi; echo "crosstalk: PASS"
 
-.PHONY: xtalk-sessions
+.PHONY: xtalk-sessions xtalk-refined xtalk-refined-sessions
 xtalk-sessions:
-	$(call xtalk_run,$(XTALK_SESSIONS),late,early,sensitivity,$(XTALK_DIR))
+	$(call xtalk_run,$(XTALK_SESSIONS),late,early,sensitivity,$(XTALK_DIR),$(XTALK_WINDOWS),unjudged)
+
+xtalk-refined:
+	$(call xtalk_windowed,lane,$(XTALK_WINDOWS),$(XTALK_DIR)/lane,$(XTALK_LANE_PREFIXES))
+	$(call xtalk_windowed,top,$(XTALK_WINDOWS),$(XTALK_DIR)/top,)
+	@$(MAKE) --no-print-directory xtalk-refined-sessions; status=$$?; \
+	$(MAKE) --no-print-directory xtalk-contain || status=1; exit $$status
+
+xtalk-refined-sessions:
+	$(call xtalk_run,$(XTALK_SESSIONS),refined_late_MODE,refined_early_MODE,refined_sensitivity_MODE,$(XTALK_REFINED),$(XTALK_REFINED)/windows,judged)
+
+.PHONY: xtalk-contain
+xtalk-contain:
+	$(call xtalk_contain,$(XTALK_WINDOWS),$(XTALK_REFINED)/windows)
 
 # With both factors at 1 the check must give the nominal figures of the flat check, which shows
-# that the late and early parasitics take effect in the scene where they are read.
+# that the late and early parasitics take effect in the scene where they are read and that the
+# port budgets count from the same arrivals.
 check-crosstalk-unity:
-	$(call check_inputs,$(XTALK_DIR)/lane/unity_slow.spef $(XTALK_DIR)/top/unity_slow.spef $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(subst :,_,$(session))/result.txt))
+	$(call check_inputs,$(XTALK_DIR)/lane/unity_slow.spef $(XTALK_DIR)/top/unity_slow.spef $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(subst :,_,$(session))/result.txt $(XTALK_DIR)/flat_$(subst :,_,$(session))/port_reference.txt))
 	@$(MAKE) --no-print-directory xtalk-unity-sessions > $(XTALK_DIR)/unity.log 2>&1; cat $(XTALK_DIR)/unity.log
 	python3 scripts/crosstalk_unity.py --tolerance 0.005 $(XTALK_DIR)/unity $(FLAT_DIR) $(FLAT_SESSIONS)
 
 .PHONY: xtalk-unity-sessions
 xtalk-unity-sessions:
-	$(call xtalk_run,$(addprefix flat:,$(FLAT_SESSIONS)),unity,unity,,$(XTALK_DIR)/unity)
+	$(call xtalk_run,$(addprefix flat:,$(FLAT_SESSIONS)),unity,unity,,$(XTALK_DIR)/unity,,judged)
 
 # The lane's late copy at ten times the coupling must fail setup, and a SPEF with the coupling
 # taken out must be refused

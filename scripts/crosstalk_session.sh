@@ -34,8 +34,12 @@ case $XTALK_LEVEL in
         lane_spefs
         ;;
     top)
+        # The lane's crosstalk views: late arrivals through the lane take the view at factor 2 and
+        # early ones the view without coupling
         export FLAT_DESIGN=rgc_top FLAT_SDC=constraints/rgc_top_$XTALK_MODE.sdc
-        export FLAT_NETLISTS=$top_dir/netlist.v FLAT_LIBS="$libs $XTALK_LANE_VIEWS/rgc_lane_$corner.lib"
+        export FLAT_NETLISTS=$top_dir/netlist.v
+        export FLAT_LIBS="$libs $XTALK_LANE_VIEWS/rgc_lane_${corner}_xtalk_late.lib"
+        export FLAT_LIBS_EARLY="$libs $XTALK_LANE_VIEWS/rgc_lane_${corner}_xtalk_early.lib"
         top_spefs
         ;;
     flat)
@@ -51,6 +55,35 @@ case $XTALK_LEVEL in
 esac
 if [ -n "$XTALK_SENSITIVITY_COPIES" ]; then
     export FLAT_SENSITIVITY=$XTALK_SENSITIVITY
+fi
+if [ -n "${XTALK_WINDOWS:-}" ]; then
+    export WINDOWS_FILE=$XTALK_WINDOWS
+    case $XTALK_LEVEL in
+        lane) export WINDOWS_RESET_PORTS=rst_n;;
+        *) export WINDOWS_RESET_PORTS="rst_n reg_rst_n";;
+    esac
+fi
+
+# Port budgets
+# The reference register's clock arrival is recorded at factor 1 first, with the nominal lane view
+# at the top, and the port delays then count from it in the session under the check.
+if [ -n "${XTALK_RECORD_REFERENCE:-}" ]; then
+    rm -f "$XTALK_REFERENCE"
+    (
+        unset FLAT_COUPLING FLAT_LIBS_EARLY
+        export FLAT_TOP_SPEF=$top_dir/unity_$corner.spef FLAT_LANE_SPEF=$lane_dir/unity_$corner.spef
+        export PORT_REFERENCE_OUT=$XTALK_REFERENCE FLAT_LABEL="crosstalk $XTALK_LEVEL reference"
+        if [ "$XTALK_LEVEL" = lane ]; then unset FLAT_TOP_SPEF; fi
+        if [ "$XTALK_LEVEL" = top ]; then
+            unset FLAT_LANE_SPEF
+            export FLAT_LIBS="$libs $XTALK_LANE_VIEWS/rgc_lane_$corner.lib"
+        fi
+        $CHECK_STA -no_init -exit -threads 1 scripts/flat_timing.tcl
+    )
+fi
+if [ -n "${XTALK_REFERENCE:-}" ]; then
+    test -s "$XTALK_REFERENCE" || { echo "FAIL crosstalk: no port reference $XTALK_REFERENCE"; exit 1; }
+    export PORT_REFERENCE=$XTALK_REFERENCE
 fi
 
 exec $CHECK_STA -no_init -exit -threads 1 scripts/flat_timing.tcl

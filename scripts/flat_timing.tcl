@@ -48,7 +48,17 @@ set coupled [info exists ::env(FLAT_COUPLING)]
 if {$coupled} {
     read_parasitics _LATE -name late -max
     read_parasitics _EARLY -name early -min
-    define_scene coupled -liberty $::env(FLAT_LIBS) -spef_min early -spef_max late
+    # The top alone may take a lane view for each side: the early one for early arrivals.
+    if {[info exists ::env(FLAT_LIBS_EARLY)]} {
+        foreach lib $::env(FLAT_LIBS_EARLY) {
+            if {$lib ni $::env(FLAT_LIBS)} {
+                read_liberty -min $lib
+            }
+        }
+        define_scene coupled -liberty_min $::env(FLAT_LIBS_EARLY) -liberty_max $::env(FLAT_LIBS) -spef_min early -spef_max late
+    } else {
+        define_scene coupled -liberty $::env(FLAT_LIBS) -spef_min early -spef_max late
+    }
     set_operating_conditions -analysis_type on_chip_variation
     set sta_crpr_enabled 1
     report_parasitic_annotation -name late > $out_dir/annotation_late.rpt
@@ -95,9 +105,18 @@ if {[llength $unannotated]} {
 }
 
 # Constraints
+# Under the crosstalk check the port delays may count from the reference register's nominal
+# arrival, recorded by a session at factor 1 (scripts/port_reference.tcl).
+if {[info exists ::env(PORT_REFERENCE)] || [info exists ::env(PORT_REFERENCE_OUT)]} {
+    source [file join [file dirname [info script]] port_reference.tcl]
+}
 set clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(PORT_REFERENCE_OUT)]} {
+    write_port_references $::env(PORT_REFERENCE_OUT)
+    exit 0
+}
 
 # Slack
 set figures {}
@@ -130,6 +149,11 @@ dict for {check values} $figures {
     puts $result $line
 }
 close $result
+
+# Switching windows, before the sensitivity's scene joins
+if {$coupled && [info exists ::env(WINDOWS_FILE)]} {
+    source [file join [file dirname [info script]] switching_windows.tcl]
+}
 
 # Sensitivity
 # Late arrivals read again with the coupling scaled further. The figure is recorded and not judged.
