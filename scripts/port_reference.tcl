@@ -14,8 +14,8 @@ if {[info exists ::env(PORT_REFERENCE)]} {
         if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]] || ![string is double -strict [lindex $line 3]]} {
             error "$port_reference_label: unparsed line in $::env(PORT_REFERENCE): $line"
         }
-        lassign $line clock pin early late
-        dict set port_arrivals $clock [dict create min $early max $late pin $pin]
+        lassign $line reference_clock reference_pin reference_early reference_late
+        dict set port_arrivals $reference_clock [dict create min $reference_early max $reference_late pin $reference_pin]
     }
     close $channel
 }

@@ -52,21 +52,21 @@ proc net_name {pin} {
 # paths, one for each clock edge and exception state, whose tag names the scene, edge, side and
 # launching clock: "coupled ^min clk ^ (clock prop) ...".
 proc add_arrival {net launching side time} {
-    global early late
+    global window_early window_late
     if {$side eq "min"} {
-        if {![info exists early($net,$launching)] || $time < $early($net,$launching)} {
-            set early($net,$launching) $time
+        if {![info exists window_early($net,$launching)] || $time < $window_early($net,$launching)} {
+            set window_early($net,$launching) $time
         }
-    } elseif {![info exists late($net,$launching)] || $time > $late($net,$launching)} {
-        set late($net,$launching) $time
+    } elseif {![info exists window_late($net,$launching)] || $time > $window_late($net,$launching)} {
+        set window_late($net,$launching) $time
     }
 }
 
 set start [clock seconds]
-array set early {}
-array set late {}
-array set slews {}
-array set constant {}
+array set window_early {}
+array set window_late {}
+array set window_slews {}
+array set window_constant {}
 set pins 0
 set walked 0
 set vertices [sta::vertex_iterator]
@@ -77,17 +77,17 @@ while {[$vertices has_next]} {
     set net [net_name $pin]
     if {$net eq ""} continue
     incr pins
-    if {![info exists slews($net)]} {
-        set slews($net) 0.0
+    if {![info exists window_slews($net)]} {
+        set window_slews($net) 0.0
     }
     if {[sta::pin_sim_logic_value $pin] ne "X"} {
-        set constant($net) 1
+        set window_constant($net) 1
         continue
     }
     foreach edge {rise fall} {
         set slew [get_property $pin slew_max_$edge]
-        if {$slew > $slews($net)} {
-            set slews($net) $slew
+        if {$slew > $window_slews($net)} {
+            set window_slews($net) $slew
         }
     }
     set launching [lsort -unique [lmap clock [concat [get_property $pin clock_domains] [get_property $pin clocks]] {get_name $clock}]]
@@ -119,7 +119,7 @@ while {[$vertices has_next]} {
     }
 }
 $vertices finish
-puts "$windows_label: arrivals of $pins pins on [array size slews] nets ($walked pins with several clocks) in [expr {[clock seconds] - $start}] s"
+puts "$windows_label: arrivals of $pins pins on [array size window_slews] nets ($walked pins with several clocks) in [expr {[clock seconds] - $start}] s"
 
 # Reset ports
 set reset_ports {}
@@ -142,17 +142,17 @@ foreach instance [get_cells -quiet -filter "is_hierarchical == 1" *] {
     foreach pin [get_pins -quiet -of_objects $instance] {
         set inner [get_full_name $pin]
         set outer [net_name $pin]
-        if {[info exists slews($inner)] || $outer eq "" || ![info exists slews($outer)]} continue
-        set slews($inner) $slews($outer)
+        if {[info exists window_slews($inner)] || $outer eq "" || ![info exists window_slews($outer)]} continue
+        set window_slews($inner) $window_slews($outer)
         foreach clock $clock_names {
-            foreach kind {early late} {
+            foreach kind {window_early window_late} {
                 if {[info exists ${kind}($outer,$clock)]} {
                     set ${kind}($inner,$clock) [set ${kind}($outer,$clock)]
                 }
             }
         }
-        if {[info exists constant($outer)]} {
-            set constant($inner) 1
+        if {[info exists window_constant($outer)]} {
+            set window_constant($inner) 1
         }
         if {[dict exists $any $outer]} {
             dict set any $inner 1
@@ -173,20 +173,20 @@ set rows 0
 set counts {clocked 0 untimed 0 constant 0 any 0}
 set file [open $windows_file w]
 puts $file "net,clock,period_ns,early_ns,late_ns,slew_ns"
-foreach net [lsort [array names slews]] {
+foreach net [lsort [array names window_slews]] {
     set timed 0
     dict for {clock period} $periods {
         set key $net,$clock
-        if {![info exists early($key)] && ![info exists late($key)]} continue
-        set first [expr {[info exists early($key)] ? $early($key) : $late($key)}]
-        set last [expr {[info exists late($key)] ? $late($key) : $early($key)}]
-        puts $file [format "%s,%s,%.4f,%.4f,%.4f,%.4f" $net $clock $period $first $last $slews($net)]
+        if {![info exists window_early($key)] && ![info exists window_late($key)]} continue
+        set first [expr {[info exists window_early($key)] ? $window_early($key) : $window_late($key)}]
+        set last [expr {[info exists window_late($key)] ? $window_late($key) : $window_early($key)}]
+        puts $file [format "%s,%s,%.4f,%.4f,%.4f,%.4f" $net $clock $period $first $last $window_slews($net)]
         incr rows
         set timed 1
     }
     if {$timed} {
         dict incr counts clocked
-    } elseif {[info exists constant($net)]} {
+    } elseif {[info exists window_constant($net)]} {
         puts $file "$net,constant,,,,"
         dict incr counts constant
         incr rows
@@ -195,11 +195,11 @@ foreach net [lsort [array names slews]] {
         dict incr counts untimed
         incr rows
     }
-    if {[dict exists $any $net] && ![info exists constant($net)]} {
+    if {[dict exists $any $net] && ![info exists window_constant($net)]} {
         puts $file "$net,any,,,,"
         dict incr counts any
         incr rows
     }
 }
 close $file
-puts "$windows_label: $rows windows of [array size slews] nets ([join [lmap {kind count} $counts {list $count $kind}] {, }]) written to $windows_file in [expr {[clock seconds] - $start}] s"
+puts "$windows_label: $rows windows of [array size window_slews] nets ([join [lmap {kind count} $counts {list $count $kind}] {, }]) written to $windows_file in [expr {[clock seconds] - $start}] s"
