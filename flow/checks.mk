@@ -29,10 +29,11 @@ CLOCK_SKEW_LIMIT = 0.7
 
 .PHONY: checks checks-bad check-flat-timing check-flat-timing-bad check-clock check-clock-bad \
         check-trunk check-trunk-bad check-scan-shift check-scan-shift-bad \
-        check-crosstalk check-crosstalk-bad check-crosstalk-unity check-noise check-noise-bad
+        check-crosstalk check-crosstalk-bad check-crosstalk-unity check-crosstalk-windows-bad \
+        check-crosstalk-ports-bad check-noise check-noise-bad
 
 checks: check-flat-timing check-crosstalk check-noise check-clock check-trunk check-scan-shift
-checks-bad: check-flat-timing-bad check-crosstalk-bad check-noise-bad check-clock-bad check-trunk-bad check-scan-shift-bad
+checks-bad: check-flat-timing-bad check-crosstalk-bad check-crosstalk-windows-bad check-crosstalk-ports-bad check-noise-bad check-clock-bad check-trunk-bad check-scan-shift-bad
 
 # Inputs present, each listed with its time
 define check_inputs
@@ -239,6 +240,48 @@ check-crosstalk-bad:
 	@cp $(XTALK_DIR)/lane/netlist.v $(XTALK_DIR)/bad/netlist.v
 	$(call must_fail,XTALK_LANE_DIR=$(XTALK_DIR)/bad $(call xtalk_session,lane,func,slow,$(XTALK_DIR)/bad/lane_func_slow,tenfold,early,),$(XTALK_DIR)/bad/session.log,crosstalk lane func +slow setup .* FAIL)
 	@echo "the crosstalk check failed on tenfold coupling, as it must"
+
+# Windows that miss arrivals must fail the containment test: every flat window cut to the point
+# halfway between its earliest and latest arrival, and the lane nets' windows taken from the lane's
+# own session in place of flat. The second runs the refined flat session in the functional mode at
+# the slow corner on copies made from those windows.
+XTALK_BAD_WINDOWS = $(XTALK_DIR)/windows_bad
+
+check-crosstalk-windows-bad:
+	$(call check_inputs,$(XTALK_WINDOWS)/func_slow.csv $(XTALK_WINDOWS)/lane_func_slow.csv $(XTALK_REFINED)/windows/func_slow.csv $(XTALK_DIR)/flat_func_slow/port_reference.txt $(XTALK_DIR)/lane/netlist.v $(XTALK_DIR)/top/netlist.v)
+	@mkdir -p $(XTALK_BAD_WINDOWS)/lane $(XTALK_BAD_WINDOWS)/top
+	python3 scripts/window_check.py shrink $(XTALK_WINDOWS)/func_slow.csv --output $(XTALK_BAD_WINDOWS)/points_func_slow.csv
+	$(call must_fail,python3 scripts/window_check.py contain $(XTALK_BAD_WINDOWS)/points_func_slow.csv $(XTALK_REFINED)/windows/func_slow.csv --label "flat func slow against points",$(XTALK_BAD_WINDOWS)/points.log,^windows .* outside the window that made the copies.*  FAIL)
+	@echo "the refined arrivals fell outside windows cut to points, as they must"
+	python3 scripts/window_check.py lane-only $(XTALK_WINDOWS)/func_slow.csv $(XTALK_WINDOWS)/lane_func_slow.csv \
+	  $(foreach prefix,$(XTALK_LANE_PREFIXES),--prefix $(prefix)) --output $(XTALK_BAD_WINDOWS)/func_slow.csv
+	@cp $(XTALK_DIR)/lane/netlist.v $(XTALK_BAD_WINDOWS)/lane/netlist.v
+	@cp $(XTALK_DIR)/top/netlist.v $(XTALK_BAD_WINDOWS)/top/netlist.v
+	python3 scripts/coupling_spef.py $(XTALK_DIR)/lane/extracted.spef --label "lane func slow, lane windows" \
+	  --windows $(XTALK_BAD_WINDOWS)/func_slow.csv $(foreach prefix,$(XTALK_LANE_PREFIXES),--prefix $(prefix)) \
+	  --windowed 2 $(LANE_CAP_SCALE_slow) $(XTALK_BAD_WINDOWS)/lane/refined_late_func_slow.spef \
+	  --windowed 0 $(LANE_CAP_SCALE_slow) $(XTALK_BAD_WINDOWS)/lane/refined_early_func_slow.spef
+	python3 scripts/coupling_spef.py $(XTALK_DIR)/top/extracted.spef --label "top func slow, lane windows" \
+	  --windows $(XTALK_BAD_WINDOWS)/func_slow.csv \
+	  --windowed 2 $(LANE_CAP_SCALE_slow) $(XTALK_BAD_WINDOWS)/top/refined_late_func_slow.spef \
+	  --windowed 0 $(LANE_CAP_SCALE_slow) $(XTALK_BAD_WINDOWS)/top/refined_early_func_slow.spef
+	@rm -f $(XTALK_BAD_WINDOWS)/refined_func_slow.csv
+	@XTALK_LANE_DIR=$(XTALK_BAD_WINDOWS)/lane XTALK_TOP_DIR=$(XTALK_BAD_WINDOWS)/top XTALK_WINDOWS=$(XTALK_BAD_WINDOWS)/refined_func_slow.csv \
+	  XTALK_REFERENCE=$(XTALK_DIR)/flat_func_slow/port_reference.txt \
+	  $(call xtalk_session,flat,func,slow,$(XTALK_BAD_WINDOWS)/flat_func_slow,refined_late_func,refined_early_func,) \
+	  > $(XTALK_BAD_WINDOWS)/session.log 2>&1; cat $(XTALK_BAD_WINDOWS)/flat_func_slow/result.txt
+	@test -s $(XTALK_BAD_WINDOWS)/refined_func_slow.csv || { echo "FAIL the session wrote no windows"; exit 1; }
+	$(call must_fail,python3 scripts/window_check.py contain $(XTALK_BAD_WINDOWS)/func_slow.csv $(XTALK_BAD_WINDOWS)/refined_func_slow.csv --label "flat func slow against lane windows",$(XTALK_BAD_WINDOWS)/lane_windows.log,^windows .* outside the window that made the copies.*  FAIL)
+	@echo "the flat arrivals fell outside the lane's own windows, as they must"
+
+# Port budgets: the top with one down-stream input register clocked 1.5 ns late must fail hold
+# there under the check, although the reference register keeps its nominal arrival.
+check-crosstalk-ports-bad:
+	$(call check_inputs,$(XTALK_DIR)/top/refined_late_func_slow.spef $(XTALK_DIR)/top_func_slow/port_reference.txt)
+	@mkdir -p $(XTALK_DIR)/ports_bad
+	$(call must_fail,XTALK_SDC=tests/cases/crosstalk_port_clock_late.sdc XTALK_REFERENCE=$(XTALK_DIR)/top_func_slow/port_reference.txt \
+	  $(call xtalk_session,top,func,slow,$(XTALK_DIR)/ports_bad,refined_late_func,refined_early_func,),$(XTALK_DIR)/ports_bad/session.log,crosstalk top func +slow hold .* worst at ds_port_data\[41\].* FAIL)
+	@echo "the register clocked past its budget failed hold, as it must"
 
 # Crosstalk noise
 # Every net of both levels, from the crosstalk check's extraction, against the margins and holding

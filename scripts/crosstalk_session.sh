@@ -36,7 +36,7 @@ case $XTALK_LEVEL in
     top)
         # The lane's crosstalk views: late arrivals through the lane take the view at factor 2 and
         # early ones the view without coupling
-        export FLAT_DESIGN=rgc_top FLAT_SDC=constraints/rgc_top_$XTALK_MODE.sdc
+        export FLAT_DESIGN=rgc_top FLAT_SDC=${XTALK_SDC:-constraints/rgc_top_$XTALK_MODE.sdc}
         export FLAT_NETLISTS=$top_dir/netlist.v
         export FLAT_LIBS="$libs $XTALK_LANE_VIEWS/rgc_lane_${corner}_xtalk_late.lib"
         export FLAT_LIBS_EARLY="$libs $XTALK_LANE_VIEWS/rgc_lane_${corner}_xtalk_early.lib"

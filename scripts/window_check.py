@@ -43,11 +43,13 @@ def write(path, nets):
 
 
 def contain(args):
-    """Every refined arrival and slew inside the window that made the copies."""
+    """Every refined window inside the window that made the copies. Both are compared as the copies
+    use them, from the earliest arrival less the largest slew to the latest plus that slew."""
     windows = read(args.windows)
     refined = read(args.refined)
     outside = []
     rows = 0
+    closest = None
     for net, clocks in refined.items():
         known = windows.get(net)
         for clock, values in clocks.items():
@@ -66,11 +68,16 @@ def contain(args):
                 continue
             _, early, late, slew = values
             _, first, last, largest = known[clock]
-            if early < first - args.tolerance or late > last + args.tolerance or slew > largest + args.tolerance:
-                outside.append(f"{net} {clock}: arrivals {early:.3f} to {late:.3f} ns, slew {slew:.3f} ns, "
-                               f"window {first:.3f} to {last:.3f} ns, slew {largest:.3f} ns")
+            margin = min(early - slew - (first - largest), last + largest - (late + slew))
+            if closest is None or margin < closest[0]:
+                closest = (margin, net, clock)
+            if margin < -args.tolerance:
+                outside.append(f"{net} {clock}: {early - slew:.3f} to {late + slew:.3f} ns against "
+                               f"{first - largest:.3f} to {last + largest:.3f} ns")
     verdict = "FAIL" if outside else "PASS"
-    print(f"windows {args.label}: {rows} refined arrivals, {len(outside)} outside their window  {verdict}")
+    nearest = f", nearest edge {closest[0]:+.3f} ns at {closest[1]}" if closest else ""
+    print(f"windows {args.label}: {rows} refined windows, {len(outside)} outside the window that made "
+          f"the copies{nearest}  {verdict}")
     for line in outside[:5]:
         print(f"  outside {line}")
     return 1 if outside else 0
