@@ -23,10 +23,13 @@ input or finds no result fails.
        fast corner
    * - ``check-crosstalk``
      - ``scripts/flat_timing.tcl``, ``scripts/crosstalk_session.sh``,
-       ``scripts/coupling_extract.tcl``, ``scripts/coupling_spef.py``
+       ``scripts/coupling_extract.tcl``, ``scripts/coupling_spef.py``,
+       ``scripts/switching_windows.tcl``, ``scripts/window_check.py``,
+       ``scripts/port_reference.tcl``, ``scripts/lane_xtalk_views.tcl``
      - no negative setup or hold slack with coupling grounded at twice its
-       value for late arrivals and left out for early ones, for each level
-       and flat, in every mode, at both corners
+       value for late arrivals and left out for early ones wherever the two
+       nets' switching windows overlap, for each level and flat, in every
+       mode, at both corners; every flat arrival inside its window
    * - ``check-noise``
      - ``scripts/noise_check.py``, ``scripts/net_slews.tcl``,
        ``noise/margins.csv``, ``noise/holding.csv``
@@ -52,7 +55,8 @@ input or finds no result fails.
 ``make checks`` runs the first six, and ``make atpg-sim`` the last. Each
 target has a twin ending in ``-bad`` that runs the check on a bad input and
 passes only if the check fails there for the expected reason. ``make
-checks-bad`` runs the first six twins. Results
+checks-bad`` runs the first six twins, and the crosstalk check's two more
+(``check-crosstalk-windows-bad`` and ``check-crosstalk-ports-bad``). Results
 and logs are written to ``build/checks``.
 
 Inputs
@@ -118,10 +122,8 @@ only past the pin that they share. The constraints' 5% derates stay on top.
 The figure is an estimate. It holds when aggressor and victim switch with
 similar slews. A fast aggressor beside a slow victim can couple more than
 twice its capacitance into the victim's delay (the factor ranges from -1 to
-3), and the timer takes no negative factor. It is also pessimistic, since it
-lets every neighbour switch at the worst moment, with no regard to when
-each neighbour can switch. The slow sessions also report setup at factor 3
-as a sensitivity, which is recorded and not judged.
+3), and the timer takes no negative factor. The slow sessions also report
+setup at factor 3 as a sensitivity, which is recorded and not judged.
 
 The extraction is separate from the flow's. ``scripts/coupling_extract.tcl``
 reads each level's final database and runs OpenRCX with the kit's rules and
@@ -147,12 +149,154 @@ parasitic sets, and joins them in one scene with ``define_scene
 lane's parasitics (88,286 drivers unannotated). The session stops when a
 loaded net lacks parasitics in either set.
 
+Switching windows
+~~~~~~~~~~~~~~~~~
+
+A neighbour can only change a net's delay while both switch. Each net
+therefore gets a switching window for each clock that launches it, from its
+earliest arrival to its latest over all its pins, widened by its largest
+slew on both sides, since an edge spreads around its mid-supply arrival.
+The factors 2 and 0 are applied to a coupling capacitor only where the
+windows of its two nets overlap, and it stays at its own value (factor 1)
+elsewhere. Overlap is symmetric, so a capacitor, which the extraction lists
+under both of its nets, takes the same factor in both sections. The rules
+are:
+
+* Windows of one clock are compared modulo its period, so a window that
+  runs past the end of the period wraps to its start.
+* Nets on different clocks, nets without any arrival (``untimed``) and nets
+  that an asynchronous reset port reaches through cells and clear-to-output
+  arcs (``any``) overlap every other net, since their edges can fall at any
+  time of the other's clock.
+* A net that the mode's case analysis holds (``constant``, for example
+  ``scan_en`` in ``func`` and the ties) overlaps nothing. While that mode's
+  paths are timed it does not switch, and its coupling is a capacitance to
+  a quiet net.
+
+The assumption behind the windows is that every edge of a net falls between
+its earliest and its latest timed arrival, which holds for this design: all
+logic is synchronous to ``clk`` or ``reg_clk``, the two meet only through
+the synchronizers, and each reset enters its domain through a synchronizer
+flop, so ``rst_n`` and ``reg_rst_n`` and their buffers are the only nets
+marked ``any`` in ``func`` and ``bist``. Edges caused by a reset asserting
+inside a domain are not in the windows, because the timer does not time
+through clear arcs; the registers that they would disturb are then being
+reset themselves.
+
+``scripts/switching_windows.tcl`` runs in each flat session of the check,
+after its slack, and writes ``build/checks/crosstalk/windows/MODE_CORNER.csv``
+with the header ``net,clock,period_ns,early_ns,late_ns,slew_ns``, one row
+for each net and launching clock, with times in ns from the clock's rising
+edge at time zero. Net names are the flat design's (``u_lane1/NET`` for a
+lane net), clock nets are included with their clock arrivals, and a net
+that is ``untimed``, ``constant`` or ``any`` has a row with that word as its
+clock and empty times. A pin launched by one clock takes its worst arrivals
+and slews from the timer (``get_property`` ``arrival_*`` and ``slew_*``),
+and a pin reached by several walks its paths, which keeps the run to about
+30 s on the flat design's 328,000 pins. A lane port that reaches no leaf pin
+inside the lane takes the window of the top's net that drives it.
+
+The windows come from the flat sessions for both levels. A lane net takes
+the union of its windows in the four lanes, so that one copy of the lane's
+extraction serves every instance. The lane's own sessions would not serve:
+they assume the lane's port budgets, which the top does not hold in every
+case (in release 2.1 the flat setup miss reaches lane 1's ``tw_data`` pin
+about 1 ns after the lane's budget ends). The refined lane, top and flat
+sessions all read copies made from the flat windows.
+
+``scripts/coupling_spef.py --windows`` writes the refined copies for each
+mode and corner (``refined_late_MODE_CORNER.spef``,
+``refined_early_MODE_CORNER.spef`` and the sensitivity's at factor 3),
+each with the corner's capacitance scale, and prints the share of the
+coupling capacitance that overlaps. On release 2.1's layouts the windows
+leave 88% of the lane's coupling and 93 to 94% of the top's at the factors
+(run crosstalk-r2). Most of the rest lies beside constant nets, because
+neighbouring nets are mostly bits of one bus or stages of one path and
+switch in the same part of the cycle.
+
+One pass
+~~~~~~~~
+
+The windows come from the unrefined sessions, where every late arrival
+reads the coupling at factor 2 and every early one at factor 0. The refined
+copies only move a coupling from those factors towards 1, so every refined
+delay lies between the unrefined early and late delays, and every refined
+arrival inside its unrefined window. The windows that made the copies then
+bound the refined arrivals too, and a second pass could only narrow them. We
+therefore use one pass, and the check shows that the bound holds: after the
+refined flat sessions have written their own windows,
+``scripts/window_check.py contain`` requires every refined window, from the
+earliest arrival less the slew to the latest plus the slew, to lie inside
+the window that made the copies (within 2 ps), and fails on a net outside.
+The windows are compared with their slews because a refined slew can come
+out a few ps larger than the unrefined one (8 ps at most on release 2.1),
+as the timer's effective capacitance is not exactly monotonic in the
+coupling, while the windows with their slews stay inside.
+
+Port budgets under coupling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port delays count from a reference register's clock pin, the register
+nearest the mean clock arrival. Under the check the timer takes that pin's
+clock early (factor 0) for hold and the port register's late (factor 2),
+and it removes no reconvergence pessimism between a reference pin and a
+register over the tree that they share. In release 2.1 that gave the top's
+hold miss at ``ds_port_data``: most of the -0.105 ns was the reference's
+own tree against itself.
+
+The reference stands for the neighbour's register, whose clock is balanced
+against this block's nominal insertion delay, and the coupling on our tree
+does not move the neighbour's clock. The crosstalk sessions therefore count
+the port budgets from the reference register's nominal arrival, at factor 1,
+early for hold and late for setup, as the flat check does. A session at
+factor 1 records that arrival first (``scripts/port_reference.tcl``), and
+the session under the check sets each port delay as that number from the
+clock edge. The coupling on the block's own tree then shows as skew between
+the port register and the neighbour, which is what it is. With both
+factors at 1 the figures equal the flat check's (``make
+check-crosstalk-unity``).
+
+Lane crosstalk views
+~~~~~~~~~~~~~~~~~~~~
+
+At the top's own level the lanes are timing views. The model writer takes
+every clock-to-output arc from late arrivals, so one view per corner would
+give the top's hold the lane's arcs at factor 2. ``make lane-xtalk-views``
+(``flow/xtalk_views.mk``) writes two views per corner into the lane's views
+folder, ``rgc_lane_CORNER_xtalk_late.lib`` from the lane's copy at factor 2
+and ``rgc_lane_CORNER_xtalk_early.lib`` from its copy without coupling, each
+in a session of its own with one corner, the lane's constraints without the
+port driver and zero source latency, as the nominal views are written. The
+top's sessions read the late view for late arrivals and the early view for
+early ones (``define_scene -liberty_max`` and ``-liberty_min``, the early
+view read with ``read_liberty -min``). A trial on the top at the slow
+corner showed that the early view's arcs take effect for hold: the earliest
+arrival through ``u_lane1/res_data[5]`` read 3.132 ns with both views, as
+with the early view alone, against 3.361 ns with the late view alone, and
+the latest read 5.575 ns, as with the late view alone.
+
+``make check-crosstalk`` prints the unrefined figures (factors 2 and 0 on
+every coupling) and the refined ones for each level, mode and corner, and
+judges the refined ones and the containment test. The unrefined results
+stay in ``build/checks/crosstalk/LEVEL_MODE_CORNER`` and the refined ones in
+``build/checks/crosstalk/refined``.
+
 ``make check-crosstalk-unity`` reads copies at factor 1 for late and early
 arrivals and compares the flat figures with the flat check's, which must
 agree within 5 ps. That shows the named sets are the ones timed.
 ``make check-crosstalk-bad`` times the lane with ten times its coupling,
 which must fail setup, and feeds the extraction with its coupling taken out
 to ``coupling_spef.py``, which must refuse it.
+``make check-crosstalk-windows-bad`` takes the functional mode at the slow
+corner. Every window cut to the point halfway between its earliest and
+latest arrival must leave refined arrivals outside. The lane nets' windows
+taken from the lane's own session in place of flat must fail too: copies
+are made from them, the refined flat session is run on those copies, and
+its arrivals must fall outside the windows that made them.
+``make check-crosstalk-ports-bad`` times the top with the register of
+``ds_data[41]`` clocked 1.5 ns late (``tests/cases/crosstalk_port_clock_late.sdc``),
+which must fail hold there although the reference keeps its nominal
+arrival.
 
 Crosstalk noise
 ---------------

@@ -250,10 +250,22 @@ ground each coupling capacitance at its full value, as if no neighbour
 switched. ``make check-crosstalk`` times both levels and the flat top again
 with the coupling at twice its value for late arrivals and without it for
 early ones. That estimate holds where aggressor and victim switch with
-similar slews; a fast aggressor beside a slow victim can exceed it, and it
-counts no switching windows. Run release-2.1 gives the lane's margins under
+similar slews; a fast aggressor beside a slow victim can exceed it. The
+factors apply only between nets whose switching windows overlap. Run release-2.1 gives the lane's margins under
 it, and the top's misses, which stand in the pending list: setup at the LMS
 delta products and hold at the down-stream input registers.
+
+Under the crosstalk check the port budgets count from the reference
+register's nominal clock arrival, at factor 1, because that register stands
+for the neighbour's register, whose clock is balanced against the block's
+nominal insertion delay. The coupling on the block's own tree is counted,
+as skew between the port registers and that nominal arrival. What the
+integrator must bound is the rest: the neighbour's clock, with the coupling
+on the chip's tree to it and on the trunk into ``clk``, must stay within the
+specification's skew of the block's nominal insertion delay, and the data
+at each port must keep its budget (``ds_`` 3.3 ns, ``us_`` 2.9 ns, ``res_``
+3.7 ns, the register port 9 ns, each with a minimum of zero) with the
+coupling on the chip's port wires included.
 
 Coupling between the block's port nets and the chip's wiring is the
 integrator's to bound. The port nets' own coupling inside the block, from

@@ -111,3 +111,4 @@ crosstalk-r1-b4,rgc_top,eco,-0.372,,-0.089,,,,,"crosstalk check: trunk at 4x spa
 crosstalk-r1-b5,rgc_top,eco,-0.414,,-0.105,,,,,"crosstalk check: spacing on the tree's upper levels only; flat -1.071/-0.311 ns"
 release-2.1,rgc_lane,sign-off,0.777,0,0.088,,0,282965,16438,clean checkout of 94bc5d7; signoff --release PASS; crosstalk setup +0.235 hold +0.051/+0.015 ns; extra DRC rules 0 markers; strict antenna deck PASS
 release-2.1,rgc_top,sign-off,0.591,0,0.129,8,0,522393,28660,"clean checkout of 94bc5d7; signoff --release PASS; make signoff not signed off (check-crosstalk and check-noise open); flat +0.617/+0.087/+1.106 ns; crosstalk top -0.414/-0.105 ns, flat -1.071/-0.311 ns; skew 0.602 ns; drop 0.883% VDD 0.674% VSS; worst Metal1 62.6%; TopMetal2 52.30%; handoff-check 226 of 226; stuck-at 97.75%"
+crosstalk-r2,rgc_top,check,-0.532,,0.085,,,,,"crosstalk check with switching windows, port budgets from the reference at factor 1 and the lane crosstalk views, release 2.1 layouts: lane +0.268/+0.062 ns, flat -1.041/+0.041 ns, hold +0.054 top and +0.018 flat at fast; windows leave 88% of the lane coupling and 93-94% of the top coupling at the factors"

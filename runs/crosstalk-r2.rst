@@ -1,0 +1,262 @@
+crosstalk-r2: switching windows, port references and lane views under the crosstalk check
+=========================================================================================
+
+Run crosstalk-r1 left the top and flat failing the crosstalk check with
+every coupling at factor 2 for late arrivals and 0 for early ones. This run
+adds three things to the check (doc/checks.rst, "Crosstalk timing") and
+times release 2.1's layouts with them: switching windows, so that the
+factors apply only where two nets can switch together, port budgets that
+count from the reference register's nominal arrival, and a late and an
+early crosstalk view of the lane for the top's own sessions. The layouts,
+extractions and copies are release 2.1's (build folder of that release,
+extraction of 15:29), on one thread per session and three sessions at a
+time.
+
+Windows
+-------
+
+The flat sessions wrote 100,794 nets' windows in each mode at each corner,
+in 27 to 33 s a session. In ``func`` and ``bist`` 92,426 nets are clocked,
+8,368 are held by case analysis (``scan_en``, ``test_mode`` and the ties,
+most of them the SRAMs' tied pins in the lanes) and 8 are reached by a reset
+port (``rst_n``, ``reg_rst_n`` and their buffers, which end at the
+synchronizers' data pins). In ``shift`` the reset bypass reaches 13,506
+nets. At the slow corner the median clocked window, with its slew on both
+sides, spans 35% of the period (10% of windows 16% or less, 10% 63% or
+more), at the fast corner 13%.
+
+Coupling capacitance that keeps the factors after windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - func and bist, slow
+     - func and bist, fast
+     - shift, slow
+     - shift, fast
+   * - lane
+     - 87.8%
+     - 88.0%
+     - 88.4%
+     - 88.3%
+   * - top
+     - 94.0%
+     - 92.6%
+     - 92.9%
+     - 92.9%
+
+10.0% of the lane's coupling and 5.2% of the top's lie beside a constant
+net. The rest of what the windows remove is small, because neighbouring
+nets are mostly bits of one bus or stages of one path and switch in the
+same part of the cycle. The refined flat windows lay inside the windows
+that made the copies in all six mode and corner pairs, the nearest edge
+within 1 ps, which is the table's rounding. A first form of the test,
+which also held each slew to its unrefined value, failed on 2 to 11 nets
+whose refined slew was up to 8 ps larger, although their windows with the
+slew stayed inside, so the test compares the windows as the copies use
+them.
+
+Port references
+---------------
+
+Each level, mode and corner first records its reference register's clock
+arrival at factor 1. At the top the reference for ``clk`` is
+``u_tables.u_delta.lower_i[1][7]``, flat ``u_lane3/bin_e3[15]`` (2.341 and
+2.588 ns at the slow corner). On the top at the fast corner with both
+factors at 1, the slack at ``ds_port_data[41]``, ``res_data[3]``,
+``res_data[102]`` and ``reg_rdata[3]`` was the same to 0.1 ps with the
+reference pin and with the recorded numbers, once the output delays took
+the arrival on the same side as the inputs (the first try took the
+opposite side and read 104 ps worse, the reference's early to late spread).
+
+Lane views
+----------
+
+``make lane-xtalk-views`` wrote the four views in 27 s. At the slow corner
+``res_data[0]``'s clock-to-output arc at the smallest load reads 2.027 ns
+in the late view and 1.751 ns in the early one. In a trial on the top
+with the unrefined copies, the earliest arrival through
+``u_lane1/res_data[5]`` read 3.132 ns with both views, the same as with the
+early view alone and 0.228 ns before the late view alone, and the latest
+5.575 ns, the same as with the late view alone.
+
+Results
+-------
+
+Worst slack in ns (failing endpoints) on release 2.1's layouts. The first
+column is release 2.1's own figure (run crosstalk-r1, reference pin under
+the coupling, nominal lane view), the second the check's unrefined pass
+with the new port budgets and views, the third the refined pass, which the
+check judges. ``bist`` reads as ``func`` everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode, check
+     - release 2.1
+     - unrefined
+     - refined
+   * - lane, func, setup slow
+     - +0.235
+     - +0.235
+     - +0.268
+   * - lane, func, hold slow
+     - +0.051
+     - +0.051
+     - +0.062
+   * - lane, func, setup fast
+     - +2.387
+     - +2.428
+     - +2.434
+   * - lane, func, hold fast
+     - +0.015
+     - +0.047
+     - +0.051
+   * - lane, shift, setup slow
+     - +16.803
+     - +16.902
+     - +16.922
+   * - top, func, setup slow
+     - -0.414 (20)
+     - -0.558 (23)
+     - -0.532 (18)
+   * - top, func, hold slow
+     - -0.105 (3)
+     - +0.069
+     - +0.085
+   * - top, func, setup fast
+     - +2.513
+     - +2.396
+     - +2.398
+   * - top, func, hold fast
+     - +0.008
+     - +0.052
+     - +0.054
+   * - top, shift, setup slow
+     - +0.079
+     - +0.503
+     - +0.520
+   * - flat, func, setup slow
+     - -1.071 (28)
+     - -1.071 (28)
+     - -1.041 (23)
+   * - flat, func, hold slow
+     - -0.311 (173)
+     - +0.032
+     - +0.041
+   * - flat, func, setup fast
+     - +2.418
+     - +2.288
+     - +2.290
+   * - flat, func, hold fast
+     - -0.105 (111)
+     - +0.016
+     - +0.018
+   * - flat, shift, setup slow
+     - +0.160
+     - +0.541
+     - +0.561
+   * - flat, shift, hold fast
+     - -0.105 (111)
+     - +0.016
+     - +0.018
+
+Setup at factor 3 where the windows overlap (recorded, not judged): lane
+-0.653, top -2.239, flat -3.366 ns in ``func`` (unrefined -0.670, -2.347
+and -3.411 ns).
+
+Every hold now passes. The hold misses of release 2.1 were the reference
+pin's own tree taken early against the port register's late, which the
+nominal reference removes; the rest of the gain at the fast corner is the
+same. The fast corner's setup lost about 0.1 ns at ``res_data``, whose
+output delay now counts from the reference's nominal arrival in place of
+its arrival at factor 2.
+
+The windows gain 20 to 35 ps of setup and leave the top's and the flat
+misses standing. The worst refined path at both levels is the table
+broadcast from ``u_tables.g_table[0].u_table.tw_data[30]`` into lane 1,
+through four repair buffers (``rebuffer3944`` and ``load_slew15595``,
+``sg13g2_buf_1``, and ``rebuffer8794``, ``buf_2``, then ``rebuffer8795``,
+``buf_1``) driving 0.22 to 0.37 pF with 1.12 to 1.85 ns a stage and edges of
+1.2 to 2.0 ns::
+
+   3     0.222    1.392    1.124    4.811 ^ rebuffer3944/X (sg13g2_buf_1)
+   3     0.370    1.167    1.306    6.117 ^ rebuffer8794/X (sg13g2_buf_2)
+   1     0.230    1.447    1.413    7.529 ^ load_slew15595/X (sg13g2_buf_1)
+   2     0.316    1.971    1.850    9.379 ^ rebuffer8795/X (sg13g2_buf_1)
+                  1.971    0.007    9.387 ^ u_lane1/tw_data[30] (rgc_lane)
+
+At the top it ends at the late view's setup time at ``u_lane1/tw_data[30]``
+(0.574 ns) with -0.532 ns; flat it runs on through the lane's input delay
+cell (``sg13g2_dlygate4sd2_1``, 0.851 ns) into ``write_data_q[30]`` with
+-1.041 ns. The other failing endpoints are the same at both levels: the
+squarers into ``u_align.smp_cur_bin`` and ``smp_prev_bin`` (9 at the top),
+``in_phase_square``, the master table's clock-gate enable ``u_gate_m0``
+and ``m0_enable``, the delta products, and, flat, eight more
+``write_data_q`` bits of lanes 0 to 2.
+
+Top against flat (H3)
+---------------------
+
+The top's own session, refined, in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane view at the top
+     - setup slow
+     - hold slow
+     - hold fast
+   * - nominal view for both sides
+     - -0.390 (``u_gate_m0``)
+     - +0.085
+     - +0.054
+   * - late and early crosstalk views
+     - -0.532 (``u_lane1/tw_data[30]``)
+     - +0.085
+     - +0.054
+   * - flat, for comparison
+     - -1.041
+     - +0.041
+     - +0.018
+
+The crosstalk views move the top's setup by 0.142 ns onto the broadcast
+into the lanes, which the nominal view had hidden, and leave its worst
+hold where it was, since that is at top registers (``lane_us_data[0]`` at
+the slow corner and ``u_tables.u_mbist.a_data[0]``'s scan input at the
+fast one) that no lane arc drives. Flat, the worst hold is at
+``ds_port_data[41]``, 44 ps (slow) and 36 ps (fast) below the top's
+figure. Flat, the reference register is a lane register
+(``u_lane3/bin_e3[15]``), whose tree the port register does not share
+past the lane's clock pin.
+
+Bad cases
+---------
+
+* Every flat window cut to its midpoint: 92,418 of 100,802 refined windows
+  outside, FAIL as required.
+* The lane nets' windows from the lane's own session: copies from them
+  left the same share of coupling at the factors (94.0% at the top), the
+  refined flat session on them gave 62,145 windows outside, the nearest
+  edge 5.322 ns out at ``u_lane1/tw_data[30]``, FAIL as required.
+* ``ds_port_data[41]``'s register clocked 1.5 ns late: top hold -1.293 ns
+  there, FAIL as required.
+
+Run times
+---------
+
+Unrefined pass, 18 sessions on three jobs: 520 s (a flat session about
+4 min with its windows). Windowed copies of both levels for six mode and
+corner pairs and the 18 refined sessions: 470 s. The full check adds the
+two extractions and the views, which were not run again here.
+
+Not done
+--------
+
+* ``make check-crosstalk`` was run in its parts (``lane-xtalk-views``,
+  ``xtalk-sessions``, ``xtalk-refined``, ``xtalk-contain``) on the release's
+  extraction, not from the extraction on.
+* The misses at the top and flat stand: the broadcast's repair buffers and
+  the squarers need the ECO stage to see the lanes' crosstalk views and the
+  flat path.
