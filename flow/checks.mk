@@ -155,7 +155,7 @@ define xtalk_run
 	  else echo "FAIL crosstalk $$session gave no result:"; grep -E 'Error|error|FAIL' $$out/session.log | head -3; failed=1; fi; \
 	  test $(7) = unjudged || ! grep -q FAIL $$out/result.txt 2>/dev/null || failed=1; \
 	  test -z "$(4)" -o "$${session##*:}" != slow || test -s $$out/sensitivity.txt || { echo "FAIL crosstalk $$session gave no sensitivity"; failed=1; }; \
-	  test -z "$(6)" -o "$${session%%:*}" = top || grep -h 'windows .* written to' $$out/session.log \
+	  test -z "$(6)" -o "$${session%%:*}" = top || grep -q 'windows .* written to' $$out/session.log \
 	    || { echo "FAIL crosstalk $$session wrote no windows"; failed=1; }; \
 	done; \
 	test -z "$(4)" || cat $(5)/*/sensitivity.txt 2>/dev/null; \
