@@ -177,10 +177,13 @@ The assumption behind the windows is that every edge of a net falls between
 its earliest and its latest timed arrival, which holds for this design: all
 logic is synchronous to ``clk`` or ``reg_clk``, the two meet only through
 the synchronizers, and each reset enters its domain through a synchronizer
-flop, so ``rst_n`` and ``reg_rst_n`` and their buffers are the only nets
-marked ``any`` in ``func`` and ``bist``. Edges caused by a reset asserting
-inside a domain are not in the windows, because the timer does not time
-through clear arcs; the registers that they would disturb are then being
+that asserts and releases on a clock edge. So ``rst_n`` and ``reg_rst_n``
+and their buffers are the only nets marked ``any`` in ``func`` and
+``bist``. In ``shift`` the bypass around the synchronizers takes both
+resets to the registers' clear pins, and 13,506 nets are marked. The
+windows leave out the edges that a synchronized reset causes through the
+registers' clear pins, because the timer does not time through clear arcs.
+Those edges come while the registers that they could disturb are being
 reset themselves.
 
 ``scripts/switching_windows.tcl`` runs in each flat session of the check,
