@@ -172,7 +172,8 @@ define xtalk_windowed
 	    --windows $(2)/$${mode}_$$corner.csv $(foreach prefix,$(4),--prefix $(prefix)) \
 	    --windowed 2 $$scale $(3)/refined_late_$${mode}_$$corner.spef --windowed 0 $$scale $(3)/refined_early_$${mode}_$$corner.spef \
 	    $$(test $$corner = slow && echo --windowed $(XTALK_SENSITIVITY) $$scale $(3)/refined_sensitivity_$${mode}_$$corner.spef) \
-	    | grep "^windows"' _ {}
+	    > $(3)/refined_$${mode}_$$corner.log 2>&1 || { cat $(3)/refined_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^windows" $(3)/refined_$${mode}_$$corner.log' _ {}
 endef
 
 # Refined flat arrivals inside the windows: $(1) windows folder, $(2) refined windows folder
