@@ -221,6 +221,40 @@ The top's own session, refined, in ``func``:
      - +0.041
      - +0.018
 
+On the paths that leave the lanes, where the view's clock-to-output arcs
+count, the views bring the top to within 4 ps of flat. Worst slack in ns
+through the lanes' output pins, refined, ``func``, all at the register of
+``res_data[29]`` for hold and of ``u_tables.u_bist_seq.bist_fail[4]`` for
+setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane view at the top
+     - hold slow
+     - hold fast
+     - setup slow
+     - setup fast
+   * - nominal view for both sides
+     - +0.329
+     - +0.109
+     - +0.846
+     - +4.934
+   * - late and early crosstalk views
+     - +0.208
+     - +0.076
+     - +0.588
+     - +4.846
+   * - flat, for comparison
+     - +0.211
+     - +0.072
+     - +0.620
+     - +4.861
+
+With the nominal view the top's hold on these paths was 118 ps (slow) and
+37 ps (fast) more optimistic than flat. With the crosstalk views it is 3 ps
+below flat at the slow corner and 4 ps above at the fast one.
+
 The crosstalk views move the top's setup by 0.142 ns onto the broadcast
 into the lanes, which the nominal view had hidden, and leave its worst
 hold where it was, since that is at top registers (``lane_us_data[0]`` at
@@ -246,17 +280,22 @@ Bad cases
 Run times
 ---------
 
-Unrefined pass, 18 sessions on three jobs: 520 s (a flat session about
-4 min with its windows). Windowed copies of both levels for six mode and
-corner pairs and the 18 refined sessions: 470 s. The full check adds the
-two extractions and the views, which were not run again here.
+``make check-crosstalk CHECK_JOBS=3`` from the extraction on took 1,088 s
+and gave the figures above again to the picosecond. Run in its parts
+before, the unrefined pass (18 sessions on three jobs, a flat session
+about 4 min with its windows) took 520 s, and the windowed copies, the 18
+refined sessions and the containment test 470 s, so the two extractions
+with their copies and the four lane views (27 s) take the remaining
+100 s. The check ends in FAIL on the top's and the flat setup.
+``make check-flat-timing``, which shares the session script, still passes
+with release 2.1's figures, ``make check-crosstalk-unity`` passes with the
+new port budgets (largest difference 1.0 ps), and ``make
+check-crosstalk-bad`` passes, the check failing on the tenfold coupling and
+refusing the grounded extraction as before.
 
 Not done
 --------
 
-* ``make check-crosstalk`` was run in its parts (``lane-xtalk-views``,
-  ``xtalk-sessions``, ``xtalk-refined``, ``xtalk-contain``) on the release's
-  extraction, not from the extraction on.
 * The misses at the top and flat stand: the broadcast's repair buffers and
   the squarers need the ECO stage to see the lanes' crosstalk views and the
   flat path.
