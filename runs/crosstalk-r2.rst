@@ -196,8 +196,8 @@ squarers into ``u_align.smp_cur_bin`` and ``smp_prev_bin`` (9 at the top),
 and ``m0_enable``, the delta products, and, flat, eight more
 ``write_data_q`` bits of lanes 0 to 2.
 
-Top against flat (H3)
----------------------
+Top against flat
+----------------
 
 The top's own session, refined, in ``func``:
 
