@@ -271,9 +271,11 @@ Bad cases
 * Every flat window cut to its midpoint: 92,418 of 100,802 refined windows
   outside, FAIL as required.
 * The lane nets' windows from the lane's own session: copies from them
-  left the same share of coupling at the factors (94.0% at the top), the
-  refined flat session on them gave 62,145 windows outside, the nearest
-  edge 5.322 ns out at ``u_lane1/tw_data[30]``, FAIL as required.
+  left 87.4% of the lane's coupling at the factors (87.8% with the flat
+  windows), and the refined flat session on them read setup -1.037 ns
+  (-1.041 ns) with 62,145 windows outside the ones that made its copies,
+  the nearest edge 5.322 ns out at ``u_lane1/tw_data[30]``, FAIL as
+  required.
 * ``ds_port_data[41]``'s register clocked 1.5 ns late: top hold -1.293 ns
   there, FAIL as required.
 
