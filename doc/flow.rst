@@ -34,9 +34,16 @@ The stage times the routed layout twice: with sign-off's own parasitics,
 and with the crosstalk check's (coupling at twice its value for late
 arrivals and without it for early ones, ``make check-crosstalk``). A layout
 that meets hold by 0.09 ns under the first and setup and hold under the
-second is copied through. Otherwise the stage repairs setup to 0.2 ns and
-hold to 0.05 ns against the second set of parasitics, routes the changed
-nets, extracts again and repeats, up to three repairs and a last timing.
+second, with no pin over the transition limit there, is copied through.
+Otherwise the stage repairs transitions, then setup to 0.2 ns and hold to
+0.05 ns against the second set of parasitics, routes the changed nets,
+extracts again and repeats, up to three repairs and a last timing. At the
+top the lanes are timed there by their crosstalk views: late arrivals by the
+view written from the lane's parasitics with the coupling at twice its
+value, early arrivals by the view written without it (``read_liberty -max``
+and ``-min``). One view could not serve both, because the model writer takes
+each clock-to-output arc from late arrivals only, and a view from the late
+parasitics would give the top's hold the lane's slowest outputs.
 The clock tree and every cell on it stay as routed. Each repair estimates
 the wires of its new cells with their coupling grounded, which hides part of
 what the check sees: on the top a first repair that ended at setup -0.02 ns

@@ -17,8 +17,9 @@ ECO_MODES = func bist shift
 
 # Crosstalk
 # The repair also reads the crosstalk check's parasitics: coupling grounded at twice its value for
-# late arrivals and left out for early ones. The stage repairs a level that misses setup or hold
-# under them, and aims at these margins, since new wires are not yet extracted while it repairs.
+# late arrivals and left out for early ones. The stage repairs a level that misses setup or hold or
+# the constraints' transition limit under them, and aims at these margins, since new wires are not
+# yet extracted while it repairs.
 COUPLING_LATE = 2
 COUPLING_EARLY = 0
 ECO_COUPLED_SETUP_MARGIN = 0.2
@@ -92,24 +93,30 @@ endef
 
 # Timing under the crosstalk check's parasitics, as eco_timing: $(1) layout database (absolute), $(2) folder of
 # coupled_extract, $(3) mode SDC with MODE, $(4) prefix of the Liberty variables, $(5) results.
+# The variables ending in XTALK_ name the files read for both kinds of arrival, those in LATE_ the
+# views read for late arrivals only and those in EARLY_ for early ones: the top times its lanes by
+# their crosstalk views, which the lane's coupled parasitics made at the check's two factors.
 define eco_timing_coupled
 mkdir -p $(5); \
 for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
-  case $$corner in slow) libs="$($(4)slow)";; fast) libs="$($(4)fast)";; esac; \
+  case $$corner in \
+    slow) libs="$($(4)XTALK_slow)"; late="$($(4)LATE_slow)"; early="$($(4)EARLY_slow)";; \
+    fast) libs="$($(4)XTALK_fast)"; late="$($(4)LATE_fast)"; early="$($(4)EARLY_fast)";; \
+  esac; \
   ECO_DB=$(1) ECO_SPEF=$(abspath $(2))/late_$$corner.spef ECO_SPEF_EARLY=$(abspath $(2))/early_$$corner.spef \
-  ECO_LIBS="$$libs" ECO_SDC=$(subst MODE,$$mode,$(3)) \
+  ECO_LIBS="$$libs" ECO_LIBS_LATE="$$late" ECO_LIBS_EARLY="$$early" ECO_SDC=$(subst MODE,$$mode,$(3)) \
   ECO_MODE=$$mode ECO_CORNER=$$corner ECO_RESULT=$(5)/$${mode}_$${corner}.txt \
   $(LAYOUT_SHELL) flow/scripts/eco_check.tcl > $(5)/$${mode}_$${corner}.log 2>&1 \
   || { tail -20 $(5)/$${mode}_$${corner}.log; exit 1; }; \
 done; done; \
 cat $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(5)/$(mode)_$(corner).txt)) > $(5)/slack.txt; \
-awk '{ printf "eco timing with coupling: %-5s %-4s setup %+.3f ns hold %+.3f ns\n", $$1, $$2, $$3, $$4 }' $(5)/slack.txt
+awk '{ printf "eco timing with coupling: %-5s %-4s setup %+.3f ns hold %+.3f ns, %d pins over the transition limit\n", $$1, $$2, $$3, $$4, $$5 }' $(5)/slack.txt
 endef
 
 # Whether a timing summary misses the hold target, or the setup floor at the slow corner
 eco_hold_missed = awk -v target=$(2) '$$4 < target { missed = 1 } END { exit !missed }' $(1)
 eco_setup_missed = awk -v floor=$(ECO_SETUP_MARGIN) '$$2 == "slow" && $$3 < floor { missed = 1 } END { exit !missed }' $(1)
-eco_coupled_missed = awk '$$3 < 0 || $$4 < 0 { missed = 1 } END { exit !missed }' $(1)
+eco_coupled_missed = awk '$$3 < 0 || $$4 < 0 || $$5 > 0 { missed = 1 } END { exit !missed }' $(1)
 
 # One level: $(1) level, $(2) routed results, $(3) ECO results, $(4) sign-off's parasitics,
 # $(5) prefix of the Liberty variables by corner, $(6) flow SDC, $(7) mode SDC with MODE,
@@ -143,7 +150,9 @@ define eco_stage
 	  ECO_DB=$$db ECO_OUT=$(abspath $(3)) ECO_REPORTS=$(abspath $(3)) \
 	  ECO_SPEF_SLOW=$(abspath $(3))/coupled_$$round/late_slow.spef ECO_SPEF_FAST=$(abspath $(3))/coupled_$$round/late_fast.spef \
 	  ECO_SPEF_SLOW_EARLY=$(abspath $(3))/coupled_$$round/early_slow.spef ECO_SPEF_FAST_EARLY=$(abspath $(3))/coupled_$$round/early_fast.spef \
-	  ECO_LIBS_SLOW="$($(5)slow)" ECO_LIBS_FAST="$($(5)fast)" \
+	  ECO_LIBS_SLOW="$($(5)XTALK_slow)" ECO_LIBS_FAST="$($(5)XTALK_fast)" \
+	  ECO_LIBS_SLOW_LATE="$($(5)LATE_slow)" ECO_LIBS_SLOW_EARLY="$($(5)EARLY_slow)" \
+	  ECO_LIBS_FAST_LATE="$($(5)LATE_fast)" ECO_LIBS_FAST_EARLY="$($(5)EARLY_fast)" \
 	  ECO_SDC=$(abspath $(6)) ECO_FILL_CELLS="$(LANE_FILL_CELLS)" ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) \
 	  ECO_HOLD_MARGIN=$(ECO_COUPLED_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_COUPLED_SETUP_MARGIN) \
 	  ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
@@ -212,14 +221,14 @@ $(LANE_ECO_RESULTS)/eco.done: $(LANE_LAYOUT)/eco_inputs.sha
 # has written a trunk net anew.
 TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/,$(ECO_FINAL_FILES)) \
                  $(TOP_ECO_PARASITICS)/$(ECO_SPEF_slow) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_fast) \
-                 $(LANE_VIEW_FILES) $(LANE_GDS) \
+                 $(LANE_VIEW_FILES) $(LANE_XTALK_VIEW_FILES) $(LANE_GDS) \
                  $(TOP_SDC) constraints/rgc_top.sdc $(foreach mode,$(ECO_MODES),constraints/rgc_top_$(mode).sdc) \
                  flow/rgc_top/trunk_taper.tcl flow/eco.mk flow/scripts/eco_check.tcl flow/scripts/eco_repair.tcl tools/flow.mk tools/eco.mk \
                  scripts/coupling_extract.tcl scripts/coupling_spef.py
 
 top-eco: $(TOP_ECO_RESULTS)/eco.done
 
-$(TOP_LAYOUT)/eco_inputs.sha: FORCE $(TOP_ECO_AFTER) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_slow) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_fast)
+$(TOP_LAYOUT)/eco_inputs.sha: FORCE $(TOP_ECO_AFTER) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_slow) $(TOP_ECO_PARASITICS)/$(ECO_SPEF_fast) lane-xtalk-views
 	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(ECO_HOLD_TARGET) $(ECO_HOLD_TRIGGER) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUTING_LAYERS) $(LANE_FILL_CELLS) $(ECO_REPAIR_ARGS) $(COUPLING_LATE) $(COUPLING_EARLY) $(ECO_COUPLED_SETUP_MARGIN) $(ECO_COUPLED_HOLD_MARGIN) $(ECO_ROUNDS))
 
 $(TOP_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_slow) $(TOP_ECO_SIGNOFF)/parasitics/$(ECO_SPEF_fast) &: $(TOP_RESULTS)/6_final.def

@@ -123,6 +123,9 @@ LANE_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 LANE_CORNER_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
 LANE_CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
 LANE_CORNER_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
+# The ECO stage's timing with coupling reads the same files
+LANE_CORNER_LIBS_XTALK_slow = $(LANE_CORNER_LIBS_slow)
+LANE_CORNER_LIBS_XTALK_fast = $(LANE_CORNER_LIBS_fast)
 LANE_CAP_SCALE_slow = 1.12
 LANE_CAP_SCALE_typ = 1
 LANE_CAP_SCALE_fast = 0.88

@@ -16,11 +16,14 @@ TOP_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 # The lane's abstract and its timing view at each corner, written from the lane's ECO result, and its layout.
 LANE_VIEWS ?= $(abspath $(LANE_BUILD)/views)
 LANE_VIEW_FILES = $(LANE_VIEWS)/rgc_lane.lef $(foreach corner,slow fast typ,$(LANE_VIEWS)/rgc_lane_$(corner).lib)
+# The lane's crosstalk views, late and early at the slow and fast corner (make lane-xtalk-views)
+LANE_XTALK_VIEW_FILES = $(foreach corner,slow fast,$(foreach kind,late early,$(LANE_VIEWS)/rgc_lane_$(corner)_xtalk_$(kind).lib))
 LANE_GDS ?= $(abspath $(LANE_ECO_RESULTS)/6_final.gds)
 
 # From a clean build the lane is taken to its views first
 $(LANE_VIEW_FILES) $(LANE_GDS) &:
 	$(MAKE) --no-print-directory lane-views
+
 
 # The lane's abstract as the top's layout reads it
 # The abstract gives each input pin's gate area on the layer where the lane's own wiring reaches the
@@ -162,6 +165,15 @@ TOP_FINAL_DB = $(TOP_ECO_RESULTS)/6_final.odb
 TOP_CORNER_LIBS_slow = $(LANE_CORNER_LIBS_slow) $(LANE_VIEWS)/rgc_lane_slow.lib
 TOP_CORNER_LIBS_typ = $(LANE_CORNER_LIBS_typ) $(LANE_VIEWS)/rgc_lane_typ.lib
 TOP_CORNER_LIBS_fast = $(LANE_CORNER_LIBS_fast) $(LANE_VIEWS)/rgc_lane_fast.lib
+# With coupling, the ECO stage times the lanes by their crosstalk views: late arrivals by the view
+# from the lane's parasitics with coupling at twice its value, early ones by the view without it.
+# One view could not serve both, since the view's clock-to-output arcs come from late arrivals only.
+TOP_CORNER_LIBS_XTALK_slow = $(LANE_CORNER_LIBS_slow)
+TOP_CORNER_LIBS_XTALK_fast = $(LANE_CORNER_LIBS_fast)
+TOP_CORNER_LIBS_LATE_slow = $(LANE_VIEWS)/rgc_lane_slow_xtalk_late.lib
+TOP_CORNER_LIBS_EARLY_slow = $(LANE_VIEWS)/rgc_lane_slow_xtalk_early.lib
+TOP_CORNER_LIBS_LATE_fast = $(LANE_VIEWS)/rgc_lane_fast_xtalk_late.lib
+TOP_CORNER_LIBS_EARLY_fast = $(LANE_VIEWS)/rgc_lane_fast_xtalk_early.lib
 
 .PHONY: top-views top-handoff
 

@@ -4,6 +4,13 @@
 foreach lib $::env(ECO_LIBS) {
     read_liberty $lib
 }
+# Views for one kind of arrival, such as a lane's crosstalk views
+foreach lib [expr {[info exists ::env(ECO_LIBS_LATE)] ? $::env(ECO_LIBS_LATE) : ""}] {
+    read_liberty -max $lib
+}
+foreach lib [expr {[info exists ::env(ECO_LIBS_EARLY)] ? $::env(ECO_LIBS_EARLY) : ""}] {
+    read_liberty -min $lib
+}
 read_db $::env(ECO_DB)
 if {[info exists ::env(ECO_SPEF_EARLY)]} {
     read_spef -max $::env(ECO_SPEF)
@@ -21,7 +28,9 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -d
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
+report_check_types -max_slew -violators
+set slews [sta::max_slew_violation_count]
 set result [open $::env(ECO_RESULT) w]
-puts $result [format "%s %s %.4f %.4f" $::env(ECO_MODE) $::env(ECO_CORNER) [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+puts $result [format "%s %s %.4f %.4f %d" $::env(ECO_MODE) $::env(ECO_CORNER) [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slews]
 close $result
-puts [format "eco check: %s %s setup %.4f ns hold %.4f ns" $::env(ECO_MODE) $::env(ECO_CORNER) [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+puts [format "eco check: %s %s setup %.4f ns hold %.4f ns, %d pins over the transition limit" $::env(ECO_MODE) $::env(ECO_CORNER) [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slews]

@@ -1,10 +1,17 @@
 # Setup and hold repair on the routed layout at the slow and fast corner
 define_corners slow fast
-foreach lib $::env(ECO_LIBS_SLOW) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(ECO_LIBS_FAST) {
-    read_liberty -corner fast $lib
+foreach corner {slow fast} {
+    set name [string toupper $corner]
+    foreach lib $::env(ECO_LIBS_$name) {
+        read_liberty -corner $corner $lib
+    }
+    # Views for one kind of arrival, such as a lane's crosstalk views
+    foreach {kind option} {LATE -max EARLY -min} {
+        set variable ECO_LIBS_${name}_$kind
+        foreach lib [expr {[info exists ::env($variable)] ? $::env($variable) : ""}] {
+            read_liberty -corner $corner $option $lib
+        }
+    }
 }
 read_db $::env(ECO_DB)
 # With early parasitics given, the first file of each corner times late arrivals and the second
@@ -55,9 +62,14 @@ proc wire_text {net} {
 # Clock network
 # The tree, the trunk under its rule and every cell on a clock net stay as they are, so that the
 # clock arrivals, the trunk's widths and the registers' clock pins are those of the routed layout.
+# Data nets under the spacing rule of flow/scripts/signal_spacing.tcl are no part of it.
+proc clock_rule {net} {
+    set rule [$net getNonDefaultRule]
+    expr {$rule ne "NULL" && [$rule getName] ne "signal_spacing"}
+}
 set clock_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getSigType] eq "CLOCK" || [clock_rule $net]} {
         lappend clock_nets $net
     }
 }
@@ -76,7 +88,7 @@ set clock_cells {}
 set trunk_wires [dict create]
 foreach net $clock_nets {
     set_dont_touch [get_nets [$net getName]]
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[clock_rule $net]} {
         dict set trunk_wires [$net getName] [wire_text $net]
     }
     foreach iterm [$net getITerms] {
@@ -107,6 +119,10 @@ report_tns -digits 4
 remove_fillers
 set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
 global_route -start_incremental
+# Transition and capacitance first, against the late copies: the constraints' transition limit
+# holds under the crosstalk check's parasitics too, and a stronger driver on a long net also takes
+# its delay down before the setup repair looks at it.
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose {*}$::env(ECO_REPAIR_ARGS)
 
@@ -141,7 +157,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+        if {![$iterm isInputSignal] || $net eq "NULL" || [clock_rule $net]} {
             continue
         }
         set guarded 0
