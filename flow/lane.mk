@@ -163,11 +163,12 @@ lane-views: lane-eco
 # Everything the chip integrator takes: layout, abstract, timing views, netlist, parasitics and constraints
 LANE_HANDOFF_DIR = build/handoff/rgc_lane
 
-lane-handoff: lane-views
+lane-handoff: lane-views lane-xtalk-views
 	@rm -rf $(LANE_HANDOFF_DIR) && mkdir -p $(LANE_HANDOFF_DIR)
 	cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_HANDOFF_DIR)/rgc_lane.gds
 	cp $(LANE_VIEWS_DIR)/rgc_lane.lef $(LANE_VIEWS_DIR)/rgc_lane.v $(LANE_HANDOFF_DIR)/
 	cp $(foreach corner,slow typ fast,$(LANE_VIEWS_DIR)/rgc_lane_$(corner).lib $(LANE_VIEWS_DIR)/rgc_lane_$(corner).spef) $(LANE_HANDOFF_DIR)/
+	cp $(foreach corner,slow fast,$(foreach kind,late early,$(LANE_VIEWS_DIR)/rgc_lane_$(corner)_xtalk_$(kind).lib)) $(LANE_HANDOFF_DIR)/
 	@for mode in func bist shift; do for corner in slow typ fast; do \
 	  case $$corner in \
 	    slow) libs="$(LANE_CORNER_LIBS_slow)";; \

@@ -60,6 +60,9 @@ done > "$work/logs/sums.out"
     echo "abstract $level"
     echo "layout $level"
   done
+  for corner in slow fast; do
+    echo "xtalk rgc_lane $corner"
+  done
 } > "$work/sessions"
 
 run_session() {
@@ -73,6 +76,10 @@ run_session() {
         CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_KIT_LIBS="$(kit_libs $corner)" CHECK_BUDGETS="${!budgets_name}" \
         CHECK_REPORT="$work/reports/${level}_${mode}_$corner.rpt" \
         sta -no_init -no_splash -exit "$scripts/handoff_check_timing.tcl") > "$log" 2>&1;;
+    xtalk)
+      corner=$3
+      (cd "$work" && "${clean_env[@]}" CHECK_LANE_FOLDER="$handoff/rgc_lane" CHECK_CORNER=$corner \
+        CHECK_KIT_LIBS="$(kit_libs $corner)" sta -no_init -no_splash -exit "$scripts/handoff_check_xtalk.tcl") > "$log" 2>&1;;
     abstract)
       if [ $level = rgc_top ]; then layer=TopMetal2 vdd=$taps_vdd vss=$taps_vss; else layer=TopMetal1 vdd= vss=; fi
       (cd "$work" && "${clean_env[@]}" CHECK_LEVEL=$level CHECK_FOLDER="$handoff/$level" CHECK_LANE_FOLDER="$handoff/rgc_lane" \

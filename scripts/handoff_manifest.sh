@@ -5,7 +5,8 @@ level=$1
 folder=$2
 
 case $level in
-  rgc_lane) prefix=lane; gds_target=lane-eco; merged="SRAM layouts"; abstract=flow/scripts/lane_abstract.tcl; views=flow/scripts/lane_views.tcl;;
+  rgc_lane) prefix=lane; gds_target=lane-eco; merged="SRAM layouts"; abstract=flow/scripts/lane_abstract.tcl; views=flow/scripts/lane_views.tcl
+            xtalk_views=scripts/lane_xtalk_views.tcl;;
   rgc_top) prefix=top; gds_target=top-eco; merged="SRAM and lane layouts"; abstract=flow/rgc_top/abstract.tcl; views=flow/rgc_top/views.tcl;;
   *) echo "handoff_manifest: unknown level $level" >&2; exit 1;;
 esac
@@ -28,6 +29,8 @@ if [ "$changed" -eq 0 ]; then tree="clean"; else tree="$changed tracked files ch
       $level.gds) target=$gds_target; by="layout flow, GDS merged with the $merged";;
       $level.lef) target=$prefix-views; by="$abstract, abstract of the final layout";;
       $level.v) target=$prefix-views; by="$abstract, final netlist without fill cells";;
+      ${level}_*_xtalk_late.lib) target=$prefix-xtalk-views; by="$xtalk_views, the crosstalk check's late parasitics (coupling at twice its value), one session for the corner";;
+      ${level}_*_xtalk_early.lib) target=$prefix-xtalk-views; by="$xtalk_views, the crosstalk check's early parasitics (no coupling), one session for the corner";;
       ${level}_*.lib) target=$prefix-views; by="$views, one session for the corner";;
       ${level}_*.spef) target=$prefix-views; by="$views, extraction at the corner";;
       ${level}_*_*.sdc) mode=${file#${level}_}; mode=${mode%%_*}; target=$prefix-handoff
