@@ -223,9 +223,11 @@ for the lane SRAM. ``scripts/noise_cells.py`` writes one deck for each cell
 and test into ``noise/decks``, runs them four at a time, and writes
 ``noise/margins.csv`` and ``noise/holding.csv``. Each deck sweeps the five
 process sections of the MOS library (typical, slow, fast and the two
-skewed ones), 1.08, 1.20 and 1.32 V and -40, 25 and 125 C, and each table
-row keeps the worst point, with margins as fractions of that point's
-supply. A run took 1,441 s on four jobs.
+skewed ones), 1.08, 1.20 and 1.32 V and -40, 25 and 125 C. The tables have
+one row for each pin, level and point (``mos_ss/1.08V/125C``), with margins
+as fractions of that point's supply, so that a check can take the margin
+and the holding resistance of one die together. A run took 1,744 s on three
+jobs.
 
 A receiver's margin belongs to an input pin and a quiet level. The pin is
 held at its quiet level shifted by v towards the other rail, with the other

@@ -1,7 +1,7 @@
 # Noise margins and holding resistances of the cells, from ngspice on the PDK's transistor models
 
 NOISE_BUILD = build/noise_cells
-NOISE_JOBS ?= 4
+NOISE_JOBS ?= 3
 NOISE_PYTHON ?= python3
 
 .PHONY: noise-cells noise-cells-bad
