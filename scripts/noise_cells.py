@@ -1,4 +1,5 @@
-# Noise margins and holding resistances of the cells in noise/cells.txt, from ngspice on the PDK's models.
+# Noise margins, holding resistances and noise rejection curves of the cells in noise/cells.txt, from ngspice
+# on the PDK's models.
 #
 # Receiver noise margin, per cell, input pin and quiet level. The pin is held at its quiet level (0 V for
 # quiet low, VDD for quiet high) shifted by v toward the other rail, with every other input at an assignment
@@ -22,6 +23,13 @@
 # Every result is written at each point of the MOS library's five process sections, 1.08, 1.20 and 1.32 V
 # and -40, 25 and 125 C, the worst assignment of the other inputs at that point, with margins as fractions
 # of that point's VDD.
+# Noise rejection curve, per cell, input pin, quiet level and point. A pulse of height h and width w goes from
+# the quiet level toward the other rail, rising in PULSE_EDGE, flat for w and falling in the time that
+# trailing_edges gives, and h is the largest height for which the outputs stay within 10% of VDD, bisected to
+# 1/128 VDD after a full-swing try. Each output carries the smallest input pin capacitance of the list. Clock
+# and clear pins and clock gates take the pulse in their clock and clear tests in place of the 4 ns shift.
+# Data, scan and enable pins keep their held-level margin at every width. The curves are simulated at 1.08 and
+# 1.32 V and -40 and 125 C, and the other points take the lowest of those four less one bisection step.
 #
 # The SRAM macro is not simulated whole. Each input pin is traced through the macro's CDL to the leaf cells
 # that it drives, and the leaf cell is characterized as that pin's first stage. Each data output is the output
@@ -52,6 +60,17 @@ BISECTIONS = 8
 EDGE = 0.05
 CLEARED = 0
 RUN_LIMIT = 3600
+WIDTHS = (25, 50, 100, 200, 400, 800)
+PULSE_EDGE = 5
+AGGRESSOR_RAMP = 50
+CURVE_SUPPLIES = ("1.08", "1.32")
+CURVE_TEMPERATURES = ("-40", "125")
+CURVE_STEPS = 8
+CURVE_START = 0.05
+CURVE_TAIL = 0.5
+SEQUENTIAL_START = 2.5
+SEQUENTIAL_TAIL = 1.2
+CURVE_MAX_STEP = "10p"
 
 STDCELL = "ihp-sg13g2/libs.ref/sg13g2_stdcell"
 SRAM = "ihp-sg13g2/libs.ref/sg13g2_sram"
@@ -380,10 +399,10 @@ def instance(cell):
     return f"x1 {' '.join(nodes)} {cell.name}"
 
 
-def corner_loop(body):
+def corner_loop(body, supplies=SUPPLIES, temperatures=TEMPERATURES):
     lines = [".control", "set noinit",
-             f"foreach supply {' '.join(SUPPLIES)}",
-             f"  foreach celsius {' '.join(TEMPERATURES)}",
+             f"foreach supply {' '.join(supplies)}",
+             f"  foreach celsius {' '.join(temperatures)}",
              "    option temp=$celsius",
              "    alter v_vdd dc=$supply"]
     for line in body:
@@ -409,6 +428,7 @@ class Deck:
     kind: str
     cases: list
     text: str
+    held_curve: bool = False
 
 
 def level_source(pin):
@@ -507,8 +527,8 @@ def measure_lines(checks, prefix):
             lines.append(f"meas tran {name} find v({node}) at={nanoseconds(times)}")
         else:
             extreme = "max" if level == 0 else "min"
-            lines.append(f"meas tran {name} {extreme} v({node}) from={nanoseconds(times[0])} "
-                         f"to={nanoseconds(times[1])}")
+            end = f" to={nanoseconds(times[1])}" if times[1] is not None else ""
+            lines.append(f"meas tran {name} {extreme} v({node}) from={nanoseconds(times[0])}{end}")
         names.append((name, level, kind))
     return lines, names
 
@@ -525,7 +545,48 @@ def pass_expression(names):
     return " & ".join(terms)
 
 
-def transient_deck(cell, title_cell, title, deck_name, kind, stimuli, outputs):
+def fastest_decay(width):
+    """Shortest decay time constant (ps) of a glitch of that equivalent width from a ramp of at most
+    AGGRESSOR_RAMP into one RC node, whose equivalent width is T / (1 - exp(-T / tau))."""
+    if width <= AGGRESSOR_RAMP:
+        return 0.0
+    return -AGGRESSOR_RAMP / math.log(1 - AGGRESSOR_RAMP / width)
+
+
+def trailing_edges():
+    """Fall time of the pulse at each width: as steep as the fastest decay of any glitch that the width
+    stands for, which are those wider than the width below it."""
+    edges, below = {}, 0
+    for width in WIDTHS:
+        edges[width] = max(PULSE_EDGE, math.floor(fastest_decay(below)))
+        below = width
+    return edges
+
+
+def pulse_search(stimulus, stop, measure, names, fields):
+    """Largest pulse height at each width, bisected after a full-swing try."""
+    start = stimulus.window[0] * 1000
+    sign = "" if stimulus.quiet == 0 else "-1*"
+    body = []
+    for width, fall in trailing_edges().items():
+        top, back = start + PULSE_EDGE, start + PULSE_EDGE + width
+        end = stop * 1000 if stop is not None else back + fall + CURVE_TAIL * 1000
+        body += [f"* {width} ps, falling in {fall} ps",
+                 f"alter @v_window[pwl] = [ 0 0 {start:g}e-12 0 {top:g}e-12 1 {back:g}e-12 1 "
+                 f"{back + fall:g}e-12 0 ]",
+                 "set lower = 0", "set upper = 1", "set shift = 1", f"repeat {CURVE_STEPS}",
+                 f"  let signed = {sign}$shift", "  alter v_shift dc=$&signed",
+                 f"  tran 1p {end:g}e-12 0 {CURVE_MAX_STEP}"]
+        body += ["  " + line for line in measure]
+        body += [f"  let ok = {pass_expression(names)}",
+                 f"  echo STEP {stimulus.key} $supply $celsius {width} $shift $&ok {fields}",
+                 "  if ok", "    set lower = $shift", "  else", "    set upper = $shift", "  end",
+                 "  destroy all", "  if $lower = 1", "    break", "  end",
+                 "  let middle = ($lower + $upper)/2", '  set shift = "$&middle"', "end", ""]
+    return body
+
+
+def transient_deck(cell, title_cell, title, deck_name, kind, stimuli, outputs, load=None):
     lines = header(title_cell, title, cell.include)
     lines += ["* Inputs are normalized levels scaled by the supply, so one set of waveforms serves every supply.",
               "v_vdd vdd 0 1.2", "v_vss vss 0 0", "v_shift shift 0 0", f"v_window window 0 pwl({QUIET_PWL})"]
@@ -544,6 +605,8 @@ def transient_deck(cell, title_cell, title, deck_name, kind, stimuli, outputs):
                   f"s_force {output.lower()} probe closing 0 switch_model", "v_sense probe force 0",
                   ".model switch_model sw vt=0.5 vh=0.1 ron=1m roff=1e12"]
         saves.append("i(v_sense)")
+    if kind == "tran_curve":
+        lines += [f"c_load_{output.lower()} {output.lower()} 0 {load:.3f}f" for output in outputs]
     lines += [instance(cell), f".save {' '.join(saves)}", ""]
 
     body, cases = [], []
@@ -558,7 +621,9 @@ def transient_deck(cell, title_cell, title, deck_name, kind, stimuli, outputs):
         pin, level = (stimulus.held[:2] if stimulus.held else (stimulus.pin, stimulus.quiet))
         case = Case(stimulus.key, pin, level, stimulus.condition, checks=check_names, setup=setup_names)
         cases.append(case)
-        if kind == "tran_margin":
+        if kind == "tran_curve":
+            body += pulse_search(stimulus, stimulus.stop, setup_lines + check_lines, check_names, fields)
+        elif kind == "tran_margin":
             start, stop = stimulus.window
             body.append(f"alter @v_window[pwl] = [ {steps(0, [(start, 1)] + ([(stop, 0)] if stop else []))} ]")
             sign = "" if stimulus.quiet == 0 else "-1*"
@@ -579,8 +644,47 @@ def transient_deck(cell, title_cell, title, deck_name, kind, stimuli, outputs):
             body += setup_lines + check_lines
             body += [f"meas tran current find i(v_sense) at={nanoseconds(sample)}",
                      f"echo RESULT {stimulus.key} $supply $celsius current=$&current {fields}", "destroy all", ""]
-    lines += corner_loop(body)
+    if kind == "tran_curve":
+        lines += corner_loop(body, CURVE_SUPPLIES, CURVE_TEMPERATURES)
+    else:
+        lines += corner_loop(body)
     return Deck(deck_name, cell, kind, cases, "\n".join(lines))
+
+
+def as_pulse(stimulus):
+    """The same condition with a pulse at the window's start in place of the held shift."""
+    stop = SEQUENTIAL_START + (max(WIDTHS) + PULSE_EDGE + trailing_edges()[max(WIDTHS)]) / 1000 + SEQUENTIAL_TAIL
+    if stimulus.window[0] != SEQUENTIAL_START:
+        raise Failure(f"{stimulus.key}: the held shift does not start at {SEQUENTIAL_START} ns")
+    checks = [(node, level, kind, (times[0], stop - 0.05) if kind == "window" else times)
+              for node, level, kind, times in stimulus.checks]
+    return Stimulus(stimulus.key, stimulus.condition, stop, stimulus.waves, stimulus.pin, stimulus.quiet,
+                    (SEQUENTIAL_START, None), checks, stimulus.setup)
+
+
+def curve_deck(cell, pin, deck_name, title_cell, load):
+    others = [name for name in cell.inputs if name != pin]
+    stimuli = []
+    for assignment in assignments(others):
+        low = {**assignment, pin: 0}
+        high = {**assignment, pin: 1}
+        moved = [output for output in sorted(cell.outputs)
+                 if output_level(cell, output, low) != output_level(cell, output, high)]
+        if not moved:
+            continue
+        for quiet in (0, 1):
+            values = {**assignment, pin: quiet}
+            levels = {output: output_level(cell, output, values) for output in moved}
+            stimuli.append(Stimulus(
+                f"{pin}:{'low' if quiet == 0 else 'high'}:{describe(assignment)}",
+                describe(assignment).replace("+", " "), None,
+                {name: (values[name], []) for name in cell.inputs}, pin, quiet, (CURVE_START, None),
+                checks=[(output.lower(), levels[output], "window", (CURVE_START, None)) for output in moved],
+                setup=[(output.lower(), levels[output], "at", CURVE_START) for output in moved]))
+    if not stimuli:
+        raise Failure(f"{cell.name}: no assignment makes an output depend on {pin}")
+    return transient_deck(cell, title_cell, f"noise rejection curve of {pin}", deck_name, "tran_curve",
+                          stimuli, cell.outputs, load)
 
 
 def flop_parts(cell):
@@ -608,7 +712,7 @@ def flop_outputs(cell, stored):
     return {output: int(parse_function(function)(values)) for output, function in cell.outputs.items()}
 
 
-def flop_tests(cell, deck_prefix, title_cell, pins):
+def flop_tests(cell, deck_prefix, title_cell, pins, load):
     clock, idle, clear, data, next_state = flop_parts(cell)
     decks = []
     inactive = {clear[0]: 1 - clear[1]} if clear else {}
@@ -673,8 +777,15 @@ def flop_tests(cell, deck_prefix, title_cell, pins):
                         checks=window_checks(stored, 2.0, 8.4), setup=setup_checks(stored, 1.9)))
         else:
             raise Failure(f"{cell.name}: no test for pin {pin}")
-        decks.append(transient_deck(cell, title_cell, f"receiver noise margin of {pin}",
-                                    f"{deck_prefix}.margin.{pin}", "tran_margin", stimuli, cell.outputs))
+        margin = transient_deck(cell, title_cell, f"receiver noise margin of {pin}",
+                                f"{deck_prefix}.margin.{pin}", "tran_margin", stimuli, cell.outputs)
+        decks.append(margin)
+        if pin in data:
+            margin.held_curve = True
+        else:
+            decks.append(transient_deck(cell, title_cell, f"noise rejection curve of {pin}",
+                                        f"{deck_prefix}.curve.{pin}", "tran_curve",
+                                        [as_pulse(stimulus) for stimulus in stimuli], cell.outputs, load))
     return decks
 
 
@@ -712,7 +823,7 @@ def flop_holding(cell, deck_prefix, title_cell):
     return decks
 
 
-def gate_tests(cell):
+def gate_tests(cell, load):
     gate = cell.gate
     clock, transparent, others = gate["clock"], gate["transparent"], gate["others"]
     closed = 1 - transparent
@@ -772,8 +883,15 @@ def gate_tests(cell):
                         f"{describe(first).replace('+', ' ')} latched then {describe(second).replace('+', ' ')}",
                         8.5, waves((transparent, [(0.5, closed)]), first, second), pin, closed, (2.5, 6.5),
                         checks=[(node, level, "window", (2.0, 8.4))], setup=[(node, level, "at", 1.9)]))
-        decks.append(transient_deck(cell, cell.name, f"receiver noise margin of {pin}",
-                                    f"{cell.name}.margin.{pin}", "tran_margin", stimuli, cell.outputs))
+        margin = transient_deck(cell, cell.name, f"receiver noise margin of {pin}",
+                                f"{cell.name}.margin.{pin}", "tran_margin", stimuli, cell.outputs)
+        decks.append(margin)
+        if pin != clock:
+            margin.held_curve = True
+        else:
+            decks.append(transient_deck(cell, cell.name, f"noise rejection curve of {pin}",
+                                        f"{cell.name}.curve.{pin}", "tran_curve",
+                                        [as_pulse(stimulus) for stimulus in stimuli], cell.outputs, load))
 
     stimuli = []
     for first in assignments(others):
@@ -798,12 +916,13 @@ def gate_tests(cell):
     return decks
 
 
-def cell_decks(cell):
+def cell_decks(cell, load):
     if cell.flop:
-        return flop_tests(cell, cell.name, cell.name, cell.inputs) + flop_holding(cell, cell.name, cell.name)
+        return flop_tests(cell, cell.name, cell.name, cell.inputs, load) + flop_holding(cell, cell.name, cell.name)
     if cell.gate:
-        return gate_tests(cell)
+        return gate_tests(cell, load)
     decks = [dc_margin_deck(cell, pin, f"{cell.name}.margin.{pin}", cell.name) for pin in cell.inputs]
+    decks += [curve_deck(cell, pin, f"{cell.name}.curve.{pin}", cell.name, load) for pin in cell.inputs]
     decks += [dc_holding_deck(cell, output, f"{cell.name}.holding.{output}", cell.name)
               for output in sorted(cell.outputs)]
     return decks
@@ -852,7 +971,7 @@ def trace_stages(subcircuits, top):
     return reached
 
 
-def macro_decks(name, pdk_root):
+def macro_decks(name, pdk_root, load):
     cdl = pdk_root / SRAM / "cdl" / f"{name}.cdl"
     liberty_path = pdk_root / SRAM / "lib" / f"{name}_typ_1p20V_25C.lib"
     subcircuits = cdl_subcircuits(cdl)
@@ -899,9 +1018,10 @@ def macro_decks(name, pdk_root):
         prefix = f"{name}.{leaf}"
         if kind == "margin":
             if cell.flop:
-                decks += flop_tests(cell, prefix, f"{name} stage {leaf}", [port])
+                decks += flop_tests(cell, prefix, f"{name} stage {leaf}", [port], load)
             else:
                 decks.append(dc_margin_deck(cell, port, f"{prefix}.margin.{port}", f"{name} stage {leaf}"))
+                decks.append(curve_deck(cell, port, f"{prefix}.curve.{port}", f"{name} stage {leaf}", load))
         elif cell.flop:
             raise Failure(f"{name}: output {port} of the flop {leaf} is not handled")
         else:
@@ -989,9 +1109,10 @@ def corner_name(section, supply, celsius):
 def evaluate(deck, section, results, log):
     """Margins and resistances of every case of one deck at one process section."""
     rows = []
+    curve = deck.kind == "tran_curve"
     for case in deck.cases:
-        for supply in SUPPLIES:
-            for celsius in TEMPERATURES:
+        for supply in (CURVE_SUPPLIES if curve else SUPPLIES):
+            for celsius in (CURVE_TEMPERATURES if curve else TEMPERATURES):
                 found = results.get((case.key, supply, celsius))
                 if not found:
                     raise Failure(f"{log}: no result for {case.key} at {supply} V, {celsius} C")
@@ -1001,6 +1122,8 @@ def evaluate(deck, section, results, log):
                     rows.append(("margin", case, dc_margin(case, found, volts, log), corner))
                 elif deck.kind == "tran_margin":
                     rows.append(("margin", case, bisected_margin(case, found, volts, log), corner))
+                elif deck.kind == "tran_curve":
+                    rows.append(("curve", case, curve_heights(case, found, volts, log), corner))
                 else:
                     rows.append(("holding", case, holding(case, found, volts, log), corner))
     return rows
@@ -1028,14 +1151,15 @@ def dc_margin(case, found, volts, log):
     return math.floor(worst * 1000 + 1e-9) / 1000
 
 
-def step_passes(names, values, volts):
+def step_passes(names, values, volts, slack=0.0):
+    """True when every value is within the band; a positive slack widens it, a negative one narrows it."""
     for name, level, kind in names:
         value = values[name]
-        if kind == "at" and not within(value, level, volts):
+        if kind == "at" and abs(value - level * volts) > (BAND + slack) * volts:
             return False
-        if kind == "window" and level == 0 and value > BAND * volts:
+        if kind == "window" and level == 0 and value > (BAND + slack) * volts:
             return False
-        if kind == "window" and level == 1 and value < (1 - BAND) * volts:
+        if kind == "window" and level == 1 and value < (1 - BAND - slack) * volts:
             return False
     return True
 
@@ -1067,6 +1191,47 @@ def bisected_margin(case, found, volts, log):
     return math.floor(lower * 1000 + 1e-9) / 1000
 
 
+def curve_heights(case, found, volts, log):
+    """Largest passing pulse height at each width, to 1/128 of the supply."""
+    groups = {}
+    for kind, positional, values in found:
+        if kind != "STEP" or len(positional) != 3:
+            raise Failure(f"{log}: unexpected line for {case.key}")
+        width, height, flag = positional
+        for name, _, _ in case.setup + case.checks:
+            if name not in values:
+                raise Failure(f"{log}: {case.key} lacks the measurement {name}")
+        if not step_passes(case.setup, values, volts):
+            raise Failure(f"{log}: {case.key} at {volts} V, {width:g} ps: the output is wrong before the pulse")
+        # ngspice prints six digits, so a value on the limit itself is decided by its flag
+        passed = step_passes(case.checks, values, volts)
+        if passed != (flag == 1) and step_passes(case.checks, values, volts, 1e-5 if flag == 1 else -1e-5) == passed:
+            raise Failure(f"{log}: {case.key}: ngspice and the generator disagree on {height:g} at {width:g} ps")
+        passed = flag == 1
+        groups.setdefault(int(width), []).append((height, passed))
+    if sorted(groups) != list(WIDTHS):
+        raise Failure(f"{log}: {case.key} at {volts} V has widths {sorted(groups)}, not {list(WIDTHS)}")
+    heights = {}
+    for width, tried in groups.items():
+        passing = [height for height, passed in tried if passed]
+        failing = [height for height, passed in tried if not passed]
+        if 1 in passing:
+            if len(tried) != 1:
+                raise Failure(f"{log}: {case.key} at {volts} V, {width} ps: a full swing passes after a step")
+            heights[width] = 1.0
+            continue
+        if len(tried) != CURVE_STEPS:
+            raise Failure(f"{log}: {case.key} at {volts} V, {width} ps has {len(tried)} steps, not {CURVE_STEPS}")
+        if not passing:
+            raise Failure(f"{log}: {case.key} at {volts} V, {width} ps fails at every height down to 1/128")
+        lower, upper = max(passing), min(failing)
+        if lower >= upper or upper - lower > 1 / 2 ** (CURVE_STEPS - 1) + 1e-6:
+            raise Failure(f"{log}: {case.key} at {volts} V, {width} ps: bisection ended between "
+                          f"{lower:g} and {upper:g}")
+        heights[width] = math.floor(lower * 1000 + 1e-9) / 1000
+    return heights
+
+
 def holding(case, found, volts, log):
     if len(found) != 1:
         raise Failure(f"{log}: {len(found)} results for {case.key}")
@@ -1089,6 +1254,15 @@ def main():
     parser.add_argument("--results", default="noise", help="folder for margins.csv and holding.csv")
     parser.add_argument("--build", default="build/noise_cells", help="folder for runs and logs")
     parser.add_argument("-j", "--jobs", type=int, default=4, help="ngspice runs at a time")
+    parser.add_argument("--part", choices=("all", "tables", "curves"), default="all",
+                        help="tables: margins and holding resistances; curves: rejection curves, which read "
+                             "margins.csv for the pins that keep their held-level margin")
+    parser.add_argument("--logs-only", action="store_true",
+                        help="read the logs of the last run in --build again instead of running ngspice")
+    parser.add_argument("--every-point", action="store_true",
+                        help="simulate the curves at every supply and temperature, to check the fill between them")
+    parser.add_argument("--widths", default=",".join(str(width) for width in WIDTHS),
+                        help="pulse widths of the curves in ps, increasing")
     arguments = parser.parse_args()
     started = time.monotonic()
     try:
@@ -1100,11 +1274,100 @@ def main():
     return 0
 
 
+def pulse_widths(text):
+    try:
+        widths = tuple(int(word) for word in text.split(","))
+    except ValueError:
+        raise Failure(f"widths '{text}' are not whole picoseconds")
+    if any(width < 2 * PULSE_EDGE for width in widths):
+        raise Failure(f"widths '{text}': every width must be at least two edges ({2 * PULSE_EDGE} ps)")
+    if any(later <= earlier for earlier, later in zip(widths, widths[1:])):
+        raise Failure(f"widths '{text}' are not increasing")
+    return widths
+
+
+def smallest_pin_capacitance(libraries):
+    """Smallest input pin capacitance of the listed cells in the typical Liberty, in fF."""
+    smallest = None
+    for name, (_, children) in libraries.items():
+        for kind, argument, attributes, _ in children:
+            if kind == "pin" and attributes.get("direction", "").strip('"') == "input":
+                if "capacitance" not in attributes:
+                    raise Failure(f"{name} pin {argument} has no capacitance in the Liberty")
+                value = float(attributes["capacitance"]) * 1000
+                smallest = value if smallest is None else min(smallest, value)
+    if smallest is None:
+        raise Failure("no input pin capacitance in the Liberty")
+    return smallest
+
+
+def run_all(decks, deck_folder, build, pdk_root, stage_netlists, jobs, logs_only=False):
+    """Every deck at every process section; returns the rows of margins, resistances and curves."""
+    runs = [(deck, section) for deck in decks for section in SECTIONS]
+    if logs_only:
+        return read_runs(runs, build)
+    setup = (pdk_root / NGSPICE_SETUP).read_text() + "\nset num_threads=1\n"
+    for section in SECTIONS:
+        folder = build / section
+        if folder.exists():
+            shutil.rmtree(folder)
+        folder.mkdir(parents=True)
+        (folder / ".spiceinit").write_text(setup)
+        if stage_netlists:
+            (folder / "sram_stages.spice").write_text("\n\n".join(stage_netlists) + "\n")
+    environment = {**os.environ, "PDK": "ihp-sg13g2", "OMP_NUM_THREADS": "1"}
+    started = time.monotonic()
+    print(f"noise_cells: {len(decks)} decks in {deck_folder}, {len(runs)} ngspice runs, {jobs} at a time")
+    failures = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {pool.submit(run_deck, deck_folder / f"{deck.name}.cir", section, build, environment):
+                   (deck, section) for deck, section in runs}
+        for future in concurrent.futures.as_completed(futures):
+            problem = future.result()
+            if problem:
+                failures.append(problem)
+    if failures:
+        raise Failure(f"{len(failures)} runs failed, such as {sorted(failures)[0]}")
+    print(f"noise_cells: {len(runs)} runs of {deck_folder} took {time.monotonic() - started:.0f} s")
+    return read_runs(runs, build)
+
+
+def read_runs(runs, build):
+    rows = []
+    for deck, section in runs:
+        log = build / section / f"{deck.name}.log"
+        copy = build / section / f"{deck.name}.cir"
+        if not log.is_file() or not copy.is_file():
+            raise Failure(f"{log} or its deck is missing")
+        if copy.read_text() != deck.text.replace(TYPICAL_SECTION_LINE, f".lib cornerMOSlv.lib {section}"):
+            raise Failure(f"{copy} is not the deck that the generator writes now")
+        rows += [(deck, *row) for row in evaluate(deck, section, read_log(log), log)]
+    return rows
+
+
+def write_decks(decks, deck_folder):
+    deck_folder.mkdir(parents=True, exist_ok=True)
+    written = set()
+    for deck in decks:
+        path = deck_folder / f"{deck.name}.cir"
+        if path.name in written:
+            raise Failure(f"two decks named {path.name}")
+        written.add(path.name)
+        path.write_text(deck.text)
+    for stale in deck_folder.glob("*.cir"):
+        if stale.name not in written:
+            stale.unlink()
+
+
 def generate(arguments):
+    global WIDTHS, CURVE_SUPPLIES, CURVE_TEMPERATURES
     if "PDK_ROOT" not in os.environ:
         raise Failure("PDK_ROOT is not set")
     if arguments.jobs < 1:
         raise Failure("-j must be at least 1")
+    WIDTHS = pulse_widths(arguments.widths)
+    if arguments.every_point:
+        CURVE_SUPPLIES, CURVE_TEMPERATURES = SUPPLIES, TEMPERATURES
     pdk_root = Path(os.environ["PDK_ROOT"])
     cell_list = Path(arguments.cells)
     if not cell_list.is_file():
@@ -1123,65 +1386,48 @@ def generate(arguments):
     ports = spice_ports(netlist)
     standard = [name for name in names if name in ports]
     libraries = liberty_cells(liberty, set(standard))
+    for name in names:
+        if name in ports and name not in libraries:
+            raise Failure(f"{name} is in the kit's cell netlist but not in its Liberty")
+        if name not in ports and not (pdk_root / SRAM / "cdl" / f"{name}.cdl").is_file():
+            raise Failure(f"{name} is neither in the kit's cell netlist nor an SRAM macro of the kit")
+    # The curves load every output with the smallest pin of the list, with no wire, the lightest load
+    # a net in the layouts can have.
+    load = smallest_pin_capacitance(libraries)
     decks, stage_netlists = [], []
     for name in names:
         if name in ports:
-            if name not in libraries:
-                raise Failure(f"{name} is in the kit's cell netlist but not in its Liberty")
-            decks += cell_decks(standard_cell(name, ports[name], libraries[name]))
-        elif (pdk_root / SRAM / "cdl" / f"{name}.cdl").is_file():
-            macro, stages = macro_decks(name, pdk_root)
+            decks += cell_decks(standard_cell(name, ports[name], libraries[name]), load)
+        else:
+            macro, stages = macro_decks(name, pdk_root, load)
             decks += macro
             stage_netlists.append(stages)
-        else:
-            raise Failure(f"{name} is neither in the kit's cell netlist nor an SRAM macro of the kit")
+    tables = [deck for deck in decks if deck.kind != "tran_curve"]
+    curves = [deck for deck in decks if deck.kind == "tran_curve"]
 
     # Decks
     deck_folder = Path(arguments.decks)
-    deck_folder.mkdir(parents=True, exist_ok=True)
-    written = set()
-    for deck in decks:
-        path = deck_folder / f"{deck.name}.cir"
-        if path.name in written:
-            raise Failure(f"two decks named {path.name}")
-        written.add(path.name)
-        path.write_text(deck.text)
-    for stale in deck_folder.glob("*.cir"):
-        if stale.name not in written:
-            stale.unlink()
+    curve_folder = deck_folder / "curves"
+    if arguments.part in ("all", "tables"):
+        write_decks(tables, deck_folder)
+    if arguments.part in ("all", "curves"):
+        write_decks(curves, curve_folder)
 
-    # Run folders: the kit's ngspice set-up, held to one thread, and the SRAM stages in ngspice syntax
+    # Runs and results
     build = Path(arguments.build)
-    setup = (pdk_root / NGSPICE_SETUP).read_text() + "\nset num_threads=1\n"
-    for section in SECTIONS:
-        folder = build / section
-        if folder.exists():
-            shutil.rmtree(folder)
-        folder.mkdir(parents=True)
-        (folder / ".spiceinit").write_text(setup)
-        if stage_netlists:
-            (folder / "sram_stages.spice").write_text("\n\n".join(stage_netlists) + "\n")
-    environment = {**os.environ, "PDK": "ihp-sg13g2", "OMP_NUM_THREADS": "1"}
-    jobs = [(deck, section) for deck in decks for section in SECTIONS]
-    print(f"noise_cells: {len(decks)} decks, {len(jobs)} ngspice runs, {arguments.jobs} at a time")
-    failures = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(run_deck, deck_folder / f"{deck.name}.cir", section, build, environment):
-                   (deck, section) for deck, section in jobs}
-        for future in concurrent.futures.as_completed(futures):
-            problem = future.result()
-            if problem:
-                failures.append(problem)
-    if failures:
-        raise Failure(f"{len(failures)} runs failed, such as {sorted(failures)[0]}")
-
-    # Results
-    rows = []
-    for deck, section in jobs:
-        log = build / section / f"{deck.name}.log"
-        rows += [(deck, *row) for row in evaluate(deck, section, read_log(log), log)]
-    write_results(rows, Path(arguments.results), deck_folder)
-    return f"{len(decks)} decks run at {len(SECTIONS)} process sections, {len(SUPPLIES)} supplies " \
+    results = Path(arguments.results)
+    margins = None
+    if arguments.part in ("all", "tables"):
+        rows = run_all(tables, deck_folder, build, pdk_root, stage_netlists, arguments.jobs, arguments.logs_only)
+        margins = write_results(rows, results, deck_folder)
+    if arguments.part in ("all", "curves"):
+        if margins is None:
+            margins = read_margins(results / "margins.csv")
+        rows = run_all(curves, curve_folder, build / "curves", pdk_root, stage_netlists, arguments.jobs,
+                       arguments.logs_only)
+        held = [deck for deck in tables if deck.held_curve]
+        write_curves(rows, held, margins, results, curve_folder, load)
+    return f"{arguments.part} done, {len(SECTIONS)} process sections, {len(SUPPLIES)} supplies " \
            f"and {len(TEMPERATURES)} temperatures"
 
 
@@ -1228,6 +1474,109 @@ def write_results(rows, folder, deck_folder):
             for key in sorted(worst[quantity], key=order):
                 value, condition = worst[quantity][key]
                 writer.writerow([*key, f"{value:.{digits}f}", condition])
+    return {key: (float(f"{value:.3f}"), condition) for key, (value, condition) in worst["margin"].items()}
+
+
+def read_margins(path):
+    if not path.is_file():
+        raise Failure(f"{path} is missing, so the held-level pins have no margins for their curves")
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith(f"# generated by {GENERATOR}"):
+        raise Failure(f"{path} was not written by {GENERATOR}")
+    margins = {}
+    for row in csv.DictReader(lines[1:]):
+        try:
+            margins[(row["cell"], row["pin"], row["quiet"], row["point"])] = (float(row["margin"]), row["condition"])
+        except (KeyError, TypeError, ValueError):
+            raise Failure(f"{path}: unparsed row {row}")
+    return margins
+
+
+def write_curves(rows, held, margins, folder, deck_folder, load):
+    step = 1 / 2 ** (CURVE_STEPS - 1)
+    edges = trailing_edges()
+    curves = {}
+    for deck, kind, case, heights, corner in rows:
+        cell, pins, stage = report_pin(deck, case.pin, "margin")
+        level = "low" if case.level == 0 else "high"
+        # Pulses with the same fall contain each other, so the height must not rise between them. A rise
+        # of one bisection step (and the rounding to 0.001) is the bisection's own spread, and the wider
+        # width then takes the narrower one's height. Where the fall gets slower, the height may rise.
+        previous = None
+        for width in WIDTHS:
+            height = heights[width]
+            if previous is not None and edges[width] == edges[previous[0]]:
+                if height > previous[1] + step + 0.001:
+                    raise Failure(f"{cell} {case.pin} quiet {level} at {corner}, {case.condition}: the curve "
+                                  f"rises from {previous[1]:.3f} to {height:.3f} at {width} ps with the same fall")
+                height = min(height, previous[1])
+            heights[width] = height
+            previous = (width, height)
+        for pin in pins:
+            for width in WIDTHS:
+                key = (cell, pin, level, corner, width)
+                condition = (stage + "pulse; " + case.condition).replace(", ", "; ")
+                if key not in curves or heights[width] < curves[key][0]:
+                    curves[key] = (heights[width], condition)
+
+    # Points between the simulated supplies and temperatures take the lowest of the four simulated
+    # points of their section, one bisection step lower, since the heights fall monotonically
+    # between them.
+    simulated = {corner_name(section, supply, celsius) for section in SECTIONS
+                 for supply in CURVE_SUPPLIES for celsius in CURVE_TEMPERATURES}
+    for key in sorted({key[:3] for key in curves}):
+        for section in SECTIONS:
+            for width in WIDTHS:
+                around = []
+                for supply in CURVE_SUPPLIES:
+                    for celsius in CURVE_TEMPERATURES:
+                        corner = corner_name(section, supply, celsius)
+                        if (*key, corner, width) not in curves:
+                            raise Failure(f"no curve for {' '.join(key)} at {corner}, {width} ps")
+                        around.append(curves[(*key, corner, width)] + (corner,))
+                lowest, condition, corner = min(around)
+                for supply in SUPPLIES:
+                    for celsius in TEMPERATURES:
+                        point = corner_name(section, supply, celsius)
+                        if point not in simulated:
+                            curves[(*key, point, width)] = (
+                                max(0.0, math.floor((lowest - step) * 1000 + 1e-9) / 1000),
+                                f"from {corner} less one step; {condition}")
+
+    # Data, scan and enable pins keep the held level, which bounds a pulse at any offset to the clock
+    for deck in held:
+        for case in deck.cases:
+            cell, pins, _ = report_pin(deck, case.pin, "margin")
+            level = "low" if case.level == 0 else "high"
+            for pin in pins:
+                for section in SECTIONS:
+                    for supply in SUPPLIES:
+                        for celsius in TEMPERATURES:
+                            corner = corner_name(section, supply, celsius)
+                            if (cell, pin, level, corner) not in margins:
+                                raise Failure(f"no margin for {cell} {pin} quiet {level} at {corner}")
+                            value, condition = margins[(cell, pin, level, corner)]
+                            for width in WIDTHS:
+                                key = (cell, pin, level, corner, width)
+                                if key not in curves or value < curves[key][0]:
+                                    curves[key] = (value, "held level; " + condition)
+
+    below = [key for key in curves if key[4] == WIDTHS[-1] and key[:4] in margins
+             and curves[key][0] < margins[key[:4]][0] - step]
+    print(f"noise_cells: {len(curves) // len(WIDTHS)} curves, {len(below)} of them under the held-level "
+          f"margin by more than a step at {WIDTHS[-1]} ps")
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / "curves.csv", "w", newline="") as output:
+        output.write(f"# generated by {GENERATOR} from the decks in {deck_folder} run by ngspice at "
+                     f"{' '.join(SECTIONS)} x {' '.join(CURVE_SUPPLIES)} V x {' '.join(CURVE_TEMPERATURES)} C, "
+                     f"every point of {' '.join(SUPPLIES)} V x {' '.join(TEMPERATURES)} C written, "
+                     f"pulses rising in {PULSE_EDGE} ps and falling in "
+                     f"{' '.join(str(edge) for edge in edges.values())} ps into {load:.2f} fF per output\n")
+        writer = csv.writer(output)
+        writer.writerow(["cell", "pin", "quiet", "point", "width_ps", "height", "condition"])
+        for key in sorted(curves, key=lambda key: key[:3] + point_order(key[3]) + (key[4],)):
+            height, condition = curves[key]
+            writer.writerow([*key, f"{height:.3f}", condition])
 
 
 if __name__ == "__main__":
