@@ -213,21 +213,23 @@ come from ``make noise-cells`` (below).
 ``make check-noise-bad`` runs the check with every holding resistance a
 thousand times its value, which must leave nets over their margin.
 
-Noise margins and holding resistances
--------------------------------------
+Noise margins, holding resistances and rejection curves
+-------------------------------------------------------
 
 The kit's Liberty has no noise tables, so ``make noise-cells`` measures
-both quantities with ngspice on the kit's MOS models and cell netlists, for
-every cell type in ``noise/cells.txt`` (all that the two layouts use) and
-for the lane SRAM. ``scripts/noise_cells.py`` writes one deck for each cell
-and test into ``noise/decks``, runs them four at a time, and writes
-``noise/margins.csv`` and ``noise/holding.csv``. Each deck sweeps the five
-process sections of the MOS library (typical, slow, fast and the two
-skewed ones), 1.08, 1.20 and 1.32 V and -40, 25 and 125 C. The tables have
-one row for each pin, level and point (``mos_ss/1.08V/125C``), with margins
-as fractions of that point's supply, so that a check can take the margin
-and the holding resistance of one die together. A run took 1,744 s on three
-jobs.
+them with ngspice on the kit's MOS models and cell netlists, for every cell
+type in ``noise/cells.txt`` (all that the two layouts use) and for the lane
+SRAM. ``scripts/noise_cells.py`` writes one deck for each cell, pin and
+test into ``noise/decks`` (the rejection curves into
+``noise/decks/curves``), runs them three at a time, and writes
+``noise/margins.csv``, ``noise/holding.csv`` and ``noise/curves.csv``. The
+points are the five process sections of the MOS library (typical, slow,
+fast and the two skewed ones), 1.08, 1.20 and 1.32 V and -40, 25 and
+125 C. Every table has one row for each pin, level and point (such as
+``mos_ss/1.08V/125C``), with margins and heights as fractions of that
+point's supply, so that a check can take a margin and a holding
+resistance of one die together. ``make noise-curves`` reruns the curves
+alone on the margins already in ``noise/margins.csv``.
 
 A receiver's margin belongs to an input pin and a quiet level. The pin is
 held at its quiet level shifted by v towards the other rail, with the other
@@ -236,14 +238,12 @@ margin is the largest v for which every output stays within 10% of the
 supply of its quiet value. Combinational cells take a DC sweep in steps of
 0.001 of the supply. Flip-flops and the clock gate take transient tests at
 their ports, with v bisected to 1/256 of the supply: a data or scan pin is
-held at the shifted level for 4 ns and then captured, and the captured Q
-must be right; the reset pin is shifted for 4 ns and the stored value must
-hold; the clock pin is shifted up from low or down from high for 4 ns and
-returned, with the data opposite to the stored value, and Q must not move;
-the clock gate's output must pass no pulse where its enable is low. For the
-combinational cells a level held indefinitely is the worst glitch of any
-width; for the flip-flops and the clock gate 4 ns was taken as long enough
-and not shown to be the worst width.
+held at the shifted level from 4 ns before a capture edge to 2 ns after it,
+and the captured Q must be right; the reset pin is shifted for 4 ns and the
+stored value must hold; the clock pin is shifted up from low or down from
+high for 4 ns and returned, with the data opposite to the stored value, and
+Q must not move; the clock gate's output must pass no pulse where its
+enable is low. At each point the worst assignment is kept.
 
 A driver's holding resistance belongs to an output pin and the level that
 it holds. With the inputs at each assignment that gives that level, the
@@ -254,29 +254,174 @@ The SRAM is not simulated whole. Each input pin is traced through the
 macro's netlist to the leaf cell that it drives, which is characterized as
 the pin's first stage, and each data output is the output of its last
 stage. Those leaf cells have no Liberty, so their functions are written in
-the generator.
+the generator. The stages take curves like any cell of their kind.
 
-.. list-table:: Smallest margins and largest holding resistances (make noise-cells)
+Rejection curves
+~~~~~~~~~~~~~~~~
+
+The margin is a level held indefinitely, but a crosstalk glitch is short,
+and a cell filters a short glitch. A pin's curve gives, for a glitch width
+w, the largest height h that the pin tolerates. The crosstalk check gives
+each glitch the equivalent rectangular width w = (area of the glitch) /
+(its peak), so the curve is measured with the glitch that is worst for a
+given peak and area.
+
+For a receiver that acts on its input like a linear low-pass stage with
+impulse response k(t) >= 0, the output is
+
+.. math::
+
+   y(t) = \int k(t - s) \, v(s) \, ds
+
+and among all glitches with 0 <= v <= h and area h w, y(t) is largest when
+v = h on the set of length w where k(t - s) is largest. For k that rises
+to one peak and falls (an RC stage or a chain of them) that set is one
+interval, so the worst glitch is a rectangle of height h and width w placed
+just before t. A curve measured with rectangles therefore bounds every
+glitch with the same peak and equivalent width. A rectangle of width w also
+contains, point by point, every rectangle of the same height that is
+narrower, so the tolerated height falls with width. A glitch whose width
+lies between two measured widths takes the curve at the next wider one, and
+a glitch wider than the widest measured width takes the held-level margin
+from ``noise/margins.csv`` at the same point.
+
+The widths are 25, 50, 100, 200, 400 and 800 ps. At the fast corner the
+check's aggressor edges are 8 to 50 ps and the victims' time constants
+reach some hundreds of ps, so the narrowest glitches are about 25 ps wide
+and 800 ps is well beyond the cells' own response, where the curves have
+settled near the held-level margin.
+
+The pulse rises in 5 ps and stays at h for exactly w. Its falling edge
+needs care. It couples through the cell's gate-drain capacitance into the
+output, against the output's level. In a trial with a 5 ps fall at every
+width and 2.83 fF on the output, the curves of ``sg13g2_nand2_1`` and
+``sg13g2_inv_1`` settled as much as 0.076 of the supply under their
+held-level margins at 800 ps (0.336 against 0.412 for ``sg13g2_nand2_1``
+pin A quiet high at ``mos_ff/1.32V/125C``). A real glitch does not fall
+that fast. In the check's model an aggressor ramp of length T drives a
+victim node with time constant :math:`\tau`, the glitch decays as
+:math:`e^{-t/\tau}` after the ramp, and its equivalent width is
+
+.. math::
+
+   w = \frac{T}{1 - e^{-T/\tau}}
+
+For a given w the decay is fastest at the longest ramp,
+:math:`T_{max}` = 50 ps, which gives
+:math:`\tau_{min}(w) = -T_{max} / \ln(1 - T_{max}/w)` for w over 50 ps
+and no bound below. A linear fall from h to 0 in :math:`\tau` is at least
+as steep at every level as the decay from the same peak. The pulse at each
+width stands for the glitches wider than the width below it, so it falls
+in :math:`\tau_{min}` of the width below, and in no less than 5 ps:
+
+.. list-table:: Pulses of the rejection curves
    :header-rows: 1
 
-   * - cells
-     - smallest margin
+   * - width (ps)
+     - 25
+     - 50
+     - 100
+     - 200
+     - 400
+     - 800
+   * - fall (ps)
+     - 5
+     - 5
+     - 5
+     - 72
+     - 173
+     - 374
+
+Where the fall gets slower (100 to 200 ps) the curve can rise, and the
+rule of the next wider width still holds, because each width bounds its
+own interval. Between widths with the same fall the pulses contain each
+other, so a rise of more than one bisection step there stops the
+generator. A smaller rise is taken as the bisection's spread, and the
+wider width takes the narrower one's height. The curves hold only for aggressor
+ramps of at most 50 ps (``AGGRESSOR_RAMP`` in the generator), which the
+check must keep to.
+
+Each output carries the smallest input pin capacitance of the listed cells
+in the typical Liberty (1.48 fF) and no wire, the lightest load that a net
+can have, since a heavier load filters more. The pulse starts from the
+quiet level, with the other inputs at each assignment that lets the output
+follow the pin, and the outputs must stay within the 10% band of the held
+test from the pulse's start until 0.5 ns after it has fallen. The height is
+tried at the full supply first and then bisected to 1/128 of the supply,
+and the passing height is kept, rounded down to 0.001.
+
+Clock and reset pins of the flip-flops and the clock pin of the clock gate
+take a pulse at any time, so their curves come from their held tests with
+the 4 ns shift replaced by the pulse at 2.5 ns, and Q, Q_N or the gated
+clock are watched until 1.15 ns after the widest pulse has fallen. Data,
+scan and enable pins (``D``, ``SCD``, ``SCE``, ``GATE`` and the SRAM stages' ``D``,
+``BE`` and ``BI``) keep their held-level margin at every width. Their
+held test keeps the shifted level from 4 ns before the capture edge to
+2 ns after it, so it contains, at the same height, a pulse at any offset
+to the edge, which a scan of offsets would only approach. Their rows say
+``held level``.
+
+The curves are simulated at 1.08 and 1.32 V and at -40 and 125 C, in all
+five sections, which is 20 of the 45 points, because all 45 would take
+2.25 times as long as the run below (about 1.9 hours on three jobs). A
+point at 1.20 V or 25 C takes the lowest of the four simulated points of
+its section, less one bisection step, and its row names that point. This is safe where the heights change monotonically
+between the simulated supplies and temperatures. A run of the generator
+with every point (``--every-point``) on ``sg13g2_inv_1``,
+``sg13g2_nand2_1``, ``sg13g2_nor4_1`` and ``sg13g2_dlygate4sd2_1`` (16
+curves, with the same 1.48 fF load) put none of its 2,400 values at 1.20 V
+or 25 C under the value that the fill gives there, and the closest equalled
+it.
+
+The tables took 1,744 s and the curves 2,984 s, both on three jobs
+(``make noise-cells`` before the curves were added, then ``make
+noise-curves``). At the same point, the standard cells' curves lift the
+held-level margin by a median of 0.203 of the supply at 50 ps and 0.038 at
+200 ps, and not at all at 800 ps, where they have settled. The kick of the
+5 ps fall still shows at the narrow widths. At 50 ps, 1,030 of the 4,800
+simulated rows of the standard cells lie under their held-level margin,
+668 of them by more than 0.05, and the share grows with the drive strength
+(17% of the ``_1`` rows, 26% of ``_2`` and half of ``_4`` to ``_16``),
+because a large driver has a large gate-drain capacitance and here drives
+the lightest load. At 200 ps no row lies more than 0.049 under.
+
+.. list-table:: Smallest margins and heights and largest holding resistance (make noise-cells and make noise-curves)
+   :header-rows: 1
+
+   * - figure
+     - value
      - where
-   * - ``sg13g2_nor4_1``, ``sg13g2_nor4_2``, input D held low
+   * - smallest held-level margin
      - 0.364 of the supply
-     - fast-n slow-p section, 1.32 V, 125 C
-   * - all 872 rows (256 of the cells, 616 of the SRAM's pins bit by bit)
-     - median 0.449
-     -
-   * - ``sg13g2_nor4_1`` holding high
+     - ``sg13g2_nor4_1`` and ``sg13g2_nor4_2``, D quiet low, ``mos_fs/1.32V/125C``
+   * - median of the rows' worst held-level margins
+     - 0.449
+     - all 872 rows (256 of the cells, 616 of the SRAM's pins bit by bit)
+   * - smallest height at 25, 50 and 100 ps
+     - 0.234 (0.226 at a filled point)
+     - ``sg13g2_inv_16`` A quiet low, ``mos_ss/1.08V/-40C``, ``mos_ss/1.08V/125C`` and ``mos_fs/1.08V/125C``
+   * - smallest height at 200, 400 and 800 ps
+     - 0.359 (0.351 at a filled point)
+     - ``sg13g2_nor4_1`` and ``sg13g2_nor4_2``, D quiet low (C too from 400 ps), ``mos_fs/1.32V/125C``
+   * - median lift over the held-level margin at the same point, 50 and 200 ps
+     - 0.203 and 0.038
+     - standard cells, simulated points
+   * - largest holding resistance
      - 19.9 kOhm
-     -
-   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``, ``sg13g2_buf_16``
-     - 3.95/4.82, 0.99/1.21 and 0.25/0.30 kOhm (low/high)
-     -
+     - ``sg13g2_nor4_1`` holding high, ``mos_ss/1.08V/25C``
+   * - rows whose worst margin lies at another point than any worst holding resistance
+     - 872 of 872
+     - the worst resistance lies at ``mos_ss/1.08V/125C`` in 224 of 238 rows and at ``mos_ss/1.08V/25C`` in 14
+
+At ``mos_ss/1.08V/125C``, where most drivers hold worst, the margins are a
+median of 0.035 of the supply above their own worst (at most 0.090), which
+is what a check gains by taking both at one point.
 
 ``make noise-cells-bad`` gives the generator a cell that the kit lacks,
-which must stop it before it writes a deck.
+which must stop it before it writes a deck. ``make noise-curves-bad`` gives
+it the widths 25, 50, 200, 100, 400 and 800 ps, which must stop it before
+it writes a deck, since a glitch would then take the curve at a narrower
+width.
 
 Clock insertion and skew
 ------------------------
