@@ -283,7 +283,8 @@ contains, point by point, every rectangle of the same height that is
 narrower, so the tolerated height falls with width. A glitch whose width
 lies between two measured widths takes the curve at the next wider one, and
 a glitch wider than the widest measured width takes the held-level margin
-from ``noise/margins.csv`` at the same point.
+from ``noise/margins.csv`` at the same point, or the height at 800 ps where
+that is lower (below).
 
 The widths are 25, 50, 100, 200, 400 and 800 ps. At the fast corner the
 check's aggressor edges are 8 to 50 ps and the victims' time constants
@@ -383,7 +384,12 @@ simulated rows of the standard cells lie under their held-level margin,
 668 of them by more than 0.05, and the share grows with the drive strength
 (17% of the ``_1`` rows, 26% of ``_2`` and half of ``_4`` to ``_16``),
 because a large driver has a large gate-drain capacitance and here drives
-the lightest load. At 200 ps no row lies more than 0.049 under.
+the lightest load. At 200 ps no row lies more than 0.049 under. At 800 ps,
+170 of the 5,524 simulated rows with pulses lie more than one bisection
+step under their held-level margin, by at most 0.049 (the SRAM's
+``A_DLY`` and ``B_DLY`` quiet low at ``mos_sf/1.08V/-40C``), since the
+374 ps fall still kicks the output. Those glitches wider than 800 ps
+therefore take the lower of the two figures.
 
 .. list-table:: Smallest margins and heights and largest holding resistance (make noise-cells and make noise-curves)
    :header-rows: 1
