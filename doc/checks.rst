@@ -159,59 +159,202 @@ Crosstalk noise
 
 While a net's driver holds it low (or high), a neighbour that switches
 couples a glitch onto it. The check bounds that glitch on every net of both
-levels and compares it with the noise margin of the cells that receive the
-net. It reads the crosstalk check's extraction, the noise margins and
-holding resistances in ``noise/`` and the fastest transition of every
-driver in any mode at the fast corner (``scripts/net_slews.tcl``). The
-capacitances take the slow corner's scale of 1.12, where they are largest.
-At the top, a net that runs into a lane takes the lane's port net with it,
-with its coupling, capacitance, resistance and receivers, and a lane output
-takes its driver inside the lane. An input port of either level is held by
-the constraints' driving cell (``sg13g2_buf_4``), and an output port is held
-to the smallest margin of any cell, since its receivers are outside.
+levels and compares it with what the cells that receive the net tolerate.
+It reads the crosstalk check's extraction and switching windows, the cell
+tables in ``noise/`` and the fastest transition of every driver in any mode
+at the fast corner (``scripts/net_slews.tcl``). At the top, a net that runs
+into a lane takes the lane's port net with it, with its coupling,
+capacitance, resistance and receivers, and a lane output takes its driver
+inside the lane. An input port of either level is held by the constraints'
+driving cell (``sg13g2_buf_4``), and an output port is held to the smallest
+margin of any cell at each point, since its receivers are outside.
 
-The first filter is charge sharing. With the victim floating, aggressors
-that all swing the full supply move it by at most
+The model
+~~~~~~~~~
 
-.. math::
-
-   V_{cs} = V_{DD} \, \frac{\sum_i C_{c,i}}{C_g + \sum_i C_{c,i}}
-
-where :math:`C_{c,i}` is the coupling to aggressor :math:`i` and
-:math:`C_g` the grounded capacitance. A net under its margin by this bound
-passes. For the rest the holding driver counts. Take the victim as one node
-behind a resistance :math:`R`, the driver's holding resistance plus all of
-the net's wire resistance, with all its capacitance :math:`C = C_g + \sum_i
-C_{c,i}` on that node. An aggressor that ramps by :math:`V_{DD}` in time
-:math:`T_i` injects a current :math:`C_{c,i} V_{DD} / T_i` during the ramp,
-and the node obeys :math:`C \, dV/dt = I - V/R`. Its peak, at the end of
-the ramp, is
+Take the victim as one node behind a resistance :math:`R` with all its
+capacitance :math:`C = C_g + \sum_i C_{c,i}` on that node, where
+:math:`C_{c,i}` is the coupling to aggressor :math:`i` and :math:`C_g` the
+grounded capacitance, both at the slow corner's scale of 1.12 (scaling
+every capacitance up raises the glitch). An aggressor that ramps by the
+supply in time :math:`T_i` injects :math:`C_{c,i} V_{DD} / T_i` during the
+ramp, and :math:`C \, dV/dt = I - V/R`. As a fraction of the supply, the
+peak at the end of the ramp is
 
 .. math::
 
-   V_i = V_{DD} \, \frac{R \, C_{c,i}}{T_i}
+   V_i = \frac{R \, C_{c,i}}{T_i}
          \left( 1 - e^{-T_i / (R C)} \right)
 
-which tends to the charge-sharing value for :math:`T_i \ll RC` and to
-:math:`V_{DD} R C_{c,i} / T_i` for a slow aggressor. The check adds the
-peaks of all aggressors, as if they all switched together in the same
-direction, and takes each aggressor's fastest transition at its driver's
-output (the 20 to 80% slew taken as the whole ramp), where it is fastest.
-A net passes when the sum stays under the margin. The bound is not exact for
-a distributed net, where a node far along the wire can see more than the
-lumped node, but it puts all the wire's resistance in front of all the
-capacitance.
+which tends to the charge-sharing share :math:`C_{c,i}/C` for :math:`T_i
+\ll RC`. The check adds the peaks of the aggressors that can switch
+together, in the same direction. :math:`T_i` is the driver's 20 to 80%
+slew at the fast corner taken as the whole ramp. The kit has Liberty at
+three corners only, and the fast corner's edges are the fastest of any
+point, so every point takes them. A net whose share :math:`\sum_i
+C_{c,i}/C` stays under every limit that it can meet (margins and curve
+heights at every point) passes without further work, since no step can
+give more.
 
-The holding resistance is measured as a secant, the deviation of half the
-supply over the current that the driver then returns, at the worst process,
-supply and temperature. The driver's current is concave in the deviation,
-so for a glitch under half the supply the real driver returns more current
-than the resistance does. The margin is measured with the input held at the
-glitch level indefinitely, the worst case for any glitch width. Both tables
-come from ``make noise-cells`` (below).
+Integrating the node equation over the whole glitch, with the node at rest
+before and after, gives its area in supply-seconds
 
-``make check-noise-bad`` runs the check with every holding resistance a
-thousand times its value, which must leave nets over their margin.
+.. math::
+
+   A = \int V \, dt = R \sum_i C_{c,i}
+
+over the aggressors that switch. The check gives the glitch the
+equivalent rectangular width :math:`w = A / P`, where :math:`P` is the
+bound on its peak. A receiver that filters like a low-pass stage (a
+response to a unit impulse that is positive and falls with time) sees the
+most at any moment from a glitch of peak at most :math:`P` and area at
+most :math:`A` when the whole area sits in one block of height :math:`P`
+just before that moment. So the rectangle of height :math:`P` and width
+:math:`A/P` is the worst glitch that the bound allows, and a peak or area
+taken too large only makes it worse. For one fast aggressor the width is
+about the victim's time constant :math:`RC`, 50 ps to 1.5 ns on these
+layouts.
+
+The holding resistance is a secant, the deviation of half the supply over
+the current that the driver then returns. The driver's current is concave
+in the deviation, so for a glitch under half the supply the real driver
+returns more current than the resistance does, and both peak and area come
+out larger than the real ones.
+
+Refinements
+~~~~~~~~~~~
+
+Release 2.1 took each holding resistance and each margin at its own worst
+point, all of the net's wire resistance in front of all of its
+capacitance, every aggressor's edge at its driver, every aggressor
+switching at once, and the DC margin. That figure is still printed as
+"unrefined", beside the steps below, which the check applies in turn and
+counts after each.
+
+Per point. The cells are characterized at 45 points (five sections of the
+MOS library, 1.08, 1.20 and 1.32 V, -40, 25 and 125 C). At each point the
+driver's holding resistance at that point is judged against the
+receivers' margins at the same point, and the net takes its worst point.
+A point missing from a table stops the check.
+
+Curves. Each receiver's pin and quiet level has, at each point, the
+largest height of a rectangular pulse that it tolerates at a few widths
+(``noise/curves.csv``). The peak is judged against the curve at the
+glitch's width :math:`w`. The curve falls with width, so a width between
+two measured ones takes the next wider one, and a width beyond the widest
+takes the DC margin. The reader takes at each width the lowest height of
+that and every wider width. It refuses a curve that rises with width by
+more than 1/128 of the supply, and one whose widest width stands more than
+0.05 of the supply above its DC margin, since the DC margin is then no
+fair stand-in for the widths beyond it.
+
+Coupling site. The extraction names the node of each coupling capacitor
+on both nets and gives each net's resistor network. The check takes the
+victim's resistance for aggressor :math:`i` as :math:`R_i = R_h +
+R_{path,i}`, the holding resistance plus the wire from the driver to the
+coupling node along the network (at the top, across the lane pin into the
+lane's port net), instead of the sum of every resistor of the net, side
+branches included. The aggressor's edge is taken at its own coupling
+node: the driver's ramp through one pole at the aggressor wire's Elmore
+delay :math:`\tau_i` to that node, with its grounded capacitance at the
+fast corner's scale of 0.88 and no pin or coupling capacitance (both left
+out make it shorter), has its steepest slope as a ramp of
+
+.. math::
+
+   T_i' = \frac{T_i}{1 - e^{-T_i / \tau_i}}
+
+Then :math:`V_i` takes :math:`R_i`, :math:`T_i'` and the net's whole
+:math:`C`, and :math:`A = \sum_i R_i C_{c,i}`. Three things are assumed.
+The resistor network is a tree from the driver, as in every net of both
+extractions (on a network with a loop the check takes the shortest path,
+which still bounds the driving-point resistance, and leaves that
+aggressor's edge at its driver). In an RC network fed at one node, no
+node rises above the fed node, so the receivers see at most the glitch at
+the coupling node, and the area at any node is at most :math:`R_i C_{c,i}`;
+both are bounds. The lumped node with the whole capacitance at the
+coupling site and the single-pole edge are estimates, as release 2.1's
+lumped node was: they hold where the victim's wire spreads the injected
+charge over its capacitance in less than the aggressor's edge, and where
+the aggressor's wire is no sharper than one pole of its Elmore delay.
+Wire resistances here are some tens of ohms a net against holding
+resistances of kilohms, so the step changes few nets (the run record
+gives the counts).
+
+Windows. The crosstalk timing check writes each net's switching window for
+each mode, corner and launching clock
+(``build/checks/crosstalk/windows/<mode>_<corner>.csv``). A noise window
+spans the fast corner's earliest arrival to the slow corner's latest,
+widened by the larger slew on both sides. The slow corner is hot, and at
+1.08 V the cold slow section can be slower: on the kit's models a chain of
+``inv_1``, ``nand2_1``, ``nor2_1`` and ``buf_1`` ran 2.8% slower at -40 C
+than at 125 C in the slow section, while a chain of ``nand4_1``,
+``nor4_1`` and ``dlygate4sd3_1`` ran 9% faster. The check therefore
+stretches every window's late end by 5% of its arrival. Each window is
+also extended by the victim's decay, :math:`RC \ln(P/m)` with the
+unwindowed peak :math:`P` and the lowest margin :math:`m`, past which the
+glitch is under every margin.
+
+In each mode, aggressors on one clock add only where their windows overlap
+modulo the period, and the check takes the moment at which most of them
+do. Aggressors on different clocks, ``untimed`` ones and ``any`` ones
+(reached by an asynchronous reset) overlap everything. A net that the
+mode's case analysis holds is quiet in that mode. Peak and area are each
+taken as the largest over the moments, which bounds both. A glitch at a
+scan flop's ``D``, ``SCD`` or ``SCE`` pin counts only where its window
+meets the capture's setup-to-hold window, from the earliest arrival of the
+flop's clock net less the setup (0.80 ns) to its latest arrival plus the
+hold (0.15 ns), the largest entries of the flop's setup and hold tables at
+the slow corner (the fast corner's are smaller). Clock pins, reset pins,
+the clock gate's pins, the SRAM's pins, logic inputs and output ports
+count a glitch at any time. A lane net takes the union of its windows over
+the four lanes, and a lane port net that the flat design names by its top
+net takes that net's windows. A net that needs a window and has none
+stops the check.
+
+Case analysis holds ``scan_en`` and ``test_mode`` at different values in
+different modes. ``scan_en`` switches between shift and capture with every
+register's state held and the clocks stopped, so a net that case analysis
+holds is quiet only if it stays constant through every change of mode
+while register state matters. The check reads the modes' constraints,
+takes every port that they hold at different values, and marks the nets
+that those ports reach through logic. Those nets switch at any time
+against clock, reset and clock-gate pins and against every net that
+reaches such a pin through logic, in every mode, and never against data
+pins, because no clock edge comes during the change. Their edges come
+from the slews sessions, which time constant nets too.
+
+Classes and reports
+~~~~~~~~~~~~~~~~~~~
+
+The check counts net levels (a net and a quiet level) over their limit
+after each step, by class: lane port nets and lane logic at the lane
+level, and at the top the port nets, long nets (0.1 pF of wire
+capacitance or more, lane port nets included) and the rest. A net that
+cannot be judged (no driver, more than one, no table row for a cell) is
+counted as over. For each net over its limit it reports the point, the
+mode, the width, the receiver that sets the limit and the aggressor that
+contributes most, and for all of them whether a holding driver four times
+stronger, coupling halved by spacing or a repeater halfway (a
+``sg13g2_buf_4`` driving each half) would bring the net under its limit.
+``build/checks/noise/report.csv`` holds every judged net.
+
+Bad cases
+~~~~~~~~~
+
+``make check-noise-bad`` runs the check on five bad inputs, and each must
+fail for its own reason. Holding resistances a thousand times their value
+must leave nets over their margin. Curves with their widest width raised
+to the full supply must be refused by the reader. In a copy of the lane's
+extraction a lane clock net (the first into a scan flop's clock pin) gets
+0.5 pF of coupling to ``scan_en``, and it must fail at the windows step
+with ``scan_en`` as its largest aggressor. A second clock net gets 0.5 pF
+to ``us_data_q[1]``, whose windows are moved half a period away from
+every other net's, and it must still fail, since a clock pin counts a
+glitch at any time. A lane logic net with over three quarters of its
+capacitance in coupling gets every resistor at ten thousand times its
+value, so that its coupling sits far from its driver, and it must fail at
+the coupling site step.
 
 Noise margins and holding resistances
 -------------------------------------

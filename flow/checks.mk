@@ -184,24 +184,45 @@ check-crosstalk-bad:
 	@echo "the crosstalk check failed on tenfold coupling, as it must"
 
 # Crosstalk noise
-# Every net of both levels, from the crosstalk check's extraction, against the margins and holding
-# resistances measured on the kit's cell netlists (noise/, made by make noise-cells). Aggressors
-# switch with their drivers' fastest transition at the fast corner over all modes; capacitance is
-# taken at the slow corner's scale, where it is largest.
+# Every net of both levels, from the crosstalk check's extraction, at each characterized point of
+# the cells (noise/, made by make noise-cells): that point's holding resistances, DC margins and
+# rejection curves together. Aggressors switch with their drivers' fastest transition at the fast
+# corner over all modes, slowed by their own wire to the coupling node, and add only where the
+# crosstalk check's switching windows overlap. Capacitance is taken at the slow corner's scale.
 NOISE_DIR = $(CHECKS_BUILD)/noise
 NOISE_MARGINS = noise/margins.csv
 NOISE_HOLDING = noise/holding.csv
+NOISE_CURVES = noise/curves.csv
+NOISE_WINDOWS = $(XTALK_DIR)/windows
+NOISE_MODES = func bist shift
+NOISE_WINDOW_FILES = $(foreach mode,$(NOISE_MODES),$(foreach corner,slow fast,$(NOISE_WINDOWS)/$(mode)_$(corner).csv))
+# Largest setup and hold in the scan flops' tables at the slow corner, in ns
+NOISE_SETUP = 0.80
+NOISE_HOLD = 0.15
+# Late ends of the windows stretched by this share of the arrival, for the cold slow section
+NOISE_WINDOW_STRETCH = 0.05
+# Largest height of a curve's widest width over its DC margin, in fractions of the supply
+NOISE_CURVE_TOLERANCE = 0.05
 
 slew_session = SLEW_LIBS="$(CHECK_LIBS_fast) $(2)" SLEW_NETLISTS="$(3)" SLEW_DESIGN=$(1) SLEW_SPEF=$(4) \
 	SLEW_SDC=$(5) SLEW_OUT=$(6) $(CHECK_STA) -no_init -exit -threads 1 scripts/net_slews.tcl
 
-noise_check = python3 scripts/noise_check.py --lane-spef $(XTALK_DIR)/lane/extracted.spef --top-spef $(XTALK_DIR)/top/extracted.spef \
+# One run: $(1) margins, $(2) holding resistances, $(3) curves, $(4) windows folder, $(5) lane and
+# $(6) top extraction, $(7) report, $(8) nets to print
+noise_check = python3 scripts/noise_check.py --lane-spef $(5) --top-spef $(6) \
 	--lane-slews $(foreach mode,func bist shift,$(NOISE_DIR)/lane_$(mode).slews) \
 	--top-slews $(foreach mode,func bist shift,$(NOISE_DIR)/top_$(mode).slews) \
-	--margins $(1) --holding $(2) --cap-scale $(LANE_CAP_SCALE_slow) --report $(3)
+	--margins $(1) --holding $(2) --curves $(3) --curve-tolerance $(NOISE_CURVE_TOLERANCE) \
+	--windows $(4) --modes $(NOISE_MODES) --window-stretch $(NOISE_WINDOW_STRETCH) --setup $(NOISE_SETUP) --hold $(NOISE_HOLD) \
+	--lane-sdc $(foreach mode,$(NOISE_MODES),constraints/rgc_lane_$(mode).sdc) \
+	--top-sdc $(foreach mode,$(NOISE_MODES),constraints/rgc_top_$(mode).sdc) \
+	--cap-scale $(LANE_CAP_SCALE_slow) --edge-cap-scale $(LANE_CAP_SCALE_fast) --report $(7) $(if $(8),--watch $(8))
+noise_inputs = $(NOISE_MARGINS) $(NOISE_HOLDING) $(NOISE_CURVES) $(NOISE_WINDOW_FILES)
+noise_lane_spef = $(XTALK_DIR)/lane/extracted.spef
+noise_top_spef = $(XTALK_DIR)/top/extracted.spef
 
 check-noise:
-	$(call check_inputs,$(CHECK_LANE_DB) $(CHECK_TOP_DB) $(NOISE_MARGINS) $(NOISE_HOLDING) $(LANE_VIEWS_DIR)/rgc_lane_fast.lib)
+	$(call check_inputs,$(CHECK_LANE_DB) $(CHECK_TOP_DB) $(noise_inputs) $(LANE_VIEWS_DIR)/rgc_lane_fast.lib)
 	$(call xtalk_extract,$(CHECK_LANE_DB),$(XTALK_DIR)/lane,rgc_lane)
 	$(call xtalk_extract,$(CHECK_TOP_DB),$(XTALK_DIR)/top,rgc_top)
 	@mkdir -p $(NOISE_DIR)
@@ -213,15 +234,70 @@ check-noise:
 	    top) $(call slew_session,rgc_top,$(LANE_VIEWS_DIR)/rgc_lane_fast.lib,$(XTALK_DIR)/top/netlist.v,$(XTALK_DIR)/top/unity_fast.spef,constraints/rgc_top_$$mode.sdc,$(NOISE_DIR)/top_$$mode.slews);; \
 	  esac > $(NOISE_DIR)/$${level}_$${mode}.log 2>&1 || { echo "FAIL slews $$1:"; grep -E "Error" $(NOISE_DIR)/$${level}_$${mode}.log | head -3; exit 1; }; \
 	  grep "^net slews" $(NOISE_DIR)/$${level}_$${mode}.log' _ {}
-	@$(call noise_check,$(NOISE_MARGINS),$(NOISE_HOLDING),$(NOISE_DIR)/report.csv) > $(NOISE_DIR)/noise.log 2>&1; status=$$?; cat $(NOISE_DIR)/noise.log; exit $$status
+	@$(call noise_check,$(NOISE_MARGINS),$(NOISE_HOLDING),$(NOISE_CURVES),$(NOISE_WINDOWS),$(noise_lane_spef),$(noise_top_spef),$(NOISE_DIR)/report.csv) > $(NOISE_DIR)/noise.log 2>&1; status=$$?; cat $(NOISE_DIR)/noise.log; exit $$status
 
-# Holding resistances a thousand times their measured value must leave nets over their margin
+# Bad inputs, each of which must fail for its own reason:
+# - every holding resistance a thousand times its value leaves nets over their margin;
+# - a curve raised above its DC margin at the widest width is refused by the reader;
+# - scan_en coupled onto a lane clock net fails there, although every mode holds scan_en constant;
+# - a data net coupled onto another lane clock net, with its windows moved half a period away from
+#   every other net's, still fails there, since a clock pin counts a glitch at any time;
+# - a lane net with most of its capacitance in coupling and its resistors at ten thousand times
+#   their value, so that its coupling nodes lie far from its driver, fails at the coupling site.
+NOISE_BAD = $(NOISE_DIR)/bad
+NOISE_BAD_AGGRESSOR = us_data_q[1]
+NOISE_BAD_COUPLING = 0.5
+
+# The lane's extraction with the three nets changed; their roles and names go to $(NOISE_BAD)/nets.txt
+define noise_bad_spef
+/^\*NAME_MAP/ { map = 1 }
+map && /^\*[0-9]+ / { name[$$1] = $$2 }
+/^\*D_NET/ { map = 0; net = name[$$2] ? name[$$2] : $$2; section = ""; clock = 0; logic = 0; node = ""; ground = 0; coupled = 0; inner = 0 }
+/^\*CONN/ { section = "conn" }
+/^\*CAP/ { section = "cap" }
+section == "conn" && $$1 == "*I" && $$2 ~ /:CLK$$/ && $$5 ~ /^sg13g2_sdfrbp/ { clock = 1 }
+section == "conn" && $$1 == "*I" && $$3 == "O" && $$5 ~ /^sg13g2_(nand|nor|a2|o2|and|or|inv_1|buf_1)/ { logic = 1 }
+section == "cap" && NF == 3 { ground += $$3; if (node == "") node = $$2; if ($$2 ~ /^\*[0-9]+:[0-9]+$$/) inner = 1 }
+section == "cap" && NF == 4 { coupled += $$4 }
+/^\*RES/ {
+  if (clock && !scan_en_done) { print "90001 " node " scan_en $(NOISE_BAD_COUPLING)"; print "scan_en", net > names; scan_en_done = 1 }
+  else if (clock && !data_done) { print "90001 " node " $(NOISE_BAD_AGGRESSOR):1 $(NOISE_BAD_COUPLING)"; print "data", net > names; data_done = 1 }
+  else if (logic && inner && !far_done && coupled > 0.75 * (ground + coupled)) { section = "far"; print "far", net > names; far_done = 1 }
+}
+section == "far" && NF == 4 && $$1 ~ /^[0-9]+$$/ { $$4 = $$4 * 10000 }
+{ print }
+endef
+export noise_bad_spef
+
 check-noise-bad:
-	$(call check_inputs,$(XTALK_DIR)/lane/extracted.spef $(XTALK_DIR)/top/extracted.spef $(NOISE_DIR)/top_func.slews)
-	@mkdir -p $(NOISE_DIR)/bad
-	awk -F, 'BEGIN { OFS = "," } /^#/ || $$1 == "cell" { print; next } { $$4 = $$4 * 1000; print }' $(NOISE_HOLDING) > $(NOISE_DIR)/bad/holding.csv
-	$(call must_fail,$(call noise_check,$(NOISE_MARGINS),$(NOISE_DIR)/bad/holding.csv,$(NOISE_DIR)/bad/report.csv),$(NOISE_DIR)/bad/noise.log,^noise check: FAIL)
+	$(call check_inputs,$(noise_lane_spef) $(noise_top_spef) $(NOISE_DIR)/top_func.slews $(noise_inputs))
+	@mkdir -p $(NOISE_BAD)/windows
+	awk -F, 'BEGIN { OFS = "," } /^#/ || $$1 == "cell" { print; next } { $$5 = $$5 * 1000; print }' $(NOISE_HOLDING) > $(NOISE_BAD)/holding.csv
+	$(call must_fail,$(call noise_check,$(NOISE_MARGINS),$(NOISE_BAD)/holding.csv,$(NOISE_CURVES),$(NOISE_WINDOWS),$(noise_lane_spef),$(noise_top_spef),$(NOISE_BAD)/holding_report.csv),$(NOISE_BAD)/holding.log,^noise check: FAIL)
 	@echo "the noise check failed with weak holding drivers, as it must"
+	@widest=$$(awk -F, '!/^#/ && $$1 != "cell" { print $$5 }' $(NOISE_CURVES) | sort -g | tail -1); \
+	awk -F, -v widest=$$widest 'BEGIN { OFS = "," } /^#/ || $$1 == "cell" { print; next } $$5 == widest { $$6 = 1 } { print }' $(NOISE_CURVES) > $(NOISE_BAD)/curves.csv
+	$(call must_fail,$(call noise_check,$(NOISE_MARGINS),$(NOISE_HOLDING),$(NOISE_BAD)/curves.csv,$(NOISE_WINDOWS),$(noise_lane_spef),$(noise_top_spef),$(NOISE_BAD)/curves_report.csv),$(NOISE_BAD)/curves.log,at its widest width .* above its DC margin)
+	@echo "the noise check refused curves above their DC margin, as it must"
+	@rm -f $(NOISE_BAD)/nets.txt
+	@awk -v names=$(NOISE_BAD)/nets.txt "$$noise_bad_spef" $(noise_lane_spef) > $(NOISE_BAD)/lane.spef
+	@test $$(wc -l < $(NOISE_BAD)/nets.txt) -eq 3 || { echo "FAIL the bad extraction did not change three nets"; exit 1; }
+	@for file in $(NOISE_WINDOW_FILES); do \
+	  awk -F, -v aggressor='$(NOISE_BAD_AGGRESSOR)' 'BEGIN { OFS = "," } \
+	    { net = $$1; sub(/^u_lane[0-3]\//, "", net) } \
+	    NR > 1 && net == aggressor && $$4 != "" { $$4 += $$3 / 2; $$5 += $$3 / 2 } { print }' $$file > $(NOISE_BAD)/windows/$$(basename $$file); \
+	done
+	$(call must_fail,$(call noise_check,$(NOISE_MARGINS),$(NOISE_HOLDING),$(NOISE_CURVES),$(NOISE_WINDOWS),$(NOISE_BAD)/lane.spef,$(noise_top_spef),$(NOISE_BAD)/report.csv,$$(cut -d" " -f2 $(NOISE_BAD)/nets.txt)),$(NOISE_BAD)/noise.log,^noise check: FAIL)
+	@clock=$$(awk '$$1 == "scan_en" { print $$2 }' $(NOISE_BAD)/nets.txt); grep -F "watch rgc_lane $$clock quiet" $(NOISE_BAD)/noise.log | grep 'windows FAIL.*dominant scan_en' \
+	  || { echo "FAIL scan_en beside the clock net $$clock passed"; exit 1; }
+	@echo "the noise check failed on scan_en beside a clock net, as it must"
+	@far=$$(awk '$$1 == "far" { print $$2 }' $(NOISE_BAD)/nets.txt); grep -F "watch rgc_lane $$far quiet" $(NOISE_BAD)/noise.log | grep 'coupling site FAIL' \
+	  || { echo "FAIL the net $$far with its coupling far from its driver passed"; exit 1; }
+	@echo "the noise check failed on a net with its coupling behind its resistors, as it must"
+	$(call must_fail,$(call noise_check,$(NOISE_MARGINS),$(NOISE_HOLDING),$(NOISE_CURVES),$(NOISE_BAD)/windows,$(NOISE_BAD)/lane.spef,$(noise_top_spef),$(NOISE_BAD)/moved_report.csv,$$(cut -d" " -f2 $(NOISE_BAD)/nets.txt)),$(NOISE_BAD)/moved.log,^noise check: FAIL)
+	@clock=$$(awk '$$1 == "data" { print $$2 }' $(NOISE_BAD)/nets.txt); grep -F "watch rgc_lane $$clock quiet" $(NOISE_BAD)/moved.log | grep -F 'windows FAIL' | grep -F 'dominant $(NOISE_BAD_AGGRESSOR)' \
+	  || { echo "FAIL the clock net $$clock beside a data net with moved windows passed"; exit 1; }
+	@echo "the noise check failed on a clock net beside a data net whose windows were moved, as it must"
 
 # Clock insertion and skew
 CLOCK_DIR = $(CHECKS_BUILD)/clock
