@@ -274,12 +274,15 @@ node rises above the fed node, so the receivers see at most the glitch at
 the coupling node, and the area at any node is at most :math:`R_i C_{c,i}`;
 both are bounds. The lumped node with the whole capacitance at the
 coupling site and the single-pole edge are estimates, as release 2.1's
-lumped node was: they hold where the victim's wire spreads the injected
-charge over its capacitance in less than the aggressor's edge, and where
-the aggressor's wire is no sharper than one pole of its Elmore delay.
-Wire resistances here are some tens of ohms a net against holding
-resistances of kilohms, so the step changes few nets (the run record
-gives the counts).
+lumped node was. The lumped node holds where the victim's wire spreads
+the injected charge over its capacitance within the aggressor's edge, so
+the check takes the coupling site only where :math:`R_{path,i} \, C \le
+T_i'` and keeps all of the net's wire in front elsewhere. On release 2.1's
+layouts that keeps release 2.1's resistance for 0.8% of the lane's
+couplings and 5.5% of the top's. The edge holds where the aggressor's
+wire is no sharper than one pole of its Elmore delay. Left at the
+drivers, the edges would add fewer than ten net levels at either level,
+so the estimate carries little.
 
 Windows. The crosstalk timing check writes each net's switching window for
 each mode, corner and launching clock

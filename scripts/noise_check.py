@@ -594,11 +594,13 @@ def main():
     tables = Tables(margins, holding, curves, points, args.port_driver)
     if tuple(args.port_driver) + ("low",) not in tables.holding_array:
         fail(f"no holding resistance for the port driver {'/'.join(args.port_driver)}")
-    print(f"tables: {len(margins)} margins, {len(holding)} holding resistances, {len(curves)} curves, "
-          f"{len(points)} points")
+    print(f"tables: {len(margins)} margins, {len(holding)} holding resistances, {len(curves)} curves "
+          f"({len(set(margins) - set(curves))} pins and levels on their DC margin alone), {len(points)} points")
 
-    # Windows
+    # Windows, and every mode's constraints for the changes between modes
     windows = None
+    if args.windows and (len(args.lane_sdc) != len(args.modes) or len(args.top_sdc) != len(args.modes)):
+        fail(f"windows in {len(args.modes)} modes need each mode's constraints for both levels")
     if args.windows:
         windows = read_windows(args.windows, args.modes, ["slow", "fast"])
 
