@@ -203,9 +203,11 @@ before and after, gives its area in supply-seconds
 
    A = \int V \, dt = R \sum_i C_{c,i}
 
-over the aggressors that switch. The check gives the glitch the
-equivalent rectangular width :math:`w = A / P`, where :math:`P` is the
-bound on its peak. A receiver that filters like a low-pass stage (a
+over the aggressors that switch. For one aggressor much faster than
+:math:`RC` the node jumps to :math:`C_c/C` and decays with time constant
+:math:`RC`, whose area :math:`C_c/C \cdot RC = R C_c` agrees. The check
+gives the glitch the equivalent rectangular width :math:`w = A / P`, where
+:math:`P` is the bound on its peak. A receiver that filters like a low-pass stage (a
 response to a unit impulse that is positive and falls with time) sees the
 most at any moment from a glitch of peak at most :math:`P` and area at
 most :math:`A` when the whole area sits in one block of height :math:`P`
@@ -271,8 +273,8 @@ extractions (on a network with a loop the check takes the shortest path,
 which still bounds the driving-point resistance, and leaves that
 aggressor's edge at its driver). In an RC network fed at one node, no
 node rises above the fed node, so the receivers see at most the glitch at
-the coupling node, and the area at any node is at most :math:`R_i C_{c,i}`;
-both are bounds. The lumped node with the whole capacitance at the
+the coupling node, and the area at any node is at most :math:`R_i
+C_{c,i}`. Both are bounds. The lumped node with the whole capacitance at the
 coupling site and the single-pole edge are estimates, as release 2.1's
 lumped node was. The lumped node holds where the victim's wire spreads
 the injected charge over its capacitance within the aggressor's edge, so

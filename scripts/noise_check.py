@@ -243,8 +243,12 @@ def bus_pins(pin):
 
 def csv_rows(path, header):
     """Rows of a table of noise/ whose header must be exactly the given one."""
-    with open(path) as handle:
-        lines = [(number, line) for number, line in enumerate(handle, 1) if not line.startswith("#") and line.strip()]
+    try:
+        with open(path) as handle:
+            lines = [(number, line) for number, line in enumerate(handle, 1)
+                     if not line.startswith("#") and line.strip()]
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
     if not lines:
         fail(f"{path}: no rows")
     found = lines[0][1].strip().split(",")
@@ -479,6 +483,7 @@ class Check:
         self.edge_scale_ratio = edge_scale_ratio
         self.elmore_cache = {}
         self.interval_cache = {}
+        self.top_pin_net = {}
         self.sites = collections.Counter()
         self.lumped_sites = collections.Counter()
         self.missing_windows = collections.Counter()
@@ -619,6 +624,7 @@ def main():
                   args.edge_cap_scale / args.cap_scale)
     lane = Level("rgc_lane", lane_nets, lane_slews, lane_pin_net)
     top = Level("rgc_top", top_nets, top_slews, top_pin_net, lane)
+    check.top_pin_net = top_pin_net
 
     # Mode changes: nets that case analysis holds in each mode but that switch between modes
     changing_lane = case_ports(args.lane_sdc)
@@ -656,10 +662,9 @@ def judge(check, level, rows):
     """Judges every net of a level at every step; returns the count of net levels over their margin
     after the last step, or not judged."""
     tables = check.tables
-    npoints = len(tables.points)
     lane = level.lane
     lane_ports = {net.port[0]: net for net in lane.nets.values() if net.port} if lane else {}
-    top_pin_net = level.pin_net if lane else None
+    top_pin_net = check.top_pin_net
     faults = 0
     for net in level.nets.values():
         # The net's parts: its own and, at the top, each lane port net that it reaches
