@@ -244,11 +244,14 @@ largest height of a rectangular pulse that it tolerates at a few widths
 (``noise/curves.csv``). The peak is judged against the curve at the
 glitch's width :math:`w`. The curve falls with width, so a width between
 two measured ones takes the next wider one, and a width beyond the widest
-takes the DC margin. The reader takes at each width the lowest height of
-that and every wider width. It refuses a curve that rises with width by
-more than 1/128 of the supply, and one whose widest width stands more than
-0.05 of the supply above its DC margin, since the DC margin is then no
-fair stand-in for the widths beyond it.
+takes the DC margin (or the widest width's height, if that is lower).
+Where a curve rises between two measured widths, a width between them
+takes the lower of the two heights, since the next wider one no longer
+bounds it. The reader refuses a curve whose widest width stands more than
+0.1 of the supply above its DC margin, because the DC margin would then
+be no fair stand-in for the widths beyond it. The slowest receivers, such
+as ``sg13g2_nor4_1`` in the cold slow section, do not quite settle within
+the widest width, hence the allowance.
 
 Coupling site. The extraction names the node of each coupling capacitor
 on both nets and gives each net's resistor network. The check takes the

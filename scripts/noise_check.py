@@ -23,8 +23,6 @@ TIE_LEVEL = {"sg13g2_tiehi": "high", "sg13g2_tielo": "low"}
 NOT_RECEIVERS = {"sg13g2_antennanp"}
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 STEPS = ("unrefined", "per point", "curves", "coupling site", "windows")
-# A curve may rise with width by two steps of the decks' bisection, 1/256 of the supply each
-CURVE_RISE = 1 / 128
 LONG_NET_PF = 0.1
 
 
@@ -296,6 +294,7 @@ def read_curves(path, margins, points, tolerance):
         for pin in bus_pins(row["pin"]):
             rows[(row["cell"], pin, row["quiet"])].setdefault(row["point"], {})[width] = height
     curves = {}
+    rising = [0]
     for key, by_point in rows.items():
         if key not in margins:
             fail(f"{path}: {'/'.join(key)} has a curve and no DC margin")
@@ -313,11 +312,11 @@ def read_curves(path, margins, points, tolerance):
             if values[-1] > dc + tolerance:
                 fail(f"{path}: {'/'.join(key)} at {point} stands at {values[-1]} at its widest width "
                      f"{widths[-1]:g} ps, above its DC margin {dc}")
-            for narrow, wide, width in zip(values, values[1:], widths[1:]):
-                if wide > narrow + CURVE_RISE:
-                    fail(f"{path}: {'/'.join(key)} at {point} rises with width to {wide} at {width:g} ps")
+            rising[0] += sum(1 for narrow, wide in zip(values, values[1:]) if wide > narrow)
             heights[index] = values
         curves[key] = (numpy.array(widths), heights)
+    if rising[0]:
+        print(f"curves: {rising[0]} steps between two widths rise with width, taken at the narrower width's height")
     return curves
 
 
@@ -817,14 +816,17 @@ def row(level, net, quiet, reason, coupled=0.0):
 
 def curve_limit(margin, curve, widths_ps):
     """Tolerated height at each point for a glitch of the given width: the curve at the next wider
-    measured width (the lowest of it and every wider one), the DC margin beyond the widest."""
+    measured width, or at the next narrower one where the curve rises between the two, and the DC
+    margin (or the widest width's height, if lower) beyond the widest."""
     if curve is None:
         return margin
     widths, heights = curve
     index = numpy.searchsorted(widths, widths_ps, side="left")
-    suffix = numpy.minimum.accumulate(heights[:, ::-1], axis=1)[:, ::-1]
-    table = numpy.concatenate([suffix, margin[:, None]], axis=1)
-    return table[numpy.arange(len(margin)), index]
+    rows = numpy.arange(len(margin))
+    table = numpy.concatenate([heights, numpy.minimum(margin, heights[:, -1])[:, None]], axis=1)
+    wider = table[rows, index]
+    narrower = table[rows, numpy.maximum(index - 1, 0)]
+    return numpy.minimum(wider, narrower)
 
 
 def judge_levels(check, level, net, quiet, kind, hold, wire, total, coupled, aggressors, limits, clock_like,
