@@ -1101,6 +1101,11 @@ def report(args, check, rows, faults, elapsed, lane_unresolved, top_unresolved, 
         print(f"mending the {len(mine)} net levels of {level} over their margin: {mends['driver']} by a holding driver "
               f"four times stronger, {mends['spacing']} by spacing that halves their coupling, {mends['repeater']} "
               f"by a repeater halfway, {none} by none of these")
+        for kind in sorted({entry["class"] for entry in mine}):
+            members = [entry for entry in mine if entry["class"] == kind]
+            counts = [sum(1 for entry in members if entry["mend"][way]) for way in ("driver", "spacing", "repeater")]
+            print(f"  {kind:10s} {len(members):6d}: " + ", ".join(str(count) for count in counts)
+                  + f", {sum(1 for entry in members if not any(entry['mend'].values()))}")
     for entry in rows:
         if entry["net"] in args.watch:
             unrefined = entry.get("unrefined", (0.0, 0.0))
