@@ -275,8 +275,8 @@ The resistor network is a tree from the driver, as in every net of both
 extractions (on a network with a loop the check takes the shortest path,
 which still bounds the driving-point resistance, and leaves that
 aggressor's edge at its driver). In an RC network fed at one node, no
-node rises above the fed node, so the receivers see at most the glitch at
-the coupling node, and the area at any node is at most :math:`R_i
+node rises above the fed node's peak, so the receivers see at most the
+glitch at the coupling node, and the area at any node is at most :math:`R_i
 C_{c,i}`. Both are bounds. The lumped node with the whole capacitance at the
 coupling site and the single-pole edge are estimates, as release 2.1's
 lumped node was. The lumped node holds where the victim's wire spreads
