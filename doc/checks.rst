@@ -244,7 +244,8 @@ largest height of a rectangular pulse that it tolerates at a few widths
 (``noise/curves.csv``). The peak is judged against the curve at the
 glitch's width :math:`w`. The curve falls with width, so a width between
 two measured ones takes the next wider one, and a width beyond the widest
-takes the DC margin (or the widest width's height, if that is lower).
+takes the DC margin (or the widest width's height, if that is lower). A
+point without a curve keeps its DC margin at every width.
 Where a curve rises between two measured widths, a width between them
 takes the lower of the two heights, since the next wider one no longer
 bounds it. The reader refuses a curve whose widest width stands more than

@@ -295,15 +295,21 @@ def read_curves(path, margins, points, tolerance):
             rows[(row["cell"], pin, row["quiet"])].setdefault(row["point"], {})[width] = height
     curves = {}
     rising = [0]
+    unmeasured = [0]
     for key, by_point in rows.items():
         if key not in margins:
             fail(f"{path}: {'/'.join(key)} has a curve and no DC margin")
-        if set(by_point) != set(points):
-            missing = sorted(set(points) - set(by_point))
-            fail(f"{path}: {'/'.join(key)} has no curve at {len(missing)} points, such as {missing[0] if missing else '?'}")
+        unknown = sorted(set(by_point) - set(points))
+        if unknown:
+            fail(f"{path}: {'/'.join(key)} has a curve at {unknown[0]}, which the margins do not have")
         widths = sorted(next(iter(by_point.values())))
         heights = numpy.empty((len(points), len(widths)))
         for index, point in enumerate(points):
+            # A point without a curve keeps its DC margin at every width
+            if point not in by_point:
+                heights[index] = margins[key][point]
+                unmeasured[0] += 1
+                continue
             curve = by_point[point]
             if sorted(curve) != widths:
                 fail(f"{path}: {'/'.join(key)} at {point} has widths {sorted(curve)}, others {widths}")
@@ -315,6 +321,8 @@ def read_curves(path, margins, points, tolerance):
             rising[0] += sum(1 for narrow, wide in zip(values, values[1:]) if wide > narrow)
             heights[index] = values
         curves[key] = (numpy.array(widths), heights)
+    if unmeasured[0]:
+        print(f"curves: {unmeasured[0]} pins, levels and points without a curve keep their DC margin")
     if rising[0]:
         print(f"curves: {rising[0]} steps between two widths rise with width, taken at the narrower width's height")
     return curves
