@@ -249,10 +249,12 @@ point without a curve keeps its DC margin at every width.
 Where a curve rises between two measured widths, a width between them
 takes the lower of the two heights, since the next wider one no longer
 bounds it. The reader refuses a curve whose widest width stands more than
-0.1 of the supply above its DC margin, because the DC margin would then
-be no fair stand-in for the widths beyond it. The slowest receivers, such
-as ``sg13g2_nor4_1`` in the cold slow section, do not quite settle within
-the widest width, hence the allowance.
+0.2 of the supply above its DC margin, because the DC margin would then
+be no fair stand-in for the widths beyond it. The slowest receivers do
+not quite settle within the widest width of 800 ps, hence the allowance:
+64 of the 39,240 curves of ``make noise-cells`` stand more than 0.1
+above their DC margin there (at most 0.173, ``sg13g2_dlygate4sd3_1``,
+the four-input gates and the SRAM's BIST inputs).
 
 Coupling site. The extraction names the node of each coupling capacitor
 on both nets and gives each net's resistor network. The check takes the

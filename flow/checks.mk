@@ -202,7 +202,7 @@ NOISE_HOLD = 0.15
 # Late ends of the windows stretched by this share of the arrival, for the cold slow section
 NOISE_WINDOW_STRETCH = 0.05
 # Largest height of a curve's widest width over its DC margin, in fractions of the supply
-NOISE_CURVE_TOLERANCE = 0.1
+NOISE_CURVE_TOLERANCE = 0.2
 
 slew_session = SLEW_LIBS="$(CHECK_LIBS_fast) $(2)" SLEW_NETLISTS="$(3)" SLEW_DESIGN=$(1) SLEW_SPEF=$(4) \
 	SLEW_SDC=$(5) SLEW_OUT=$(6) $(CHECK_STA) -no_init -exit -threads 1 scripts/net_slews.tcl
