@@ -248,7 +248,9 @@ takes the DC margin (or the widest width's height, if that is lower). A
 point without a curve keeps its DC margin at every width.
 Where a curve rises between two measured widths, a width between them
 takes the lower of the two heights, since the next wider one no longer
-bounds it. The reader refuses a curve whose widest width stands more than
+bounds it. Where a curve stands below the DC margin, which a receiver
+that filters like a low-pass stage would not show, the check still takes
+the curve as measured. The reader refuses a curve whose widest width stands more than
 0.2 of the supply above its DC margin, because the DC margin would then
 be no fair stand-in for the widths beyond it. The slowest receivers do
 not quite settle within the widest width of 800 ps, hence the allowance:
