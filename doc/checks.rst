@@ -230,7 +230,10 @@ therefore use one pass, and the check shows that the bound holds: after the
 refined flat sessions have written their own windows,
 ``scripts/window_check.py contain`` requires every refined window, from the
 earliest arrival less the slew to the latest plus the slew, to lie inside
-the window that made the copies (within 2 ps), and fails on a net outside.
+the window that made the copies, and fails on a net outside. The copies
+widen every window by a guard of 10 ps on both sides, and the test allows
+the same, because on a working build of run crosstalk-r2 four refined
+windows ended 6 ps past their unrefined ones.
 The windows are compared with their slews because a refined slew can come
 out a few ps larger than the unrefined one (8 ps at most on release 2.1),
 as the timer's effective capacitance is not exactly monotonic in the

@@ -113,7 +113,10 @@ XTALK_SESSIONS = $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$
 XTALK_WINDOWS = $(XTALK_DIR)/windows
 XTALK_REFINED = $(XTALK_DIR)/refined
 XTALK_LANE_PREFIXES = u_lane0/ u_lane1/ u_lane2/ u_lane3/
-XTALK_WINDOW_TOLERANCE = 0.002
+# Refined arrivals can end a few ps past the unrefined ones (four nets by 6 ps on a working build of
+# run crosstalk-r2), so the copies widen every window by a guard and the containment test allows
+# the same.
+XTALK_WINDOW_GUARD = 0.010
 CHECK_LANE_DB = $(LANE_FINAL_DB)
 CHECK_TOP_DB = $(TOP_ECO_RESULTS)/6_final.odb
 
@@ -169,7 +172,7 @@ define xtalk_windowed
 	@printf '%s\n' $(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),$(mode):$(corner))) | xargs -P $(CHECK_JOBS) -I{} sh -c ' \
 	  mode=$${1%%:*}; corner=$${1##*:}; case $$corner in slow) scale=$(LANE_CAP_SCALE_slow);; fast) scale=$(LANE_CAP_SCALE_fast);; esac; \
 	  python3 scripts/coupling_spef.py $(XTALK_DIR)/$(1)/extracted.spef --label "$(1) $$mode $$corner" \
-	    --windows $(2)/$${mode}_$$corner.csv $(foreach prefix,$(4),--prefix $(prefix)) \
+	    --windows $(2)/$${mode}_$$corner.csv --guard $(XTALK_WINDOW_GUARD) $(foreach prefix,$(4),--prefix $(prefix)) \
 	    --windowed 2 $$scale $(3)/refined_late_$${mode}_$$corner.spef --windowed 0 $$scale $(3)/refined_early_$${mode}_$$corner.spef \
 	    $$(test $$corner = slow && echo --windowed $(XTALK_SENSITIVITY) $$scale $(3)/refined_sensitivity_$${mode}_$$corner.spef) \
 	    > $(3)/refined_$${mode}_$$corner.log 2>&1 || { cat $(3)/refined_$${mode}_$$corner.log; exit 1; }; \
@@ -180,7 +183,7 @@ endef
 define xtalk_contain
 	@failed=0; for mode in $(XTALK_MODES); do for corner in $(XTALK_CORNERS); do \
 	  python3 scripts/window_check.py contain $(1)/$${mode}_$$corner.csv $(2)/$${mode}_$$corner.csv \
-	    --label "flat $$mode $$corner" --tolerance $(XTALK_WINDOW_TOLERANCE) || failed=1; \
+	    --label "flat $$mode $$corner" --tolerance $(XTALK_WINDOW_GUARD) || failed=1; \
 	done; done; exit $$failed
 endef
 

@@ -106,10 +106,10 @@ def write_scaled(source, target, factor, cap_unit):
         raise SystemExit(f"FAIL {source}: no *C_UNIT 1 PF line")
 
 
-def read_windows(path):
+def read_windows(path, guard=0.0):
     """Switching windows by net: ("constant",), ("all",) or ("clocked", {clock: (period, start, end)}).
     A window runs from the earliest arrival less the largest slew to the latest plus that slew, since
-    an edge spreads to both sides of its mid-supply arrival."""
+    an edge spreads to both sides of its mid-supply arrival, widened by guard on both sides."""
     rows = {}
     with open(path) as table:
         header = table.readline().strip()
@@ -128,7 +128,7 @@ def read_windows(path):
                 period, early, late, slew = (float(value) for value in fields[2:])
             except ValueError:
                 raise SystemExit(f"FAIL {path}:{number}: unparsed window line: {line.strip()}")
-            entry["clocks"][clock] = (period, early - slew, late + slew)
+            entry["clocks"][clock] = (period, early - slew - guard, late + slew + guard)
     windows = {}
     for net, entry in rows.items():
         if entry["clocks"] and not entry["kinds"] & {"untimed", "any"}:
@@ -330,6 +330,8 @@ def main():
                         metavar=("FACTOR", "CAP_UNIT", "TARGET"),
                         help="write a copy with coupling times FACTOR and *C_UNIT CAP_UNIT PF")
     parser.add_argument("--windows", help="switching windows of the nets, for --windowed")
+    parser.add_argument("--guard", type=float, default=0.0,
+                        help="ns by which every window is widened on both sides, for --windowed")
     parser.add_argument("--prefix", action="append", default=[],
                         help="instance path of the nets in the windows, once for each instance")
     parser.add_argument("--windowed", nargs=3, action="append", default=[],
@@ -361,7 +363,7 @@ def main():
         if not args.windows:
             print("FAIL --windowed needs --windows")
             return 1
-        windows = read_windows(args.windows)
+        windows = read_windows(args.windows, args.guard)
         shares = write_windowed(args.spef, args.windowed, windows, args.prefix or [""], args.label)
         coupling = shares["all"]
         print(f"windows {args.label or args.spef}: {100 * shares['overlap'] / coupling:.1f}% of the coupling "
