@@ -38,19 +38,22 @@ foreach lib $::env(CHECK_KIT_LIBS) {
 }
 set pins [dict create]
 dict for {kind file} $views {
-    set library [read_liberty $lane_folder/$file]
-    set cell [$library find_liberty_cell rgc_lane]
-    if {$cell eq "NULL"} {
-        fail "$file has no cell rgc_lane"
+    set channel [open $lane_folder/$file]
+    set head [read $channel 4096]
+    close $channel
+    if {![regexp {library\s*\(\s*"?([^")\s]+)"?\s*\)} $head -> library]} {
+        fail "$file has no library name in its first lines"
         continue
     }
+    read_liberty $lane_folder/$file
     set names {}
-    set iterator [$cell liberty_port_iterator]
-    while {[$iterator has_next]} {
-        set port [$iterator next]
-        lappend names "[get_name $port]:[sta::liberty_port_direction $port]"
+    foreach pin [get_lib_pins -quiet $library/rgc_lane/*] {
+        lappend names "[get_name $pin]:[get_property $pin direction]"
     }
-    $iterator finish
+    if {![llength $names]} {
+        fail "$file has no cell rgc_lane with pins"
+        continue
+    }
     dict set pins $kind [lsort $names]
 }
 if {$failures} {
