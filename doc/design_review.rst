@@ -12,8 +12,10 @@ the folded sources with its grid built once, was read the same way (F1 to
 F5), and the findings that it answers are F6 to F8. Release 2.1's reading of
 the hand-off added L1, L2 and X1 to X3: what the lane does with beats in
 reset and during BIST, coupling in the timing and noise of the routed
-layouts, and the overrange counter's wrap. Each finding below names the fix
-and the test or run that covers it.
+layouts, and the overrange counter's wrap. The plan of release 2.2, which
+takes up the crosstalk timing and noise checks again, added XT1 to XT4 and
+N1 to N4 from the records of release 2.1, and H1 to H5 from its own reading.
+Each finding below names the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -532,3 +534,120 @@ and the test or run that covers it.
        eight and at seven ends a beat, checked on every edge; three broken
        copies must fail it.
      - ``make test-overrange`` and ``make test-overrange-bad`` (CI)
+   * - XT1
+     - No transition limit held data nets, so the kit's 2.5 ns stood. The
+       top's setup misses under the crosstalk check ran through long nets on
+       weak drivers: a ``nor2b_2`` and an ``a21oi_2`` at 1.45 and 1.68 ns
+       edges into a master table's clock-gate enable, and four repair
+       buffers of 1.14 to 1.81 ns a stage on a table broadcast into lane 1.
+     - high
+     - A transition limit of 1.0 ns at the slow corner in both levels'
+       constraints, derived in doc/flow.rst, held by the flow's repairs with
+       40% in hand, by sign-off's electrical check and by the ECO stage
+       against the check's late copies; long data nets at twice the
+       spacing; the top's clock tree from drive 4 to 16. The broadcast and
+       the enable now meet setup under the check.
+     - run crosstalk-r2 (builds a to e), release-2.2
+   * - XT2
+     - The top's ECO stage and crosstalk session timed each lane by its
+       nominal view, so a path from the top into a lane that misses under
+       coupling was never seen by the top's repair.
+     - high
+     - A late and an early crosstalk view of the lane at each corner,
+       read with ``read_liberty -max`` and ``-min`` by the top's crosstalk
+       sessions and by the ECO stage, and delivered in the hand-off with
+       their MANIFEST entries and a hand-off check of their pins.
+     - run crosstalk-r2 (top against flat), ``make handoff-check``
+   * - XT3
+     - The port budgets counted from a reference register clock pin, taken
+       early (factor 0) against the port register's late clock (factor 2)
+       over a tree that they share, with no reconvergence credit: the top's
+       hold miss at ``ds_port_data``.
+     - medium
+     - Under the check the budgets count from the reference register's
+       nominal arrival, recorded at factor 1, since it stands for a
+       neighbour's clock balanced against the block's nominal insertion; the
+       integration notes say what the integrator bounds. The ECO stage's
+       repair still times ports by the reference pin, which leaves the
+       down-stream input registers short of hold under the check (listed
+       open).
+     - ``make check-crosstalk-ports-bad``; run crosstalk-r2
+   * - XT4
+     - Every coupling took factor 2 for late and 0 for early arrivals,
+       whether or not the neighbour can switch while the victim does.
+     - medium
+     - Switching windows from the check's own unrefined flat sessions,
+       lane nets as the union over four lanes; factors only where windows
+       overlap; one pass, with a containment test of the refined arrivals
+       against the windows (10 ps guard).
+     - ``make check-crosstalk-windows-bad``; run crosstalk-r2
+   * - N1
+     - The noise bound took each holding resistance and each margin at its
+       own worst of 45 points, which no die sees together.
+     - medium
+     - Tables per point, and the check judges each point with that point's
+       resistances and margins, worst point reported.
+     - ``make noise-cells``; run crosstalk-r2
+   * - N2
+     - Every margin was a level held indefinitely, while the glitches last
+       about the aggressor's edge and the net's decay.
+     - medium
+     - Noise rejection curves at 25 to 800 ps per pin, level and point; each
+       glitch judged at its equivalent rectangular width.
+     - ``make noise-curves``, ``make noise-curves-bad``,
+       ``make check-noise-bad`` (raised curve refused)
+   * - N3
+     - Each aggressor's edge was taken at its driver and the victim's
+       resistance was every resistor of the net, side branches included.
+     - low
+     - Resistance from the driver to the coupling node and the aggressor's
+       edge at its own node, where the victim's wire is faster than the
+       edge; the estimate's assumption is in doc/checks.rst.
+     - ``make check-noise-bad`` (coupling far from its driver)
+   * - N4
+     - Every aggressor switched together at the worst moment, data pins
+       failed at any time, and nets held by case analysis counted as
+       aggressors.
+     - medium
+     - Windows from the fast corner's earliest to the slow corner's latest
+       arrival; data, scan and enable pins only within the capture's setup
+       and hold window; nets that a mode change switches stay aggressors
+       against clock, reset and clock-gate pins.
+     - ``make check-noise-bad`` (moved windows beside a clock net)
+   * - H1
+     - Noise at the three sign-off corners alone would drop the points that
+       set the smallest margins (skewed sections at 125 C, the slow section
+       at -40 C).
+     - high
+     - As N1: every characterized point, with the point of each worst net
+       in the report.
+     - run crosstalk-r2
+   * - H2
+     - Windows from the lane's own sessions end about 1 ns before a top path
+       can reach a lane pin.
+     - high
+     - Lane nets take flat windows as the union over the four lanes.
+     - ``make check-crosstalk-windows-bad`` (lane-only windows leave
+       refined arrivals outside)
+   * - H3
+     - A lane view written from the factor-2 copy carries late
+       clock-to-output arcs into the top's hold.
+     - high
+     - Two views a corner, late and early, read with ``-max`` and ``-min``.
+     - run crosstalk-r2: on release 2.1's layouts the top's hold through
+       the lanes' outputs came within 4 ps of flat with both views, against
+       118 ps optimistic with the nominal view
+   * - H4
+     - ``scan_en`` is held by case analysis in every mode but switches
+       between shift and capture with every register's state held.
+     - medium
+     - It stays an aggressor against clock, reset and clock-gate pins.
+     - ``make check-noise-bad`` (``scan_en`` beside a clock net)
+   * - H5
+     - No fix reached the datapath misses, and a limit held at factor 1
+       allows about 1.6 times the edge under the check.
+     - medium
+     - The limit is held on the late copies by the ECO stage; the flow's
+       repairs keep 0.9 ns of setup in hand at the top, which gave the LMS
+       delta path its 1.2 ns of coupling.
+     - run crosstalk-r2 (builds c to f), release-2.2

@@ -9,11 +9,13 @@ a ``MANIFEST``, which names the commit that the views were built from and the
 make target that made each file, and a ``SHA256SUMS`` list. A checksum list
 over both folders stands in ``build/handoff/SHA256SUMS``.
 
-Release 2.1 lays both levels out again from release 2.0's sources, with the
-clock tree's upper levels and the trunk under wider spacing rules and an ECO
-stage that repairs against the crosstalk check's parasitics, so every view
-of both levels is new. The function, ports, pins, outlines and supply taps
-are release 2.0's (the LEF abstracts compared in runs/release-2.1.rst).
+Release 2.2 lays both levels out again from release 2.1's sources, with a
+transition limit of 1.0 ns in both levels' constraints, long data nets at
+twice the spacing, a stronger clock tree at the top and an ECO stage that
+times the lanes by their crosstalk views, so every view of both levels is
+new, and the lane's folder gains its crosstalk views. The function, ports,
+pins, outlines and supply taps are release 2.1's (the LEF abstracts compared
+in runs/release-2.2.rst).
 
 The views need nothing from the machine that built them. The integrator
 reads them with the IHP SG13G2 kit's own standard-cell and SRAM views
@@ -24,7 +26,17 @@ Views
 
 The table gives the files of the top's folder. The lane's folder holds the
 same set under ``rgc_lane``, made by ``lane-eco``, ``lane-views`` and
-``lane-handoff``. The commit of every file is the one in its folder's
+``lane-handoff``, and four crosstalk timing views besides:
+``rgc_lane_slow_xtalk_late.lib`` and ``rgc_lane_fast_xtalk_late.lib``,
+written from the lane's parasitics with every coupling capacitance at twice
+its value, and ``rgc_lane_slow_xtalk_early.lib`` and
+``rgc_lane_fast_xtalk_early.lib``, written without the coupling
+(``lane-xtalk-views``, ``scripts/lane_xtalk_views.tcl``). A chip-level
+crosstalk analysis reads the late view for late arrivals and the early view
+for early ones (``read_liberty -max`` and ``-min``). One view cannot serve
+both, because the model writer takes each clock-to-output arc from late
+arrivals only, and the late view alone would give the chip's hold the lane's
+slowest outputs. The commit of every file is the one in its folder's
 ``MANIFEST``, since ``make handoff`` builds every view of a release from one
 checkout.
 
@@ -224,19 +236,19 @@ south edge, at the points that the chip plan fixes:
      - 810, 2,390
 
 The chip's grid up to all ten taps is the integrator's. The block's own drop
-from these taps to its furthest cell at 1.25 times peak power is 1.193% on
-``VDD`` and 0.992% on ``VSS`` (run release-2.1, at a peak of 394 mW), against
+from these taps to its furthest cell at 1.25 times peak power is 1.187% on
+``VDD`` and 0.954% on ``VSS`` (run release-2.2, at a peak of 393 mW), against
 2% for the two levels together, and the chip's grid up to the taps comes on
 top. The most loaded TopMetal2 is the north ``VDD`` tap at x = 2,613.33 um,
-at 84.9% of the derated current limit at 1.25 times peak.
+at 84.8% of the derated current limit at 1.25 times peak.
 
 Clock and timing
 ----------------
 
 ``clk`` (7.324 ns) enters at the south-west corner, and the integrator drives
-it from the converter clock. The flat check of run release-2.1 measured
-2.861 ns of insertion from the ``clk`` pin to the furthest register at the
-slow corner, and 0.602 ns of skew over 12,143 register pins, against the
+it from the converter clock. The flat check of run release-2.2 measured
+2.796 ns of insertion from the ``clk`` pin to the furthest register at the
+slow corner, and 0.605 ns of skew over the register pins, against the
 specification's limits of 5.1 ns and 0.7 ns. The port budgets (2.9 ns into
 ``us_``, 3.3 ns into ``ds_``, 3.7 ns out of ``res_``, 9 ns on the register
 port) count from the mean register arrival, which the hand-off SDCs give as
@@ -251,9 +263,19 @@ switched. ``make check-crosstalk`` times both levels and the flat top again
 with the coupling at twice its value for late arrivals and without it for
 early ones. That estimate holds where aggressor and victim switch with
 similar slews; a fast aggressor beside a slow victim can exceed it. The
-factors apply only between nets whose switching windows overlap. Run release-2.1 gives the lane's margins under
-it, and the top's misses, which stand in the pending list: setup at the LMS
-delta products and hold at the down-stream input registers.
+factors apply only between nets whose switching windows overlap. In run
+release-2.2 every setup passes under it, at the lane, the top and flat, and
+so does every hold but the down-stream input registers' (``ds_port_data``),
+which miss by 0.032 ns at the top and by 0.219 ns flat at the slow corner
+and stand in the pending list. Until that miss is closed, the chip must
+give the ``ds_`` inputs 0.22 ns of minimum delay after the neighbour's
+clock edge, in place of the budget's zero, for the block to meet hold under
+that estimate.
+
+Both levels' constraints hold every transition to 1.0 ns at the slow corner
+(doc/flow.rst), and the block holds it with its own coupling at twice its
+value too. The hand-off SDCs carry the limit, so a chip analysis that reads
+them checks the chip's drivers into the block's inputs against it.
 
 Under the crosstalk check the port budgets count from the reference
 register's nominal clock arrival, at factor 1, because that register stands

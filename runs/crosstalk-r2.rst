@@ -1,5 +1,5 @@
-crosstalk-r2: switching windows, port references and lane views under the crosstalk check
-=========================================================================================
+crosstalk-r2: crosstalk timing and noise, the checks made sound and the layouts changed
+=======================================================================================
 
 Run crosstalk-r1 left the top and flat failing the crosstalk check with
 every coupling at factor 2 for late arrivals and 0 for early ones. This run
@@ -295,9 +295,196 @@ new port budgets (largest difference 1.0 ps), and ``make
 check-crosstalk-bad`` passes, the check failing on the tenfold coupling and
 refusing the grounded extraction as before.
 
+Noise check
+-----------
+
+The cells' tables now hold every one of the 45 characterized points
+(``make noise-cells``, 193 decks, 1,744 s on three jobs), and a second run
+measures noise rejection curves: the largest tolerated height of a pulse
+at 25, 50, 100, 200, 400 and 800 ps (``make noise-curves``, 125 decks,
+2,984 s on three jobs, simulated at 1.08 and 1.32 V, -40 and 125 C in all
+five sections, the other points filled from those less one step). The
+smallest DC margin stays 0.364 of the supply (``sg13g2_nor4_1`` input D
+quiet low at fs, 1.32 V, 125 C). Over the standard cells the curves lift
+the margin by a median 0.203 at 50 ps and 0.038 at 200 ps; for 1,030 of
+4,800 simulated 50 ps rows they sit below it, most for the cells of drive
+4 to 16, because the pulse's 5 ps fall couples into the output of a
+receiver that drives the lightest pin load. The worst margin and the worst
+holding resistance of a cell fall at different points in all 872 margin
+rows, which is what judging per point removes.
+
+The check then judges each net at each point with that point's holding
+resistance, margins and curves, gives each glitch its equivalent
+rectangular width, takes the victim's resistance and the aggressor's edge
+at the coupling node, and adds aggressors only where their windows overlap
+(doc/checks.rst). Net levels over their margin or not judged, each step
+added to the one before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - lane, release 2.1
+     - top, release 2.1
+     - lane, working build
+     - top, working build
+   * - release 2.1's bound (each quantity at its own worst point)
+     - 2,141
+     - 10,427
+     - 2,170
+     - 12,966
+   * - per point
+     - 1,285
+     - 8,336
+     - 1,285
+     - 10,433
+   * - curves
+     - 2,364
+     - 10,287
+     - 2,679
+     - 12,954
+   * - coupling site
+     - 2,291
+     - 10,023
+     - 2,614
+     - 12,713
+   * - windows
+     - 2,155
+     - 9,598
+     - 2,460
+     - 12,129
+
+Judging per point removes 40% of the lane's misses and 20% of the top's.
+The curves put most of them back, since their heights below the DC margin
+at 25 to 100 ps are taken as measured. The windows remove little: the
+fast corner's arrivals are about half the slow corner's, so a functional
+window covers a median 62% of the period. What dominates is charge
+sharing: the victims' time constants are far longer than the aggressors'
+8 to 50 ps edges, so the peak tends to the coupling's share of the net's
+capacitance, 47% in the lane and 61% at the top. On the working build the
+check counts, for the 11,696 top net levels over, 10,377 that a holding
+driver four times stronger would mend alone, 9,420 that spacing halving
+their coupling would, 10,705 that a repeater halfway would, and 645 that
+none of these would; the lane's 2,449 split 2,343, 2,193, 2,396 and 19.
+By class on the working build, top logic 9,472, top long nets 2,036, top
+ports 188, lane logic 2,355 and lane ports 94. The layout changes below
+did not reduce the count: the transition repairs' 2,000 buffers add nets,
+and the spacing rule reaches only the longest nets.
+
+Design changes
+--------------
+
+Each build below changed what the paths of the one before showed. Lane and
+top figures "under the check" in this table are the ECO stage's own timing
+with the check's unrefined parasitics, which counts the port budgets from
+the reference pin as the timer takes it (its early tree against the port
+register's late one), so its port misses are larger than the check's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - result
+   * - lane a
+     - transition limit of 1.0 ns in both levels' constraints; the flow's
+       repairs keep 40% of it in hand; the ECO stage repairs transitions
+       against the check's late copies first; data nets over 400 um at
+       twice the spacing on Metal2 to TopMetal1
+     - lane nominal setup +0.727, hold +0.098 ns; under the check setup
+       +0.358, hold +0.057/-0.003 ns (slow/fast), no pin over the limit
+   * - top a
+     - the same at the top (nets over 400 um)
+     - 4,399 buffers from the transition repair at placement (2,608 in
+       release 2.1); global route overflow 309 (8 in release 2.1), the
+       tightest gcell at the east pair's strip 150% full; detailed routing
+       reached 391,996 violations in its third pass and was stopped
+   * - lane c, top b
+     - the spacing rule on Metal3 to TopMetal1 only, top nets over 800 um
+       (lane 284 nets, top 279 plus 7 on paths under 0.3 ns of slack)
+     - top overflow 14, routed with no violation; lane under the check
+       setup +0.345, hold +0.086/+0.033 ns, 17,424 cells (16,426 in
+       release 2.1)
+   * - top c
+     - the ECO stage times the lanes by their crosstalk views (late and
+       early)
+     - top under the check before the ECO stage -0.932/-0.790 ns, after
+       it -0.191/-0.191 ns (slow), hold -0.089 ns (fast); nominal
+       +0.480/+0.136 ns
+   * - top d
+     - the top's clock tree from drive 4 to 16 only
+     - before the ECO stage -0.730/-0.441 ns, hold -0.155 ns (fast);
+       after it setup -0.822 ns (the LMS step from ``mu`` into the delta
+       shifters), hold +0.086/+0.051 ns
+   * - top e
+     - setup margin of the flow's repairs 0.3 to 0.9 ns
+     - nominal +0.690/+0.139 ns; under the check -0.008 ns (a port path),
+       hold -0.395/-0.136 ns, all at the down-stream input registers and
+       ``reg_write``
+   * - top f
+     - the lane's crosstalk views from the check's own script
+     - under the ECO stage's timing setup +0.035 ns, hold -0.410/-0.151 ns
+       at the same port registers; nominal +0.690/+0.139 ns
+
+The working build (lane c, top f) under the check itself, worst slack in
+ns with failing endpoints, ``func`` (``bist`` reads the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, check
+     - release 2.1, refined
+     - unrefined
+     - refined
+   * - lane, setup slow
+     - +0.268
+     - +0.345
+     - +0.351
+   * - lane, hold slow / fast
+     - +0.062 / +0.051
+     - +0.100 / +0.050
+     - +0.126 / +0.053
+   * - top, setup slow
+     - -0.532 (18)
+     - +0.035
+     - +0.106
+   * - top, hold slow / fast
+     - +0.085 / +0.054
+     - -0.050 (4) / -0.037 (5)
+     - -0.032 (1) / -0.029 (3)
+   * - flat, setup slow
+     - -1.041 (23)
+     - +0.035
+     - +0.106
+   * - flat, hold slow / fast
+     - +0.041 / +0.018
+     - -0.237 (8) / -0.100 (7)
+     - -0.219 (6) / -0.094 (5)
+
+Every setup now passes, the broadcast into the lanes and the squarers
+included: the transition limit took the weak repair buffers off the
+broadcast, and the stronger clock tree and the larger setup margin gave
+the LMS delta path its 1.2 ns. What misses is hold at the down-stream input
+registers (``ds_port_data``), flat by 0.219 ns and at the top by 0.032
+ns. Setup at factor 3 where the windows overlap: lane -0.635, top -1.568,
+flat -1.747 ns. Under the check the port
+register's clock arrives late at factor 2 while its budget counts from the
+reference's nominal arrival, so the register needs about 0.45 ns more hold
+than the nominal figure gives it. The ECO stage's repair cannot give it:
+its own timing takes the reference pin at factor 0 for hold and factor 2
+for setup, so at these registers it reads setup at 0 and hold at -0.4 ns
+together and adds no delay. Timing the repair with the check's port
+budgets needs one session a corner, since a port delay written as a number
+is the same at every corner in one session; that was not done.
+
 Not done
 --------
 
-* The misses at the top and flat stand: the broadcast's repair buffers and
-  the squarers need the ECO stage to see the lanes' crosstalk views and the
-  flat path.
+* Hold at the down-stream input registers under the crosstalk check (flat
+  -0.219 ns), for the reason above.
+* The noise check: some 14,000 net levels over, dominated by charge
+  sharing. The check's mending counts point at stronger holding drivers and
+  spacing for most of them; no repair by the check's own report was made.
+* The curves below their DC margin at 25 to 100 ps for the cells of drive 4
+  to 16, which a fall bounded per receiver (its pin capacitance and the
+  smallest holding resistance) would lift, were taken as measured.

@@ -112,3 +112,10 @@ crosstalk-r1-b5,rgc_top,eco,-0.414,,-0.105,,,,,"crosstalk check: spacing on the 
 release-2.1,rgc_lane,sign-off,0.777,0,0.088,,0,282965,16438,clean checkout of 94bc5d7; signoff --release PASS; crosstalk setup +0.235 hold +0.051/+0.015 ns; extra DRC rules 0 markers; strict antenna deck PASS
 release-2.1,rgc_top,sign-off,0.591,0,0.129,8,0,522393,28660,"clean checkout of 94bc5d7; signoff --release PASS; make signoff not signed off (check-crosstalk and check-noise open); flat +0.617/+0.087/+1.106 ns; crosstalk top -0.414/-0.105 ns, flat -1.071/-0.311 ns; skew 0.602 ns; drop 0.883% VDD 0.674% VSS; worst Metal1 62.6%; TopMetal2 52.30%; handoff-check 226 of 226; stuck-at 97.75%"
 crosstalk-r2,rgc_top,check,-0.532,,0.085,,,,,"crosstalk check with switching windows, port budgets from the reference at factor 1 and the lane crosstalk views, release 2.1 layouts: lane +0.268/+0.062 ns, flat -1.041/+0.041 ns, hold +0.054 top and +0.018 flat at fast; windows leave 88% of the lane coupling and 93-94% of the top coupling at the factors"
+crosstalk-r2-a,rgc_top,route,,,,309,,,,"transition limit with 40% slew margin and spacing on nets over 400 um on Metal2-TopMetal1: 4,399 buffers at placement; detailed routing at 391,996 violations in its third pass, stopped"
+crosstalk-r2-c,rgc_lane,eco,0.941,0,0.098,,0,,17424,"spacing on Metal3-TopMetal1 only; under the crosstalk check setup +0.345 hold +0.086/+0.033 ns"
+crosstalk-r2-c,rgc_top,eco,0.480,,0.136,14,0,,,"lane crosstalk views in the ECO stage; ECO stage's coupled timing -0.191/-0.191 ns (port reference pin)"
+crosstalk-r2-d,rgc_top,eco,0.436,,0.129,,0,,,"clock tree from drive 4 to 16; ECO stage's coupled timing setup -0.822 ns (LMS delta path), hold +0.086/+0.051 ns"
+crosstalk-r2-e,rgc_top,eco,0.690,,0.139,,0,,28897,"setup margin 0.9 ns in the flow; ECO stage's coupled timing -0.008/-0.395 ns at port registers"
+crosstalk-r2-f,rgc_top,check,0.106,,-0.032,,,,,"refined crosstalk check on the working build: every setup passes (flat +0.106 ns); hold misses at ds_port_data, top -0.032/-0.029 ns, flat -0.219/-0.094 ns; noise lane 2,460 and top 12,129 net levels over"
+release-2.2,rgc_lane,sign-off,0.929,0,0.081,,0,289967,17422,"clean checkout of a2b6778; signoff --release PASS; crosstalk setup +0.351 hold +0.126/+0.053 ns; extra DRC rules 0 markers; strict antenna deck PASS"
