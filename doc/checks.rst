@@ -32,9 +32,9 @@ input or finds no result fails.
        mode, at both corners; every flat arrival inside its window
    * - ``check-noise``
      - ``scripts/noise_check.py``, ``scripts/net_slews.tcl``,
-       ``noise/margins.csv``, ``noise/holding.csv``
-     - no net whose bound on coupled noise exceeds the noise margin of a
-       cell that receives it
+       ``noise/margins.csv``, ``noise/holding.csv``, ``noise/curves.csv``
+     - no net whose bound on coupled noise exceeds, at any characterized
+       point, the noise rejection of a cell that receives it
    * - ``check-clock``
      - ``scripts/clock_check.tcl``
      - ``clk`` insertion at most 5.1 ns; skew of ``clk`` and of ``reg_clk``
