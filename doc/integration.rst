@@ -147,8 +147,8 @@ whose rows are full of filler cells, so the chip's fill has to make it up in
 any case. Fill is therefore done once, at chip level, after the block is
 placed.
 
-The kit's density deck on the unfilled layouts of release 2.1 (run
-release-2.1) gives these global densities, against the kit's minimum and
+The kit's density deck on the unfilled layouts of release 2.2 (run
+release-2.2) gives these global densities, against the kit's minimum and
 maximum:
 
 .. list-table::
@@ -160,36 +160,36 @@ maximum:
      - rgc_top (%)
    * - Activ
      - 35 to 55
-     - 31.3
-     - 29.7
+     - 31.4
+     - 29.8
    * - GatPoly
      - 15 min
-     - 19.1
-     - 17.9
+     - 19.0
+     - 17.8
    * - Metal1
      - 35 to 60
-     - 25.9
-     - 24.7
+     - 26.1
+     - 24.8
    * - Metal2
      - 35 to 60
-     - 15.9
-     - 15.0
+     - 16.2
+     - 15.2
    * - Metal3
      - 35 to 60
-     - 18.7
-     - 18.4
+     - 18.9
+     - 18.6
    * - Metal4
      - 35 to 60
-     - 17.6
-     - 16.8
+     - 17.7
+     - 16.9
    * - Metal5
      - 35 to 60
-     - 18.3
-     - 16.7
+     - 18.2
+     - 16.5
    * - TopMetal1
      - 25 to 70
-     - 14.9
-     - 24.1
+     - 13.9
+     - 23.5
    * - TopMetal2
      - 25 to 70
      - 
