@@ -17,35 +17,40 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst), and the integrator's notes
 and the list of hand-off files are in [doc/integration.rst](doc/integration.rst).
 
-## Status: release 2.1, not signed off
+## Status: release 2.2, not signed off
 
-This is release 2.1. It was built from a clean checkout of commit 94bc5d7
+This is release 2.2. It was built from a clean checkout of commit a2b6778
 with `make signoff SIGNOFF_ARGS=--record`, and `signoff run --release` then
-gave SIGNOFF PASS for `rgc_lane` and then for `rgc_top` (run release-2.1,
-[runs/release-2.1.rst](runs/release-2.1.rst)).
+gave SIGNOFF PASS for `rgc_lane` and then for `rgc_top` (run release-2.2,
+[runs/release-2.2.rst](runs/release-2.2.rst)).
 `make signoff` does not sign the release off: two of the project's own
-checks, new in this release, fail and stand in `signoff/pending` with their
-figures and causes, so it ends "not signed off, 2 open".
+checks, `check-crosstalk` and `check-noise`, still fail and stand in
+`signoff/pending` with their figures and causes, so it ends "not signed
+off, 2 open".
 
-Release 2.1 adds a crosstalk timing check and a crosstalk noise check to the
-project's own checks (doc/checks.rst), and fixes at the cause what the first
-finds. Release 2.0's layouts, timed with each coupling capacitance at twice
-its value for late arrivals and without it for early ones, missed hold in
-the lane by 0.063 ns and setup and hold at the top by 1.663 and 1.404 ns,
-mostly through the clock (run crosstalk-r1). The clock tree's upper levels
-are now routed at twice the minimum spacing and the trunk at four times, and
-the ECO stage repairs setup and hold against the check's parasitics in
-rounds. The lane passes the check; the top and the flat timing still miss
-it, and the noise check's bound leaves some 12,000 of 92,000 net levels over
-their margins. The RTL and the function are release 2.0's. Both levels were
-laid out again, so the hand-off is new (checksums in
-[runs/release-2.1.sha256](runs/release-2.1.sha256)); the lane's and the top's
-outlines and pins are release 2.0's (their LEF abstracts compared line for
-line outside the obstructions and antenna figures). Two new testbenches run
-in CI: the lane alone at its own ports, which catches the lane mutants that
-survived before, and the overrange counter alone through its wrap at 2^32
-(run bench-r3). Release 2.0 (runs/release-2.0.rst) and earlier are
-superseded.
+Release 2.2 takes up both checks again (run crosstalk-r2). The checks were
+made sound first. The crosstalk check applies its factors only where two
+nets' switching windows overlap, counts the port budgets from the reference
+register's nominal arrival, and times the top by a late and an early
+crosstalk view of the lane; the noise check judges each of the 45
+characterized points with that point's holding resistances, margins and
+noise rejection curves, at the coupling site and with switching windows.
+Then the layout was changed at the causes that the paths showed: every
+transition is held to 1.0 ns at the slow corner in both levels' constraints,
+also with the coupling at twice its value; long data nets are routed at
+twice the spacing; the top's clock tree takes drive 4 to 16 only; the top's
+repairs keep 0.9 ns of setup in hand; and the ECO stage times the lanes by
+their crosstalk views and repairs transitions against the check's late
+parasitics. Every setup now passes under the crosstalk check, at the lane,
+the top and flat, where release 2.1 missed by 0.414 ns at the top and 1.071
+ns flat; hold misses only at the down-stream input registers. The noise
+check's count did not fall. The RTL and the function are release 2.1's. Both
+levels were laid out again, so the hand-off is new (checksums in
+[runs/release-2.2.sha256](runs/release-2.2.sha256)), and the lane's folder
+now holds its four crosstalk views; the outlines and pins of both levels
+are release 2.1's (LEF abstracts compared line for line outside the
+obstructions and antenna figures). Release 2.1 (runs/release-2.1.rst) and
+earlier are superseded.
 
 Closed:
 
@@ -67,14 +72,16 @@ Closed:
   random hits and resets; copies that count one edge late or early, or
   saturate, each fail it (`make test-overrange-bad`, run bench-r3).
 - Timing in every mode at the slow and fast corners, clocks, electrical
-  limits, and flat timing over both levels; flat shift-mode setup
-  +1.106 ns, above the +1.0 ns aim that release 2.0 missed. The ECO
-  stages repair setup and hold on the routed layouts against the crosstalk
-  check's parasitics.
-- Crosstalk timing of the lane at its own level: setup +0.235 ns, hold
-  +0.051 ns at the slow corner and +0.015 ns at the fast one, with coupling
-  at twice its value for late arrivals and without it for early ones
-  (`make check-crosstalk`).
+  limits with every transition within 1.0 ns, and flat timing over both
+  levels; flat shift-mode setup +1.427 ns, above the +1.0 ns aim. The ECO
+  stages repair transitions, setup and hold on the routed layouts against
+  the crosstalk check's parasitics, the top with the lanes' crosstalk views.
+- Crosstalk timing, setup at every level and flat, and hold in the lane and
+  at every register but the down-stream input registers (`make
+  check-crosstalk`, with coupling at twice its value for late arrivals and
+  without it for early ones where two nets' switching windows overlap):
+  setup +0.351 ns in the lane, +0.106 ns at the top and flat; lane hold
+  +0.126 and +0.053 ns (slow and fast corner).
 - Layout: placement, grid, routing, antennas, static IR at the peak load,
   DRC and LVS at both levels; trunk widths, flat clock insertion and skew,
   scan shift through all 12 chains, IR drop and current density at 1.25
@@ -83,36 +90,39 @@ Closed:
 - The grid is defined once: the floorplan builds it at the widths that the
   floorplan document derives, with no change after routing.
 - TopMetal2's global density at the top, within the kit's window
-  (52.30% by the kit's density deck, run release-2.1).
+  (52.30% by the kit's density deck, run release-2.2).
 - The stricter antenna deck and the kit's extra DRC rules on both levels of
   the release, the density rules run and recorded, stuck-at scan coverage
-  (98.09% of the lane's netlist with 916 patterns, 97.75% of the top's with
-  1,768) with the patterns shifted through all 12 chains in the simulator
-  with the kit's cell models (ATPG SIM PASS), and the standalone hand-off
-  constraints with a check of the hand-off as the integrator reads it
-  (`make handoff-check`, all 226 items).
+  (98.21% of the lane's netlist with 915 patterns, 97.78% of the top's with
+  1,779) with the patterns shifted through all 12 chains in the
+  simulator with the kit's cell models (ATPG SIM PASS), and the standalone
+  hand-off constraints and the lane's crosstalk views with a check of the
+  hand-off as the integrator reads it (`make handoff-check`, all 230 items, with the crosstalk views' session
+  as mended after the release in commit a682604).
 
 Open, each with its reason:
 
-- Crosstalk timing of the top and flat (`check-crosstalk`, in
-  `signoff/pending`): the top misses setup by 0.414 ns and hold by 0.105
-  ns at the slow corner, flat 1.071 and 0.311 ns. The top's setup misses
-  are the enable of a master table's clock gate, through two gates of 1.45
-  and 1.68 ns on long nets, and the squarers into the alignment, on nets
-  that carry 60% of their capacitance as coupling; the flat setup miss is a
-  table broadcast into lane 1 through weak repair buffers on a long net.
-  The hold misses are at the down-stream input registers, whose budget
-  counts from a reference clock pin for which the timer removes no
-  reconvergence pessimism. The ECO stage's repair estimates its new wires
-  without their coupling, and more rounds, larger margins or heavier wire
-  estimates in the flow left the top worse (run crosstalk-r1).
-- Crosstalk noise (`check-noise`, in `signoff/pending`): 2,141 of 34,465 net
-  levels of the lane and 10,427 of 57,977 of the top are over their receivers'
-  margins by the check's bound, worst glitch 0.77 of the supply against
-  margins of 0.36 to 0.46. The bound lets every neighbour switch together
-  with the edge it has at its driver and takes each margin for an
-  indefinitely wide glitch; no net was respaced or given a stronger driver
-  for it in this release.
+- Crosstalk hold at the down-stream input registers (`check-crosstalk`, in
+  `signoff/pending`): bits of `ds_port_data` miss by 0.032 ns at the top and
+  by 0.219 ns flat at the slow corner (0.029 and 0.094 ns at the fast one).
+  The port budgets count from the reference register's nominal arrival, and
+  under coupling the port register's clock comes about 0.45 ns later. The
+  ECO stage's repair times the ports by the reference pin itself, which
+  there reads setup at 0 and hold at -0.4 ns together, so it adds no delay;
+  timing the repair with the check's port budgets needs one session a
+  corner and was not made (run crosstalk-r2).
+- Crosstalk noise (`check-noise`, in `signoff/pending`): judged at every
+  characterized point with rejection curves, the coupling site and
+  switching windows, 2,460 of 36,463 net levels of the lane and 12,129 of
+  59,501 of the top are over their receivers' margins (worst glitch 0.70 of
+  the supply). Charge sharing dominates: the victims' time constants far
+  exceed the aggressors' edges, and the long nets carry 47% (lane) and 61%
+  (top) of their capacitance as coupling. The check's own counts put most of
+  these nets within reach of a holding driver four times stronger or of
+  spacing that halves their coupling; neither was made for them. The
+  rejection curves of the cells of drive 4 to 16 lie below their DC margins
+  at 25 to 100 ps, measured into the lightest pin load with a 5 ps fall, and
+  are taken as measured.
 - The instant at which a register read through the asynchronous port samples
   `OVERRANGE` is free by the specification, within the read's window; the
   top's bench checks each read against that window, and the counter's own
@@ -120,9 +130,9 @@ Open, each with its reason:
 - The drop analysis moves with how the straps are cut into shapes (run
   grid-r4); the release draws each strap as one shape, as the earlier
   releases did, and its figures are the solver's for that shape.
-- Sign-off's RTL check passes with notes that 145 of the top's 15,181 and
-  261 of the lane's 7,260 compare points rest on random cycles rather than a
-  proof.
+- Sign-off's RTL check passes with notes that 147 of the top's 15,181 and
+  244 of the lane's 7,260 compare points rest on random cycles rather than a
+  proof (run release-2.2).
 - Density: both levels are delivered unfilled, and their lower metal layers
   are under the kit's minimum density until the chip's fill, which is the
   integrator's (doc/integration.rst). A tested reference fill (`make fill`)
@@ -135,48 +145,49 @@ Open, each with its reason:
   the SRAMs (runs/atpg-sim-r1.rst).
 - The SRAMs, and at the top the lanes, are black boxes in DRC and LVS.
 - The grid was judged on two placements of release 2.0's netlist (run
-  grid-r5); release 2.1's placement is a third, and its figures are below.
-- The clock skew, 0.602 ns, is within the 0.7 ns limit and over the 0.55 ns
-  aim (0.426 ns in release 2.0): the lanes' registers are reached at 2.26 to
-  2.58 ns and the top's at 2.64 to 2.86 ns.
+  grid-r5); releases 2.1 and 2.2 are further placements, and release 2.2's
+  figures are below.
+- The clock skew, 0.605 ns, is within the 0.7 ns limit and over the 0.55 ns
+  aim (0.426 ns in release 2.0, 0.602 ns in release 2.1).
 
 ## Targets and results
 
-Figures are from run release-2.1 (sign-off, the own checks and the decks on
-a clean checkout of commit 94bc5d7) unless a row names another run. The
+Figures are from run release-2.2 (sign-off, the own checks and the decks on
+a clean checkout of commit a2b6778) unless a row names another run. The
 peak load is the workload run's stress stimulus over its full-traffic window
 (the specification's section on it).
 
 | target | limit | rgc_lane | rgc_top |
 |---|---|---|---|
 | clock | 136.53 MHz (7.324 ns) | met | met |
-| setup, slow corner, 5% OCV, 0.22 ns uncertainty | >= 0 (release aim +0.35) | +0.777 ns | +0.591 ns (flat +0.617 ns) |
-| hold, fast corner, 0.05 ns uncertainty | >= 0 (aim +0.05 a level, +0.03 flat) | +0.088 ns | +0.129 ns (flat +0.087 ns) |
-| shift-mode setup, flat | >= 0 (release aim +1.0) | | +1.106 ns |
-| setup with coupling (late x2, early x0), slow corner | >= 0 | +0.235 ns | -0.414 ns, flat -1.071 ns (open, pending) |
-| hold with coupling, slow / fast corner | >= 0 | +0.051 / +0.015 ns | -0.105 / +0.008 ns, flat -0.311 / -0.105 ns (open, pending) |
-| setup at coupling factor 3 (sensitivity, not a target) | | -0.670 ns | -2.347 ns, flat -3.411 ns |
-| coupled noise under the receivers' margins | every net | 2,141 of 34,465 net levels over (open, pending) | 10,427 of 57,977 over (open, pending) |
+| setup, slow corner, 5% OCV, 0.22 ns uncertainty | >= 0 (release aim +0.35) | +0.929 ns | +0.706 ns (flat +0.716 ns) |
+| hold, fast corner, 0.05 ns uncertainty | >= 0 (aim +0.05 a level, +0.03 flat) | +0.081 ns | +0.135 ns (flat +0.098 ns) |
+| shift-mode setup, flat | >= 0 (release aim +1.0) | | +1.427 ns |
+| transition, every net, slow corner | <= 1.0 ns (the constraints'), also with coupling x2 | met | met |
+| setup with coupling (late x2, early x0 where windows overlap), slow corner | >= 0 | +0.351 ns | +0.106 ns, flat +0.106 ns |
+| hold with coupling, slow / fast corner | >= 0 | +0.126 / +0.053 ns | -0.032 / -0.029 ns, flat -0.219 / -0.094 ns, all at `ds_port_data` (open, pending) |
+| setup at coupling factor 3 where windows overlap (sensitivity, not a target) | | -0.635 ns | -1.568 ns, flat -1.747 ns |
+| coupled noise under the receivers' margins, every characterized point | every net | 2,460 of 36,463 net levels over (open, pending) | 12,129 of 59,501 over (open, pending) |
 | port budgets (us 2.9, ds 3.3, res 3.7, reg 9 ns) | met | met | met |
-| clock insertion, flat | <= 5.1 ns | | 2.861 ns |
-| clock skew, flat over 12,143 registers | <= 0.7 ns (aim 0.55) | | 0.602 ns (over the aim) |
+| clock insertion, flat | <= 5.1 ns | | 2.796 ns |
+| clock skew, flat | <= 0.7 ns (aim 0.55) | | 0.605 ns (over the aim) |
 | clock trunks | >= 2x minimum width | | 8 nets, none narrower, at 4x spacing |
 | latency, downstream sample to residual | <= 16 cycles | | 16 (RTL and final netlist) |
 | throughput | 4 samples a clock | | 4.000 residuals a clock |
 | table update rate | 1 a clock | | 1.000 (from the UPDATES register) |
-| power at the peak load (stress stimulus, full-traffic window) | | 68.5 mW | 393.7 mW with the four lanes |
-| static IR drop at peak | lane 0.3%, top 1.2% | 0.072% (VDD), 0.120% (VSS) | 0.883% (VDD), 0.674% (VSS) |
-| IR drop at 1.25 x peak, both levels | <= 2% | | 1.193% (VDD), 0.992% (VSS) |
-| current density, supply wires and vias, 1.25 x peak | <= 60% of LEF DC limit | 50.0% of it | 84.9% (TopMetal2 of a tap, release aim 87.0%); Metal1 62.6% (cell pin), rails 42.8% (aim 70%) |
+| power at the peak load (stress stimulus, full-traffic window) | | 68.9 mW | 393.0 mW with the four lanes |
+| static IR drop at peak | lane 0.3%, top 1.2% | 0.068% (VDD), 0.090% (VSS) | 0.881% (VDD), 0.673% (VSS) |
+| IR drop at 1.25 x peak, both levels | <= 2% | | 1.187% (VDD), 0.954% (VSS) |
+| current density, supply wires and vias, 1.25 x peak | <= 60% of LEF DC limit | 56.8% of it (Metal1 cell pin), rails 51.0% | 84.8% (TopMetal2 of a tap, release aim 87.0%); Metal1 54.6% (cell pin), rails 34.1% (aim 70%) |
 | start utilization | 52% | 52.0% | 52.0% (band) |
 | outline | fixed at RTL freeze | 1,520 x 824.04 um | die 3,160 x 2,230.2 um, band 502.12 um |
-| cells, placed | about 17,000 a lane, 16,000 top, 84,000 | 16,438 | 28,660; 94,412 in all |
+| cells, placed | about 17,000 a lane, 16,000 top, 84,000 | 17,422 | 29,389; 99,077 in all |
 | SRAMs | 20 | 4 | 4 master; 20 in all |
 | scan | full scan, 12 chains | 2 chains of 999/1,000 | 3 x 1,382-1,383 on clk, 82 on reg_clk; all shift |
-| stuck-at test coverage | aim 95% | 98.09%, 916 patterns | 97.75%, 1,768 patterns |
+| stuck-at test coverage | aim 95% | 98.21%, 915 patterns | 97.78%, 1,779 patterns |
 | memory BIST | all 20 SRAMs | passes and detects injected faults on each memory and port, on RTL and final netlists | same, master copy |
 | DRC, LVS | clean | 0, clean | 0, clean |
-| extra DRC rules, strict antenna deck | clean | 0 markers (2,325 s); strict antenna deck: no gate over its limits | 0 counted markers (3,508 s); 19 of M4.d uncounted, all within 2.3 um inside lane edges facing the band (28 in release 2.0); strict antenna deck: no gate over its limits |
+| extra DRC rules, strict antenna deck | clean | 0 markers (2,079 s); strict antenna deck: no gate over its limits | 0 counted markers (3,123 s); 40 of M4.d uncounted, all within 2.5 um inside lane edges facing the band (19 in release 2.1); strict antenna deck: no gate over its limits |
 | TopMetal2 global density (kit's deck) | 25% to 70% (aim 65% or less) | | 52.30% |
 
 The taps, at the die edge on TopMetal2, are VDD at x = 506.67, 1,560 and
@@ -203,16 +214,16 @@ Test command (what CI runs):
 | `make ci` | sign-off's lock, design, bench, coverage and mutant checks at both levels (the lane with its own bench too); the lane through placement with layout checks, equivalence, early sign-off and floorplan checks; the lane to its views through the ECO stage, then the top through placement with its early sign-off, layout and floorplan checks; the four-state reset check; the lane's own bench; the overrange counter's runs and broken copies |
 | `make lane-final`, `make top-final` | each level to GDS |
 | `make lane-eco`, `make top-eco` | the ECO stage on the routed layout: timing in every mode with sign-off's parasitics and with the crosstalk check's, and setup and hold repair in rounds with an incremental route where either misses |
-| `make lane-handoff`, `make handoff` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, plain SDC per mode and corner, MANIFEST |
+| `make lane-handoff`, `make handoff` | hand-off views: GDS, LEF, Liberty per corner, the lane's late and early crosstalk views (`make lane-xtalk-views`), netlist, SPEF, plain SDC per mode and corner, MANIFEST |
 | `make signoff` | every level from a clean build to GDS, both ECO stages included, `signoff run` on the lane and the top, and the project's own checks (`SIGNOFF_ARGS=--release` for a release) |
-| `make checks`, `make check-power` | flat timing, crosstalk timing and noise, clock insertion and skew, trunk widths, scan shift, IR and current density at 1.25 times peak, TopMetal2 spacing, latency and update rate on the final netlist (`make check-crosstalk-unity` compares the crosstalk check at factor 1 with the flat check) |
+| `make checks`, `make check-power` | flat timing, crosstalk timing and noise, clock insertion and skew, trunk widths, scan shift, IR and current density at 1.25 times peak, TopMetal2 spacing, latency and update rate on the final netlist (`make check-crosstalk-unity` compares the crosstalk check at factor 1 with the flat check; `checks-bad`, `check-crosstalk-windows-bad` and `check-crosstalk-ports-bad` show each check failing on a bad input) |
 | `make handoff-check` | reads the hand-off with the kit alone in OpenSTA, OpenROAD and KLayout (`handoff-check-bad` shows it failing on two damaged copies) |
 | `make atpg` | stuck-at patterns and coverage of both levels in scan mode, with the pattern check (`atpg-bad` shows the check failing) |
 | `make atpg-sim` | the stuck-at patterns of both levels loaded, captured and unloaded through the chains in the simulator with the kit's cell models (`atpg-sim-bad` shows it failing on a built-in fault and on an inverted expected bit) |
 | `make decks`, `make antenna-strict`, `make density`, `make fill` | the kit's extra DRC rules, the strict antenna deck, the density rules, and the reference fill |
 | `make workload-compare` | sign-off's power under each stimulus of the workload run |
 | `make paths-record PATHS_RUN=NAME` | the worst-path excerpts of the last sign-off runs and the flat check |
-| `make noise-cells` | the cells' noise margins and holding resistances in ngspice, written to `noise/` |
+| `make noise-cells`, `make noise-curves` | the cells' noise margins and holding resistances at every characterized point, and their noise rejection curves, in ngspice, written to `noise/` (`noise-cells-bad`, `noise-curves-bad`) |
 | `make bench-lane`, `make test-overrange` | the lane's own bench, and the overrange counter's bench through its wrap (`test-overrange-bad` shows it failing on three broken copies) |
 | `make model` | the Murphi model of table coherence (outside CI; needs the `rumur` package) |
 
