@@ -477,6 +477,38 @@ together and adds no delay. Timing the repair with the check's port
 budgets needs one session a corner, since a port delay written as a number
 is the same at every corner in one session; that was not done.
 
+A hold margin at the down-stream inputs
+---------------------------------------
+
+Two more builds after the release gave the ``ds_`` inputs 0.3 ns of hold
+beyond the specification's zero minimum delay in the flow's own
+constraints (``set_input_delay -min -0.3``), so that the flow's hold repair
+pads them before the ECO stage. Neither was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - under the check, refined, slow (fast)
+   * - top g
+     - the margin in the flow's SDC, which synthesis also reads
+     - hold +0.097 (+0.047) ns at the top and flat, every hold passing;
+       setup -0.450 ns at the LMS delta path (``lower_delta_i[0][7]``, 31
+       failing), since the netlist and the whole layout came out anew
+   * - top h
+     - the margin only in the constraints that the repairs after the clock
+       tree read, so the netlist and placement stayed the release's
+       (857 hold buffers from the repair after the tree)
+     - hold +0.036 (+0.010) ns at the top and flat, every hold passing;
+       setup -0.160 ns at the LMS delta path (``lower_delta_i[0][6]``, 2
+       failing), which the ECO stage's three repairs did not recover
+
+So the down-stream inputs can be given their hold in the flow, but the LMS
+delta path, which has the least setup under the check (+0.106 ns in the
+release), loses it to the layout's changes around the extra hold buffers.
+Both need to hold together, which the release's layout does not give.
+
 Not done
 --------
 

@@ -120,3 +120,4 @@ crosstalk-r2-e,rgc_top,eco,0.690,,0.139,,0,,28897,"setup margin 0.9 ns in the fl
 crosstalk-r2-f,rgc_top,check,0.106,,-0.032,,,,,"refined crosstalk check on the working build: every setup passes (flat +0.106 ns); hold misses at ds_port_data, top -0.032/-0.029 ns, flat -0.219/-0.094 ns; noise lane 2,460 and top 12,129 net levels over"
 release-2.2,rgc_lane,sign-off,0.929,0,0.081,,0,289967,17422,"clean checkout of a2b6778; signoff --release PASS; crosstalk setup +0.351 hold +0.126/+0.053 ns; extra DRC rules 0 markers; strict antenna deck PASS"
 release-2.2,rgc_top,sign-off,0.706,0,0.135,22,0,532242,29389,"clean checkout of a2b6778; signoff --release PASS; make signoff not signed off (check-crosstalk and check-noise open); flat +0.716/+0.098/+1.427 ns; crosstalk setup +0.106 ns at top and flat, hold at ds_port_data -0.032 ns top and -0.219 ns flat; noise 2,460 lane and 12,129 top net levels over; skew 0.605 ns; drop 0.881% VDD 0.673% VSS; TopMetal2 84.8%; handoff-check 230 of 230; stuck-at 97.78%"
+crosstalk-r2-h,rgc_top,check,-0.160,,0.010,,,,,"hold margin of 0.3 ns at the ds_ inputs in the repairs after the clock tree: every hold passes under the refined check (+0.036/+0.010 ns), setup -0.160 ns at the LMS delta path; not kept (build g, the margin in the flow SDC read by synthesis too: hold +0.097/+0.047, setup -0.450 ns)"

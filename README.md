@@ -108,9 +108,11 @@ Open, each with its reason:
   The port budgets count from the reference register's nominal arrival, and
   under coupling the port register's clock comes about 0.45 ns later. The
   ECO stage's repair times the ports by the reference pin itself, which
-  there reads setup at 0 and hold at -0.4 ns together, so it adds no delay;
-  timing the repair with the check's port budgets needs one session a
-  corner and was not made (run crosstalk-r2).
+  there reads setup at 0 and hold at -0.4 ns together, so it adds no delay.
+  A hold margin at the `ds_` inputs in the flow's repairs closed every hold
+  in two later builds but lost the LMS delta path's setup (-0.160 ns at
+  best), so it was not kept; timing the ECO repair with the check's port
+  budgets needs one session a corner and was not made (run crosstalk-r2).
 - Crosstalk noise (`check-noise`, in `signoff/pending`): judged at every
   characterized point with rejection curves, the coupling site and
   switching windows, 2,460 of 36,463 net levels of the lane and 12,129 of
