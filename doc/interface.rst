@@ -154,7 +154,9 @@ Registers
 ~~~~~~~~~
 
 Addresses are byte addresses. An address not listed reads 0 and ignores
-writes, and is acknowledged.
+writes, and is acknowledged. Bits that no field names read 0 and ignore
+writes, except that the clamps of ``MU`` and ``ALIGN`` take the whole written
+value.
 
 .. list-table::
    :header-rows: 1
@@ -183,12 +185,12 @@ writes, and is acknowledged.
      - ``MU``
      - RW
      - 16
-     - bits 4:0, the update's shift; the written 32-bit value is clamped, so a write below 8 stores 8 and one above 23 stores 23
+     - bits 4:0, the update's shift; the written 32-bit value is taken as unsigned and clamped, so a write below 8 stores 8 and one above 23 stores 23
    * - 0x10
      - ``ALIGN``
      - RW
      - 0
-     - bits 3:0, alignment in samples; the written 32-bit value is clamped, so a write above 12 stores 12
+     - bits 3:0, alignment in samples; the written 32-bit value is taken as unsigned and clamped, so a write above 12 stores 12
    * - 0x14
      - ``TADDR``
      - RW
@@ -233,8 +235,9 @@ are in the specification's section on the residual overrange count.
 
 Each register access takes effect in the beat at which the core takes the
 request. A change of ``CTRL``, ``MU`` or ``ALIGN`` applies from some beat
-after that, which the host cannot choose. Change them while traffic is
-invalid where the exact beat matters.
+after that, which the host cannot choose, and no later than the upstream beat
+sampled at the fourth ``clk`` edge after ``reg_ack`` rises. Change them while
+traffic is invalid where the exact beat matters.
 
 Reset in a transfer
 ~~~~~~~~~~~~~~~~~~~
@@ -257,6 +260,9 @@ Reset in a transfer
    * - ``reg_rst_n``
      - any, then a new request after release
      - accepted once the core has ended the previous transfer; it is never acknowledged with the previous transfer's data
+   * - ``reg_rst_n``
+     - request held high through the reset
+     - taken as a new request after release; an access that the core had performed is performed again
    * - ``rst_n``
      - request held, not yet acknowledged
      - the request waits during reset and is performed after release; if the core had already performed it, it is performed again, which gives the same result for every register and table write

@@ -100,9 +100,10 @@ downstream beat ``d`` is sampled at the ``us_`` port nine beats later.
 
 The residual of upstream beat ``b`` leaves on ``res_data`` after rising edge
 ``b + 4``, with ``res_valid`` equal to that beat's ``us_valid``. While
-``res_valid`` is low, ``res_data`` holds its last value. The latency from a
-downstream sample to its residual is therefore ``13 + ceil((ALIGN - k)/4)``
-beats for lane k, at most ``13 + ceil(ALIGN/4)`` = 16 at ``ALIGN`` = 12.
+``res_valid`` is low, ``res_data`` holds its last value, and ``rst_n`` clears
+it to zero. The latency from a downstream sample to its residual is therefore
+``13 + ceil((ALIGN - k)/4)`` beats for lane k, at most
+``13 + ceil(ALIGN/4)`` = 16 at ``ALIGN`` = 12.
 
 Lane datapath
 -------------
@@ -316,9 +317,10 @@ intended entry.
 
 ``CMD.CLEAR`` writes zero to all 256 addresses of every master table, one
 address per beat for 256 beats, and the broadcast carries the zeros to the
-lanes. ``STATUS.CLEAR_BUSY`` is 1 from the command until the last zero has
-been written in every lane. Updates that fall eligible during a clear are
-dropped and counted.
+lanes. The clear takes the slots of 256 consecutive beats, the first before
+``reg_ack`` rises. ``STATUS.CLEAR_BUSY`` is 1 from the command until the last
+zero has been written in every lane. Updates that fall eligible during a clear
+are dropped and counted.
 
 Where requests meet on one table entry or resource, the outcome is:
 
@@ -339,6 +341,8 @@ Where requests meet on one table entry or resource, the outcome is:
      - waits, unacknowledged, until BIST ends
    * - ``CMD.BIST`` during a clear
      - BIST starts after the clear ends
+   * - ``CMD`` with ``CLEAR`` and ``BIST`` both 1
+     - the clear runs, then BIST
 
 Memory BIST
 -----------
@@ -360,7 +364,8 @@ raises ``mbist_start``, the controllers' 5,639 beats, one beat of the lanes'
 input register on ``mbist_start``, the beat on which the top sees all five
 groups done and lowers ``mbist_start``, and three beats of return. With
 ``us_valid`` high throughout, ``res_valid`` is low for exactly these 5,653
-beats.
+beats. With slots in flight when ``CMD.BIST`` is taken, the ports stay closed
+up to four beats longer.
 
 ``CMD.BIST`` starts a run. The top clears ``CTRL.ADAPT``, waits until any
 clear has ended and the master pipeline and broadcast have drained (eight
@@ -407,7 +412,7 @@ accept data from edge e + 2 on, and that edge is beat 0.
      - what it clears
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - port valids, history, pipelines up to M2, registers except ``TADDR``, counters, LFSR, clear and BIST; the write side drains and the tables are kept
+     - port valids and ``res_data``, history, pipelines up to M2, registers except ``TADDR``, counters, LFSR, clear and BIST; the write side drains and the tables are kept
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - the register port's ``reg_clk`` handshake and acknowledge; the core keeps cancelling
@@ -423,6 +428,11 @@ valids and register requests wait unacknowledged, and during ``reg_rst_n``
 ``reg_req`` is ignored and ``reg_ack`` is low from the third ``reg_clk``
 edge on (at once in test mode, where the synchronizer is bypassed). The outcome of each reset in
 each phase of a register transfer is given in the interface document.
+
+``reg_clk`` must run while ``reg_rst_n`` is low. At power-up ``reg_rst_n``
+must fall no later than ``rst_n``, because until the register side is reset
+the core may take a request with undefined fields. ``reg_clk`` may stop while
+no transfer is in progress.
 
 Test
 ----
